@@ -27,12 +27,13 @@ ci-early: $(FLOW_DIR)/8_repair.odb
 check-floorplan: $(FLOW_DIR)/8_repair.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/8_repair.def --floorplan-def $(FLOW_DIR)/1_floorplan.def
 
-# a pin of the read data channel placed on the north edge must fail the pin sides
+# a pin of the read data channel placed on the north edge must fail the pin sides, and a smaller die the frozen outline
 check-floorplan-case:
 	@mkdir -p $(BUILD)
 	@if python3 scripts/check_floorplan.py --def tests/cases/pin_on_wrong_edge_def.txt --checks outline,pins > $(BUILD)/pin_on_wrong_edge.txt; then \
 	  cat $(BUILD)/pin_on_wrong_edge.txt; echo "FAIL: check_floorplan.py passed a pin on the wrong edge"; exit 1; fi
 	@grep 'FAIL pin sides: .*axi_rvalid on north, expected west' $(BUILD)/pin_on_wrong_edge.txt
+	@grep 'FAIL frozen outline: die 168.912 x 236.520 um' $(BUILD)/pin_on_wrong_edge.txt
 
 # every check of the sign-off command on the routed layout and its GDS
 signoff: $(GDS)

@@ -14,7 +14,11 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the netlist: cells and macros fill half the core, height 1.4 times width
+# The outline was frozen with the RTL: cells and macros of the first synthesis at half the core, height 1.4 times
+# width. Later netlists are placed in it unchanged.
+set die_width 181.008
+set die_height 253.53
+set margin 1.08
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,21 +30,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.50
-set aspect 1.4
-set margin 1.08
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# die width from (width - 2 margin)(aspect width - 2 margin) = core area
-set b [expr {2.0 * $margin * (1.0 + $aspect)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_width [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set die_width [expr {round($die_width / (8 * $site_width)) * 8 * $site_width}]
-set core_height [expr {round(($aspect * $die_width - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.1f%%" $cell_area $macro_area \
+  $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -6,6 +6,7 @@ import re
 import sys
 
 ASPECT = 1.4
+DIE_UM = (181.008, 253.53)
 ASPECT_TOLERANCE = 0.01
 UTILIZATION = 0.50
 UTILIZATION_TOLERANCE = 0.02
@@ -165,6 +166,8 @@ def check_outline(design, library, report):
     aspect = (y1 - y0) / (x1 - x0)
     report("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
            "die %.3f x %.3f um, height %.4f times width" % (x1 - x0, y1 - y0, aspect))
+    frozen = abs(x1 - x0 - DIE_UM[0]) < 0.0005 and abs(y1 - y0 - DIE_UM[1]) < 0.0005
+    report("frozen outline", frozen, "die %.3f x %.3f um, frozen at %.3f x %.3f um" % (x1 - x0, y1 - y0, *DIE_UM))
 
 
 def check_utilization(design, library, report):

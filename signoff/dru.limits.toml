@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                      # twice the planned size
+cells = 100000                      # planned size about 67,000 after trial synthesis at 16 streams
 
 [limits]
 ir_drop_pct = 2.4                   # 3% at 1.25 times full-load power
@@ -89,6 +89,18 @@ input_ns = [0.0, 2.0]               # tester budget
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# every other port in every mode (clocks, resets, scan ports in func, functional ports in shift):
+# the same driver and load, with no budget
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# outline at 50% starting utilization, height 1.4 times width, fixed at RTL freeze (181.008 x 253.53 um)
+[[goal]]
+figure = "die_area_um2"
+max = 45900
 
 # cycles per 4 KB page at full load
 [[goal]]

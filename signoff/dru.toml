@@ -1,10 +1,13 @@
 include = "signoff/dru.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/dru.v"
-def = "build/flow/11_route.def"
-gds = "build/flow/dru.gds"
+synth = "$build/synth/dru.v"
+def = "$build/flow/11_route.def"
+gds = "$build/flow/dru.gds"
 
 [[mode]]
 name = "func"
