@@ -14,11 +14,11 @@ CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.
 MACRO_MODELS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeregfile_32x46 fakeregfile_64x64,model/macros/$(macro).sv)
 
 .PHONY: checks check-cases check-gating check-gating-case check-vt check-vt-case \
-  check-reset-x check-reset-x-case check-scan check-scan-case
+  check-reset-x check-reset-x-case check-scan check-scan-case sram-enable-case
 
 checks: check-gating check-vt check-reset-x check-scan
 
-check-cases: check-gating-case check-vt-case check-reset-x-case check-scan-case
+check-cases: check-gating-case check-vt-case check-reset-x-case check-scan-case sram-enable-case
 
 # clock gating coverage of the flip-flops
 
@@ -101,3 +101,22 @@ check-scan-case: $(LAYOUT_NETLIST)
 	  grep -E 'PASS|FAIL' $(SCAN_CUT_DIR)/run.log; echo "FAIL: the scan check passed a cut chain"; exit 1; fi
 	@grep -E '^chain +5: length' $(SCAN_CUT_DIR)/run.log
 	@grep 'FAIL scan shift: 1 of 16 chains' $(SCAN_CUT_DIR)/run.log
+
+# Macro enables. With u_stage_0 enabled in every cycle, the testbench's idle run must fail on that macro's count.
+
+SRAM_ENABLE_DIR = $(CHECKS_DIR)/sram_enable
+SRAM_ENABLE_CASE := tests/cases/stage_enable_stuck.sed
+
+sram-enable-case:
+	@mkdir -p $(SRAM_ENABLE_DIR)
+	@sed -f $(SRAM_ENABLE_CASE) rtl/dru_stage.sv > $(SRAM_ENABLE_DIR)/dru_stage.sv
+	@if cmp -s rtl/dru_stage.sv $(SRAM_ENABLE_DIR)/dru_stage.sv; then \
+	  echo "FAIL: $(SRAM_ENABLE_CASE) no longer changes rtl/dru_stage.sv"; exit 1; fi
+	@{ grep '^+incdir' tb/files.f; sed 's#^rtl/dru_stage.sv$$#$(SRAM_ENABLE_DIR)/dru_stage.sv#' rtl/files.f; \
+	  grep -v -e '^+incdir' -e '^-f' tb/files.f; } > $(SRAM_ENABLE_DIR)/files.f
+	@$(call sim_rtl,$(SRAM_ENABLE_DIR)/files.f,dru_tb,1,+test=idle) > $(SRAM_ENABLE_DIR)/run.log 2>&1; \
+	  grep -E '^macro .*u_stage_0' $(SRAM_ENABLE_DIR)/run.log; \
+	  if ! grep -q '^BENCH FAIL' $(SRAM_ENABLE_DIR)/run.log; then \
+	    grep -E 'BENCH|rror' $(SRAM_ENABLE_DIR)/run.log | head -5; \
+	    echo "FAIL: the idle run passed with u_stage_0 enabled in every cycle"; exit 1; fi
+	@grep -E 'idle: [^ ]*u_stage_0[^ ]* enabled [1-9][0-9]* times after core_rst_n rose' $(SRAM_ENABLE_DIR)/run.log

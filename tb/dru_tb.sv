@@ -305,6 +305,7 @@ module dru_tb;
   `include "dru_tb_tasks.svh"
   `include "dru_tb_tests.svh"
   `include "dru_tb_review.svh"
+  `include "dru_tb_macros.svh"
 
   // run selection
   string test_name;
@@ -335,6 +336,7 @@ module dru_tb;
       "mixed": test_mixed();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
+    if (test_name == "idle" || test_name == "quarter_load") report_macro_enables(test_name == "idle");
     finish_run();
   end
 

@@ -11,6 +11,7 @@ module fakeregfile_32x46 (
 );
 
   logic [46-1:0] mem [32];
+  int count_id;
 
   // a read of the address being written returns the old word
   always_ff @(posedge wclk) begin
@@ -23,6 +24,17 @@ module fakeregfile_32x46 (
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
     end
+  end
+
+  // enabled port-cycles, each port on its own clock
+  initial count_id = dru_macro_count_pkg::enroll($sformatf("%m"), "fakeregfile_32x46");
+
+  always @(posedge wclk) begin
+    if (wen_in !== 1'b0) dru_macro_count_pkg::note(count_id, 1'b0, wen_in);
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in !== 1'b0) dru_macro_count_pkg::note(count_id, ren_in, 1'b0);
   end
 
 endmodule
