@@ -4,20 +4,25 @@ include tools/flow.mk
 include mk/checks.mk
 include mk/power.mk
 include mk/model.mk
+include mk/handoff.mk
 
 SIGNOFF_CONFIG := signoff/dru.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-bench ci-early bench signoff check-floorplan check-floorplan-case picture
+.PHONY: ci ci-bench ci-mutants ci-early bench signoff check-floorplan check-floorplan-case picture picture-routed
 
 # continuous integration: the README's test command
-ci: ci-bench ci-flow eq ci-early check-floorplan check-floorplan-case checks check-cases power-case ir-map-case
+ci: ci-bench ci-mutants ci-flow eq ci-early check-floorplan check-floorplan-case checks check-cases power-case ir-map-case check-views check-views-case
 
 # specification lock, design description, the testbench's runs and their coverage
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 4 --out $(SIGNOFF_OUT)/ci-bench
 
 bench: ci-bench
+
+# mutants of the RTL against every run of the testbench
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out $(SIGNOFF_OUT)/ci-mutants
 
 # constraints and taps of the placed design in every mode and corner
 ci-early: $(FLOW_DIR)/8_repair.odb
@@ -39,6 +44,13 @@ check-floorplan-case:
 signoff: $(GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full; verdict=$$?; \
 	  $(MAKE) checks power ir-map LAYOUT_STAGE=11_route && exit $$verdict
+
+# routed layout with its supply straps, for the README, outside CI
+FINAL_STAGE ?= 12_eco
+
+picture-routed: $(FLOW_DIR)/$(FINAL_STAGE).odb
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/$(FINAL_STAGE).def LAYOUT_PNG=doc/layout_routed.png \
+	  openroad -no_init -exit scripts/routed_picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
 
 # layout and congestion pictures for the documents, outside CI
 picture: $(FLOW_DIR)/9_groute.odb

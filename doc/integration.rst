@@ -2,24 +2,35 @@ Archivolt-DRU integration
 =========================
 
 The ``dru`` block is delivered as a routed ASAP7 hard macro, one per x16 host port.
-It contains its own clock trees, reset synchronizers, clock gates and power grid up to M9.
+It contains its own clock trees, reset synchronizers, clock gates, scan chains and power grid up to M9.
 Its behaviour at the ports and registers is specified in Archivolt-DRU interface, and its internals in Archivolt-DRU specification.
+The views and their checksums are listed in Hand-off views, which ``make handoff`` writes with the views.
 
 Clocks
 ------
 
 .. csv-table::
-   :header: "Port", "``func``", "``shift``", "Setup uncertainty", "Notes"
+   :header: "Port", "``func``", "``shift``", "Setup uncertainty", "Hold uncertainty", "Edge"
    :delim: |
 
-   ``core_clk`` | 943 ps (1.06 GHz) | 10 ns (100 MHz) | 28 ps | every core interface, middle of the west edge
-   ``fabric_clk`` | 2.0 ns (500 MHz) | 10 ns (100 MHz) | 60 ps | AHB-Lite only, south edge beside the AHB pins
+   ``core_clk`` | 943 ps (1.06 GHz) | 10 ns (100 MHz) | 28 ps | 8 ps | middle of the west edge
+   ``fabric_clk`` | 2.0 ns (500 MHz) | 10 ns (100 MHz) | 60 ps | 8 ps | south edge, beside the AHB pins
 
 The two clocks are asynchronous, and the block assumes no phase or frequency relation between them.
-Hold uncertainty is 8 ps on both.
 In ``shift`` each clock still enters at its own port.
-Port budgets count from the mean clock arrival at the block's port registers, which the Liberty views give, so the top's registers on these paths are balanced to that arrival.
-Insertion delay inside the block is planned at about 300 ps, and the views give it per corner.
+
+Insertion delay and skew below are the routed layout's own measurement with extracted parasitics and 5% on-chip variation, from the clock port to the clock pins of the flip-flops (SRAMs and clock gates left out).
+The late figures are at SS and the early ones at FF.
+
+.. csv-table::
+   :header: "Clock", "Flip-flops", "Late insertion, mean (range)", "Late skew", "Early insertion, mean (range)", "Early skew", "Worst slew at a clock pin"
+   :delim: |
+
+   ``core_clk`` | 20,495 | 332 ps (320 to 344) | 24 ps | 167 ps (161 to 178) | 17 ps | 55 ps
+   ``fabric_clk`` | 107 | 90 ps (90 to 91) | 2 ps | 44 ps (43 to 46) | 3 ps | 14 ps
+
+The timing models carry the insertion delay of each corner as the clock pins' clock tree paths, without on-chip variation.
+Port budgets count from the mean arrival at the block's registers, so the top's registers on these paths are balanced to that arrival.
 
 Resets
 ------
@@ -37,6 +48,8 @@ A shorter pulse can leave a command or status handshake between the domains out 
 
 While a domain is in reset its ready outputs are low and ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``xlat_req_valid`` and ``prq_valid`` are low.
 A core register read or CMD write while the core is in reset ends with an AHB ERROR response.
+Inside the block each reset port reaches only its two-stage synchronizers, and the block bounds that wire to one core period.
+The top times the reset nets up to the block's pins as asynchronous, with an exception of its own, because the timing models give the reset pins a setup arc to the clock as for any input.
 
 Port budgets
 ------------
@@ -64,17 +77,17 @@ Pins
 ----
 
 .. csv-table::
-   :header: "Edge", "Signals, north to south or west to east", "Pins", "Layers"
+   :header: "Edge", "Signals, north to south or west to east", "Pins", "Layer"
    :delim: |
 
-   west | ``desc_*``, ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``core_clk``, ``core_rst_n``, ``axi_ar*``, ``axi_r*`` | 1,524 | M4, M6
-   north | ``xlat_req_*``, ``xlat_rsp_*``, on the western half | 106 | M5, M7
-   south | ``prq_*``, ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``, ``scan_*`` | 278 | M5, M7
+   west | ``desc_*``, ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``core_clk``, ``core_rst_n``, ``axi_ar*``, ``axi_r*`` | 1,524 | M4
+   north | ``xlat_req_*``, ``xlat_rsp_*``, on the western half | 106 | M5
+   south | ``prq_*``, ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``, ``scan_*`` | 278 | M5
    east | none | 0 |
 
 AXI4 and descriptors face the host interface on the west.
 Translation faces the shared cache on the north, and the page request, control and scan ports face firmware and test on the south.
-The exact pin positions are in the LEF.
+The exact pin positions are in the LEF, whose pins, directions, bus widths, layers and edges ``make check-views`` holds to the RTL's ports and to the floorplan.
 
 Line rate
 ---------
@@ -100,9 +113,18 @@ Power
 -----
 
 Supply comes from bumps on a 50 um pitch with VDD and VSS alternating in a checkerboard, landing on the block's M9 straps.
-The block's IR analysis places bump centres at 25 um plus multiples of 50 um from its lower left corner in both directions, with VDD where the sum of the column and row numbers is even.
-The top must place the block on its bump array with that alignment, or the block's IR analysis is repeated with the real positions.
 Nominal supply is 0.7 V, and timing is closed at 0.63 V.
+
+Bump array
+~~~~~~~~~~
+
+.. The paragraph on the bump pads, the array's offset from the block's lower left corner and the pad size stands here.
+
+Every feed point that the block's IR analysis uses is a bump port of VDD or VSS in the LEF, on the M9 strap under its bump.
+The top must place the block on its bump array with that alignment, or the block's IR analysis is repeated with the real positions.
+
+IR drop
+~~~~~~~
 
 The block's static IR drop is at most 3% per rail at 1.25 times its full-load power, with the bumps as sources.
 That limit holds for the block alone.
@@ -114,33 +136,59 @@ Layers
 ------
 
 Signals use M1 to M7 and power uses M8 and M9.
-The abstract obstructs every layer over the block apart from its pins and its M9 supply straps.
+The abstract blocks M1 to M7 over the whole block, so that the signal pins are the only way in.
+VDD and VSS are pins on all of their M8 and M9 straps, and M8 and M9 carry nothing else.
 The top routes no signal over the block and connects power only through the bumps on M9.
 
 Views handed over
 -----------------
 
 .. csv-table::
-   :header: "View", "Contents"
+   :header: "View", "Files", "Contents"
    :delim: |
 
-   GDS | the routed block merged with the SRAM layouts
-   LEF | abstract with pins, obstructions and the VDD and VSS straps on M9
-   Liberty | timing at the slow (SS, 0.63 V, 100 C) and fast corners, each written alone, with arcs through the SRAMs as estimates from typical-only views
-   netlist | the final Verilog netlist with scan chains and clock gates
-   SPEF | parasitics at each corner
-   SDC | one constraint set per mode, ``func`` and ``shift``
+   routed layout | ``dru.odb``, ``dru.def`` | the routed database and its DEF, as sign-off reads them
+   GDS | ``dru.gds`` | the routed block with the kit's cell layouts; the SRAMs are empty cells, since the kit has no layout for them
+   netlist | ``dru.v``, ``dru_physical.v`` | the final netlist with scan chains and clock gates, without and with taps and fillers
+   SPEF | ``dru_ss.spef``, ``dru_tt.spef``, ``dru_ff.spef`` | parasitics at each corner, from the sign-off extraction rules
+   SDC | ``dru_func_*.sdc``, ``dru_shift_*.sdc`` | each mode's constraints as the timer reads them on the routed layout, one file a corner
+   LEF | ``views/dru.lef`` | abstract with pins, blockages, the supply straps and the bump feed points
+   Liberty | ``views/dru_ss.lib``, ``views/dru_tt.lib``, ``views/dru_ff.lib`` | timing model of ``func`` at SS (0.63 V, 100 C), TT and FF, each written alone
 
 Timing is closed at SS and FF with 5% on-chip variation and 10% on the SRAMs.
 Hold inside the block keeps a few picoseconds of margin for flat timing at the top.
 
+The timing models hold the interface arcs: setup and hold at every input, and the clock-to-output of every output, each with the clock tree inside the block.
+They carry no on-chip variation, so the top applies its own derate to the block's cell, as it does to any cell.
+Timed that way, each model gives the slack of the flat routed block at every interface port to within the tolerance that Hand-off views states.
+In ``func`` the scan and reset ports are bounded inside the block by maximum delays without clock latency, which the models do not carry.
+Since every input reaches only registers and every output leaves a register, arcs through the SRAMs do not reach the ports, and the models hold no SRAM estimate.
+
 Scan
 ----
 
-There are 16 chains.
-Chains 0 to 14 are on ``core_clk``, each about 1,600 flip-flops, and chain 15 is on ``fabric_clk``.
+There are 16 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``.
+
+.. csv-table::
+   :header: "Chains", "Clock", "Flip-flops each"
+   :delim: |
+
+   0 to 8, 10 to 14 | ``core_clk`` | 1,367
+   9 | ``core_clk`` | 1,357
+   15 | ``fabric_clk`` | 107
+
 In ``shift`` ``scan_en`` is 1 and both clocks run at 100 MHz from their ports, with a tester budget of 2.0 ns on ``scan_in`` and ``scan_out``.
 In ``func`` ``scan_en`` must be held at 0.
 Chains never mix clocks and never end on a synchronizer's first stage.
 The scan flip-flop has only an inverted output, so a chain may invert its data, and the netlist shows the inversions.
 The RTL ties ``scan_out`` low, because the chains are stitched after placement, so only the netlist shifts.
+
+What the top provides
+---------------------
+
+- ``core_clk`` and ``fabric_clk`` at their ports with the periods and uncertainties above, and its registers on the block's interfaces balanced to the block's mean clock arrival.
+- Each reset asserted for at least its minimum length, and ``core_rst_n`` also to the peers of the core interfaces.
+- External delays within the budgets above, with hold met at the top's own registers.
+- ``scan_en`` held at 0 in ``func``, and the 16 chains on the tester in ``shift``.
+- The bump array aligned to the block's bump ports, and its own share of the IR drop limit.
+- Its own on-chip variation derate on the timing models, and its own exception on the reset nets.
