@@ -43,7 +43,7 @@ check-floorplan-case:
 # every check of the sign-off command on the routed layout and its GDS
 signoff: $(GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full; verdict=$$?; \
-	  $(MAKE) checks power ir-map LAYOUT_STAGE=11_route && exit $$verdict
+	  $(MAKE) checks power ir-map LAYOUT_STAGE=$(FINAL_STAGE) && exit $$verdict
 
 # routed layout with its supply straps, for the README, outside CI
 FINAL_STAGE ?= 12_eco

@@ -123,17 +123,20 @@ estimate_parasitics -placement
 set before [timing_summary]
 puts $before
 
-# setup at SS, then hold at both corners in both modes with a small margin; the SRAMs ask 50 ps of hold
+# setup at SS, then hold at both corners in both modes; the SRAMs ask 50 ps of hold
 repair_design
 repair_timing -setup
 
 # The kit's hold buffers (HB*xp67) fall under the bar on weak cells; they delay as much as three buffers. Where
 # one stands far from its load, the extracted wire breaks its 23 fF limit by up to a third over the estimate, so
 # the limits are repaired again with that margin.
+# Hold is repaired to zero slack over the SDC's uncertainty and no further. Global routes move hold by up to
+# 20 ps, so a margin here buys cells that the route stage and the ECO would place otherwise.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+set hold_options [expr {[info exists ::env(HOLD_ARGS)] ? $::env(HOLD_ARGS) : {}}]
+repair_timing -hold -hold_margin 0 {*}$hold_options
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0 {*}$hold_options
 detailed_placement
 check_placement -verbose
 

@@ -23,13 +23,15 @@ puts $routed_globally
 
 # Repair on global routes, then reroute what the repair and legalization touched. Hold buffers are put in at the
 # driver and may be left with a long wire to an SRAM pin, so each round of hold repair is followed by one of the
-# slew and load limits.
+# slew and load limits. Hold is repaired to zero slack, as at the clock tree, and the ECO stage mends what
+# extraction then shows.
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+set hold_options [expr {[info exists ::env(HOLD_ARGS)] ? $::env(HOLD_ARGS) : {}}]
+repair_timing -hold -hold_margin 0 {*}$hold_options
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0 {*}$hold_options
 repair_design -slew_margin 30 -cap_margin 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt

@@ -71,6 +71,30 @@ proc port_net {name} {
   return $net
 }
 
+# The RTL ties each scan output low through a buffer. Once the port takes its chain, that buffer and its
+# tie cell are left driving nothing, and sign-off would see a second driver on the port's net name.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {TIE*} [[$inst getMaster] getName]]} {
+      error "scan: [$inst getName] on [$net getName] is neither a buffer nor a tie cell"
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend inputs [$input getNet] }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $input
+  }
+}
+
 # one chain from scan_in[index] to scan_out[index], never ending on a first stage
 proc stitch {index flops} {
   global first_stages
@@ -85,8 +109,10 @@ proc stitch {index flops} {
     set previous [net_of [$inst findITerm QN] "scan_${index}_[$inst getId]"]
   }
   set out [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
-  if {[$out getNet] ne "NULL"} { $out disconnect }
+  set tied [$out getNet]
+  if {$tied ne "NULL"} { $out disconnect }
   $out connect $previous
+  if {$tied ne "NULL"} { remove_unloaded $tied }
   return $order
 }
 
@@ -125,6 +151,17 @@ foreach name [lsort [dict keys $first_stages]] {
   puts $report $name
 }
 close $report
+
+# one driver on each scan output
+for {set index 0} {$index < 16} {incr index} {
+  set drivers 0
+  foreach iterm [[[$block findBTerm "scan_out\[$index\]"] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { incr drivers }
+  }
+  if {$drivers != 1} {
+    error "scan: scan_out\[$index\] has $drivers drivers"
+  }
+}
 
 # Port buffers; scan_en is held by case analysis, which buffer_ports passes over, so it gets its root buffer
 # here and repair_design builds the tree below it.

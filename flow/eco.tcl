@@ -1,0 +1,170 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] settings.tcl]
+read_db $flow_dir/11_route.odb
+read_modes
+load_wire_rc
+set_dont_use $dont_use
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
+
+set block [ord::get_db_block]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+# extracted parasitics of the routed layout; the kit has one extraction model, which serves every scene
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+  read_spef -corner $scene $flow_dir/11_route.spef
+}
+set before [timing_summary]
+puts $before
+
+# cells and connections before the repair
+proc signal_nets {} {
+  lmap net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set net
+  }
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { $iterm getName }]
+  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  lsort $pins
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets_before {}
+foreach net [signal_nets] {
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+proc violations {check} {
+  with_output_to_variable text { report_check_types $check -violators }
+  regexp -all {VIOLATED} $text
+}
+
+proc worst {scene side} {
+  expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}
+}
+
+# repair, each step only where it has something to mend
+remove_fillers
+global_route -start_incremental
+
+proc repair_limits {} {
+  set misses [expr {[violations -max_slew] + [violations -max_capacitance]}]
+  puts "eco: $misses pins over their slew or capacitance limit"
+  if {$misses > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+}
+repair_limits
+
+# the layout tool's own options for an ECO and for hold
+set eco_options [expr {[info exists ::env(ECO_ARGS)] ? $::env(ECO_ARGS) : {}}]
+set hold_options [expr {[info exists ::env(HOLD_ARGS)] ? $::env(HOLD_ARGS) : {}}]
+
+set setup_worst [tcl::mathfunc::min {*}[lmap scene {slow shift_slow} { worst $scene max }]]
+puts [format "eco: worst setup slack %.1f ps" $setup_worst]
+if {$setup_worst < 0} {
+  repair_timing -setup {*}$eco_options
+}
+
+# Sign-off has read hold up to 4.1 ps worse than this stage's timing at the same end, most at the AXI4 read data
+# inputs, so the ECO aims past that.
+set hold_margin 4.5
+set hold_worst [tcl::mathfunc::min {*}[lmap scene {fast slow shift_fast shift_slow} { worst $scene min }]]
+puts [format "eco: worst hold slack %.1f ps" $hold_worst]
+if {$hold_worst < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options {*}$eco_options
+  repair_limits
+}
+
+# legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed, moved or are new lose their wires and are routed again
+set changed_cells 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+  }
+}
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set removed_cells 0
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} { incr removed_cells }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set edits [format "eco: %d cells new, resized or moved, %d removed, %d nets to route again" \
+  $changed_cells $removed_cells [dict size $touched]]
+puts $edits
+
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+drt::check_drc -output_file $report_dir/eco_drc_final.rpt
+set violations [regexp -all -line {^violation type} [read [set drc [open $report_dir/eco_drc_final.rpt]]]]
+close $drc
+puts "router checker: $violations violations"
+
+write_db $flow_dir/12_eco.odb
+write_def $flow_dir/12_eco.def
+write_verilog $flow_dir/12_eco.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/12_eco.spef
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+  read_spef -corner $scene $flow_dir/12_eco.spef
+}
+set after [timing_summary]
+puts $after
+lassign [vt_mix] slvt total
+set mix [format "cells %d\nvt mix: %d of %d cells SLVT, %.1f%%" $total $slvt $total [expr {100.0 * $slvt / $total}]]
+with_output_to_variable area { report_design_area }
+append mix "\n[string trim $area]"
+puts $mix
+
+set report [open $report_dir/eco.rpt w]
+puts $report "routed, before the eco\n$before\n$edits\n\nafter the eco, extracted\n$after\n$mix\nrouter checker: $violations violations"
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report_dir/eco.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $report_dir/eco.rpt
+report_checks -path_delay min -scenes shift_fast -group_path_count 20 -format end >> $report_dir/eco.rpt
