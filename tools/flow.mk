@@ -33,7 +33,7 @@ define run
 	@$(1) $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route gds groute ci-flow eq flow-clean FORCE
+.PHONY: synth floorplan place cts route eco gds groute ci-flow eq flow-clean FORCE
 
 # synthesis
 
@@ -87,7 +87,11 @@ place: $(FLOW_DIR)/reports/place_timing.rpt
 # Clock tree and timing repair at SS and FF. laypnr's tree builder takes a slew aim for the leaves, at SS, and a
 # bound on skew.
 export CTS_ARGS := -max_slew 55 -max_skew 30
-$(eval $(call flow_stage,10_cts,$(FLOW_DIR)/8_repair.sha,$(FLOW_DIR)/8_repair.odb,cts,$(SHIFT_SDC),$(CTS_ARGS)))
+
+# laypnr pads ends that meet hold narrowly against crosstalk, which sign-off does not time. Every hold repair of
+# the flow turns that padding off.
+export HOLD_ARGS := -hold_missed_only
+$(eval $(call flow_stage,10_cts,$(FLOW_DIR)/8_repair.sha,$(FLOW_DIR)/8_repair.odb,cts,$(SHIFT_SDC),$(CTS_ARGS) $(HOLD_ARGS)))
 
 cts: $(FLOW_DIR)/10_cts.odb
 	@sed -n '/^after repair/,/^vt mix/p' $(FLOW_DIR)/reports/cts.rpt
@@ -95,21 +99,30 @@ cts: $(FLOW_DIR)/10_cts.odb
 # Global and detailed route, fillers, the router's own check and the final netlist; the DEF is what the open tools
 # and sign-off read.
 export ROUTE_HOOK := tools/laypnr/route_aim.tcl
-$(eval $(call flow_stage,11_route,$(FLOW_DIR)/10_cts.sha,$(FLOW_DIR)/10_cts.odb,route,$(SHIFT_SDC) $(ROUTE_HOOK)))
+$(eval $(call flow_stage,11_route,$(FLOW_DIR)/10_cts.sha,$(FLOW_DIR)/10_cts.odb,route,$(SHIFT_SDC) $(ROUTE_HOOK),$(HOLD_ARGS)))
 
 route: $(FLOW_DIR)/11_route.odb
 	@sed -n '/^extracted/,/^router checker/p' $(FLOW_DIR)/reports/route.rpt
 
-# GDS of the routed layout with the kit's cell layouts. The SRAMs have no layout in the kit and stay empty cells.
+# ECO on the routed layout with its extracted parasitics: setup, hold, slew and load misses that remain, then
+# legalization of the changed cells and routing of the nets that they touch. Setup repair there changes only
+# cells of failing paths and moves no others.
+export ECO_ARGS := -skip_cell_moves -few_cells
+$(eval $(call flow_stage,12_eco,$(FLOW_DIR)/11_route.sha,$(FLOW_DIR)/11_route.odb,eco,$(SHIFT_SDC) $(ROUTE_HOOK),$(HOLD_ARGS) $(ECO_ARGS)))
+
+eco: $(FLOW_DIR)/12_eco.odb
+	@sed -n '/^eco:/p;/^after the eco/,/^router checker/p' $(FLOW_DIR)/reports/eco.rpt
+
+# GDS of the final layout with the kit's cell layouts. The SRAMs have no layout in the kit and stay empty cells.
 GDS := $(FLOW_DIR)/dru.gds
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(GDS): $(FLOW_DIR)/11_route.odb scripts/stream_gds.py
-	$(call run,klayout,-zz -r scripts/stream_gds.py -rd def_file=$(FLOW_DIR)/11_route.def -rd out=$@ \
-	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='fake.*',$(FLOW_DIR)/12_gds.log)
+$(GDS): $(FLOW_DIR)/12_eco.odb scripts/stream_gds.py
+	$(call run,klayout,-zz -r scripts/stream_gds.py -rd def_file=$(FLOW_DIR)/12_eco.def -rd out=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='fake.*',$(FLOW_DIR)/13_gds.log)
 
 gds: $(GDS)
 
