@@ -649,6 +649,133 @@
              written, span, worst);
   endtask
 
+  // writes outstanding beyond the tracking depth
+
+  // one stream at line rate with a write latency far above the stated one, so that more writes
+  // are due than the block tracks; the stream reads busy whenever its writes are open
+  task automatic deep_write_tracking(int stream, int region);
+    longint start;
+    int polls;
+    int peak;
+    status_t s;
+    rd_latency = 8;
+    xlat_latency = 2;
+    wr_latency = 700;
+    w_ready_pct = 100;
+    aw_ready_pct = 100;
+    cmd(OP_ENABLE, stream);
+    void'(push_desc(make_desc(stream, src_at(region, stream), dst_at(region, stream), 6 * PAGE)));
+    start = cyc;
+    while (wr_open == 0 && cyc - start < 2000) @(posedge core_clk);
+    polls = 0;
+    peak = 0;
+    while (wr_open > 0 && cyc - start < 20000) begin
+      if (wr_open > peak) peak = wr_open;
+      get_status(stream, s);
+      polls++;
+      if (wr_open > 0 && !s.busy) begin
+        mismatch($sformatf("deep write tracking: stream %0d reads idle with %0d writes open", stream, wr_open));
+        break;
+      end
+    end
+    $display("deep write tracking: %0d status reads, at most %0d writes open", polls, peak);
+    wr_latency = 20;
+    rd_latency = 20;
+    xlat_latency = 4;
+    wait_streams_done('{stream});
+    expect_settled(stream, "after deep write tracking");
+  endtask
+
+  // abort as the last line leaves
+
+  // one-line descriptor whose read data is held until a set number of cycles after the ABORT
+  // write starts, with W held, so that ABORT meets the line at each stage from the read port to
+  // the write queue; a stream that reads IDLE must have no write of it left to come
+  task automatic abort_drain_point(int stream, int region, int point, int delay);
+    desc_t d;
+    ahb_req r;
+    status_t s;
+    logic [31:0] value;
+    longint start;
+    int written;
+    bit idle_seen;
+    string what;
+    what = $sformatf("abort as the line leaves, stream %0d, %0d cycles", stream, delay);
+    if (point % 2 == 0) begin
+      d = make_desc(stream, src_at(region, stream) + point * 'h100 + 'h4, dst_at(region, stream) + point * 'h100 + 'h10, 'h20);
+    end else begin
+      d = make_desc(stream, src_at(region, stream) + point * 'h100 + 'h9, dst_at(region, stream) + point * 'h100, 'h40);
+    end
+    cmd(OP_ENABLE, stream);
+    w_block = 1;
+    rd_latency = 100000;
+    void'(push_desc(d, PARTIAL));
+    start = cyc;
+    while (u_axi_rd.bursts.size() == 0 && cyc - start < 2000) @(posedge core_clk);
+    if (u_axi_rd.bursts.size() != 1) mismatch($sformatf("%s: %0d read bursts open, expected 1", what, u_axi_rd.bursts.size()));
+
+    // ABORT, and the read data a set time after its address phase
+    take_lock();
+    reg_write(REG_STREAM_SEL, stream);
+    r = new();
+    r.write = 1;
+    r.addr = REG_CMD;
+    r.wdata = (stream << 8) | OP_ABORT;
+    ahb_q.push_back(r);
+    while (u_ahb.current != r) @(posedge core_clk);
+    @(negedge core_clk);
+    if (u_axi_rd.bursts.size() > 0) u_axi_rd.bursts[0].due = cyc + delay;
+    while (!r.done) @(posedge fabric_clk);
+    if (r.resp != RESP_OKAY) mismatch($sformatf("%s: ABORT ended with response %0d", what, r.resp));
+
+    // while W is held the stream may not read IDLE with its line still to be written
+    idle_seen = 0;
+    written = 0;
+    for (int i = 0; i < 2 && !idle_seen; i++) begin
+      reg_read(REG_STREAM_STATUS, value);
+      s = decode_status(value);
+      if (s.state == STATE_IDLE) begin
+        idle_seen = 1;
+        written = count_written(d);
+      end
+    end
+    w_block = 0;
+    rd_latency = 4;
+    start = cyc;
+    while (!idle_seen && cyc - start < 3000) begin
+      reg_read(REG_STREAM_STATUS, value);
+      s = decode_status(value);
+      if (s.state != STATE_ABORTING) begin
+        idle_seen = 1;
+        written = count_written(d);
+      end
+    end
+    ahb_lock = 0;
+    if (s.state != STATE_IDLE || s.queued != 0 || s.enabled) mismatch($sformatf("%s: status %s", what, status_text(s)));
+    wait_quiet(16);
+    if (count_written(d) != written) mismatch($sformatf("%s: %0d bytes written after the stream read IDLE", what, count_written(d) - written));
+  endtask
+
+  task automatic abort_drain(int region);
+    int first;
+    int last;
+    int point;
+    first = 3;
+    last = 6;
+    void'($value$plusargs("drain_first=%d", first));
+    void'($value$plusargs("drain_last=%d", last));
+    xlat_latency = 2;
+    point = 0;
+    for (int s = 0; s < num_streams; s++) begin
+      for (int delay = first; delay <= last; delay++) begin
+        abort_drain_point(s, region, point, delay);
+        point++;
+      end
+    end
+    rd_latency = 30;
+    xlat_latency = 4;
+  endtask
+
   task automatic review_ordering();
     port_log_on = 1;
     w_ready_pct = 100;

@@ -823,6 +823,7 @@
     error_while_aborting(5);
     rd_latency = 120;
     for (int s = 0; s < num_streams; s++) abort_in_flight(s);
+    abort_drain(59);
     rd_latency = 30;
     for (int s = 0; s < num_streams; s++) abort_in_translation(s);
     abort_held(7);
@@ -1357,6 +1358,7 @@
     enable_while_aborting(6);
     head_tags();
     write_tracking();
+    deep_write_tracking(9, 31);
 
     // a descriptor for a stream number that is not built
     if (num_streams < 32) begin

@@ -1,0 +1,187 @@
+Mutant survivors
+================
+
+The sign-off mutants check draws 30 mutants over the whole design and 20 more in control logic, and runs the twelve bench runs on a copy of the netlist that carries all of them, one chosen per run.
+The run before this record caught 23 of the 30 against a bar of 26, and 17 of the 20 against a bar of 14.
+Each survivor below was run again on that mutated netlist with the bench as it now stands, and on the RTL with no mutant.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Now
+     - Observed by
+   * - 0
+     - ``dru_held`` arrival match, bit 33 of the line address stuck at 0 for entry 25 (stream 12)
+     - caught
+     - ``+test=ordering``, held lines in frames with the upper address bits all ones: ``held line at pa 0xffffffffcef80 of stream 12 written 2 times, expected once``
+   * - 26
+     - ``dru_wr_issue`` own busy term of one tracking run stuck at 0
+     - caught
+     - ``+test=registers``, one-line writes of sixteen streams in turn: ``write tracking batch 23: stream 14 reads idle with a write response due``
+   * - 30
+     - ``dru_stream_table`` flush busy of stream 12 taken from the flush handshake of stream 14
+     - not judged
+     - ``+test=errors``, ABORT as the last line leaves (below); the RTL fails the same case
+   * - 105
+     - ``dru_wr_issue`` limit of 128 outstanding writes stuck open (control draw)
+     - caught
+     - ``+test=registers``, deep write tracking (below): ``deep write tracking: stream 9 reads idle with 235 writes open``
+   * - 11
+     - ``dru_sched`` exclusion of the stream in the output register dropped for stream 14
+     - survives
+     - none at the ports
+   * - 13
+     - ``dru_ckpt`` clock enable terms inverted
+     - survives
+     - none at the ports
+   * - 7, 19, 108
+     - root clock gate enables held open
+     - survive
+     - none at the ports
+
+Mutants 0 and 26 are caught by cases that the bench gained after that run, in frames with the upper address bits set and in the write tracking of sixteen streams.
+
+Mutant 11 lets the scheduler choose stream 14 again in the cycle in which the splitter takes it, when no other stream is a candidate.
+The splitter checks the stream's eligibility again when it takes the choice, so the only effect is that a lone stream 14 forms its next chunk one cycle sooner.
+Mutants 13, 7, 19 and 108 open a root clock gate in cycles in which it would be closed.
+For the checkpoint enable (13) the terms that the inversion removes are covered by the stream table and the fault handler, which are busy in every cycle in which they drive a checkpoint access, so the gate is never closed when a register behind it must change.
+The command and status read times that ``+test=reset_sweep`` prints (21 and 23 core cycles) are the same with mutant 13 or 11 as without.
+Neither difference is one that the interface specification defines, so the bench does not test for it.
+
+New cases
+---------
+
+ABORT as the last line leaves (``+test=errors``).
+A stream gets a one-line descriptor whose read burst is held by the read model.
+The ABORT write is started, and the burst's data is returned a set number of core cycles (3 to 6) after its address phase, with W held low, so that the ABORT takes effect as the line leaves the aligner.
+STREAM_STATUS is read twice with W still held, W is released, and the stream is polled until it leaves ABORTING.
+No byte of the descriptor may be written after the stream read IDLE.
+Every stream is swept, with a partial line and a full line on alternate points.
+
+On the RTL 23 of the 64 points fail, the first of them::
+
+   %Error: 10094000: abort as the line leaves, stream 0, 6 cycles: 64 bytes written after the stream read IDLE
+
+A wider sweep of 0 to 23 cycles failed at most points from 3 cycles on, with partial and full lines alike, and passed at 0 to 2, where the line reaches the write queue before the ABORT takes effect.
+A stream in ABORTING is drained once its chunk count is zero and neither its flush nor its registered write-busy flag is set.
+The chunk count drops two cycles after the aligner sends the last line, while the write-busy flag shows that line only three cycles after, so when the stream has no other line or write outstanding it reads IDLE with the line still to be written.
+The flush handshake term that mutant 30 removes for stream 12 covers one cycle of this gap, so that mutant can be judged only once the drain condition of ABORTING covers a line between the aligner and the write queue.
+
+Deep write tracking (``+test=registers``).
+One stream copies six aligned pages at line rate with a write latency of 700 cycles, far above the stated 100, so that more writes are due than the block can track.
+STREAM_STATUS is read throughout, and the stream must read busy (bit 12) whenever writes are open before and after the read.
+On the RTL the run passes, with at most 128 writes open::
+
+   deep write tracking: 66 status reads, at most 128 writes open
+
+Run times
+---------
+
+Wall time of each run in seconds, on the plain RTL bench and on the mutated netlist with no mutant chosen, before and after these cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL before
+     - RTL after
+     - Mutated before
+     - Mutated after
+   * - full_load
+     - 0.63
+     - 0.62
+     - 0.60
+     - 0.59
+   * - quarter_load
+     - 0.44
+     - 0.43
+     - 0.42
+     - 0.39
+   * - idle
+     - 0.03
+     - 0.03
+     - 0.06
+     - 0.07
+   * - faults
+     - 0.66
+     - 0.64
+     - 0.44
+     - 0.62
+   * - ordering
+     - 0.34
+     - 0.34
+     - 0.33
+     - 0.33
+   * - prq_backpressure
+     - 0.09
+     - 0.08
+     - 0.09
+     - 0.10
+   * - errors
+     - 0.65
+     - 0.76
+     - 0.69
+     - 0.86
+   * - resets
+     - 0.81
+     - 0.81
+     - 0.85
+     - 0.86
+   * - reset_sweep
+     - 0.59
+     - 0.53
+     - 0.86
+     - 0.92
+   * - registers
+     - 1.20
+     - 1.04
+     - 1.03
+     - 1.05
+   * - mixed, seed 1
+     - 0.54
+     - 0.50
+     - 0.49
+     - 0.53
+   * - mixed, seed 2
+     - 0.39
+     - 0.49
+     - 0.44
+     - 0.48
+   * - all twelve
+     - 6.4
+     - 6.3
+     - 6.3
+     - 6.8
+
+Simulated time grows only in two runs: ``errors`` from 18 to 30 us against its 40 us watchdog, and ``registers`` from 46 to 48 us against 100 us.
+The times were taken one run at a time on a loaded machine, so differences of 0.1 s between columns are noise.
+No run is long without a reason, and none was shortened: ``reset_sweep`` spends its 116 us of simulated time on one reset point per cycle of a command, a status read and a RESUME, and ``registers`` spends most of its 48 us on the 32 batches of write tracking that put every stream in every tracking place, both at about 1 s of wall time.
+
+Results on the mutated netlist
+------------------------------
+
+With every mutant of both draws run through the nine runs that pass on the RTL, the survivors are 7, 11, 13, 19 and 30 of the draw over all modules, 102 and 108 of the control draw, and 15, 22 and 100, which ``+test=faults`` and ``+test=errors`` caught before.
+Mutant 16 was set aside by the check.
+With mutant 30 the ABORT sweep fails at one more point, stream 12 at 3 cycles, which passes without it::
+
+   without:  ... 11:4 11:6 12:6 13:6 14:4 14:6 15:6
+   with 30:  ... 11:4 11:6 12:3 12:6 13:4 13:5 13:6 14:6 15:6
+
+Once 15, 22 and 100 are caught again, the draw over all modules gives 25 of 30, and 26 with mutant 30, and the control draw 18 of 20.
+
+Not checked
+-----------
+
+Three runs fail on the RTL with no mutant: ``+test=faults`` and ``+test=prq_backpressure`` on the faults that their cases were written for, and ``+test=errors`` on the ABORT sweep above.
+On the mutated netlist with no mutant ``+test=errors`` also stops a stream in ABORTING::
+
+   %Error: 17695000: after an abort with a held line in flight: stream 7 status state 5 queued 0 enabled 0 error 0 kind 0 resume 0 stop 0 busy 1 head 0x0000
+
+The same case passes on the RTL.
+Until these pass, no mutant can be counted as caught by those three runs, and the counts above rest on the earlier verdicts for 15, 22 and 100.
+Mutant 30 can be judged only after the drain condition of ABORTING is fixed, and a fix that moves the ABORT's timing can move the point at which it shows.
