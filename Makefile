@@ -9,7 +9,7 @@ include mk/handoff.mk
 SIGNOFF_CONFIG := signoff/dru.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-bench ci-mutants ci-early bench signoff check-floorplan check-floorplan-case picture picture-routed
+.PHONY: ci ci-bench ci-mutants ci-early bench signoff check-floorplan check-floorplan-case picture picture-routed bump-sources
 
 # continuous integration: the README's test command
 ci: ci-bench ci-mutants ci-flow eq ci-early check-floorplan check-floorplan-case checks check-cases power-case ir-map-case check-views check-views-case
@@ -51,6 +51,10 @@ FINAL_STAGE ?= 12_eco
 picture-routed: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/$(FINAL_STAGE).def LAYOUT_PNG=doc/layout_routed.png \
 	  openroad -no_init -exit scripts/routed_picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
+
+# feed points of the bump pads on the grid's M9 straps, for [power] in the sign-off configuration
+bump-sources: $(FLOW_DIR)/3_pdn.odb
+	python3 scripts/bump_sources.py --def $(FLOW_DIR)/3_pdn.def
 
 # layout and congestion pictures for the documents, outside CI
 picture: $(FLOW_DIR)/9_groute.odb

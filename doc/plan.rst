@@ -505,14 +505,66 @@ An SRAM is enabled only in a cycle in which it is read or written, and the testb
    ``u_desc_cache`` | a row written by the intake, a row read by the splitter
    ``u_ckpt_count``, ``u_ckpt_dptr``, ``u_ckpt_poff`` | the write at a pause, the read for a checkpoint register
 
-The grid has M1 and M2 rails, straps on M5, M6 and M7 kept sparse for routing, and M8 and M9 meshes with 1.6 um straps.
-Bumps are on a 50 um pitch at 25 + 50 k um in both directions from the block's corner, VDD and VSS alternating in a checkerboard, about 20 over the block.
-M9 runs a VDD and a VSS strap under every bump column, so that each bump lands on its own net.
-Every macro gets a grid over its M4 pins.
-A two-port macro draws 5 mW on about 100 um\ :sup:`2`, so each of them and 5 um around it get a dense local grid (M5 every 1 um, M6 and M7 every 2 um) with stacked vias to M8.
-For IR each single-port SRAM counts 4 mW and each two-port SRAM 5 mW, 48 mW in all (an estimate, since the macros' views are typical only).
-The limit of 3% at 1.25 times full-load power becomes 2.4% (16.8 mV at the nominal 0.7 V) at the full-load power that sign-off computes, because a static drop scales with current.
-Strap pitches start at four straps per bump pitch on M8 and M9 and are set from the IR map.
+Power grid
+~~~~~~~~~~
+
+Supply comes from bumps on a 50 um pitch at (12.5 + 50 i, 10 + 50 j) um from the die's lower left corner, VDD and VSS alternating as on a checkerboard with VDD at the first, 20 over the block.
+Each bump lands on a 25 um square pad, half the pitch.
+This offset puts a bump row along the south edge, where the checkpoint macros stand, a bump column over the staging column (x = 162.5) and one beside the held-line mask macro (x = 112.5).
+
+For IR each single-port SRAM counts 4 mW and each two-port SRAM 5 mW on top of its own Liberty power, 48 mW in all.
+Full load in the sign-off power run is then 117.4 mW, 87.1 mW of it in the SRAMs (an estimate, since the macros' views are typical only), which is 168 mA on each rail at 0.7 V and 16.8 mA a bump on average.
+The limit of 3% at 1.25 times full-load power becomes 2.4% (16.8 mV) at the full-load power that sign-off computes, because a static drop scales with current.
+
+.. csv-table:: Full-load current by region, from the sign-off power run's instances
+   :header: "Region", "Power (mW)", "Current (mA)", "Density (uA/um2)"
+   :delim: |
+
+   checkpoint macros, three 32x46 two-port | 30.2 | 43.2 | 141 (14.4 mA each on 102 um2)
+   staging macros, four 64x256 | 26.8 | 38.3 | 6.2
+   held-line macros, two 64x256 and one 64x64 two-port | 23.0 | 32.9 | 6.0 to 61
+   descriptor cache | 7.0 | 10.0 | 7.1
+   datapath spine cells, x 110.7 to 146.7 | 13.9 | 19.9 | 2.2
+   other standard cells | 16.4 | 23.4 | 1.0
+   total | 117.4 | 167.7 |
+
+The checkpoint macros are the hot spot: a third of the block's SRAM current on 300 um2.
+Each stands on the south edge halfway between a VDD and a VSS bump of the first row (centres at x = 37.5, 87.5 and 137.5), so that each draws on a bump pair of its own, 25 um away, rather than three macros on one pair.
+
+.. csv-table:: Drop budget at full load
+   :header: "Part", "Budget (mV)", "Estimate at the worst place (mV)"
+   :delim: |
+
+   bump feed, from the pad over the M9 straps under it | 1.0 | under 0.5
+   M8 and M9 mesh between pads | 6.0 | 1.7 for the even load, 3 more beside a checkpoint macro
+   M5 to M7 straps and their vias from M8 | 5.0 | 3 to 4 in a checkpoint macro's local grid
+   M1 and M2 rails, via stacks to M5, macro pins on M4 | 3.0 | 1.3 into a checkpoint macro, 0.4 on the spine's rails
+   margin | 1.8 |
+   total | 16.8 (2.4%) |
+
+M8 and M9 are as resistive as M7 (0.4 ohm a square in sign-off), so their straps are the widest that the kit allows (2 um) at its least spacing for that width (1 um), VDD and VSS alternating every 3 um.
+Each rail then has a third of each layer, 1.2 ohm a square.
+A mesh loaded evenly and fed by pads of equivalent radius a, one pad per area A of the rail, drops about I R / 2π (ln(r/a) − 1/2) between pads, with r = √(A/π).
+With I = 16.8 mA, A = 5,000 um\ :sup:`2` (r = 40 um) and a = 14 um, that is 1.7 mV.
+A checkpoint macro 25 um from each of its bumps adds I R / 2π ln(25/a) from each side, doubled at the die's edge, about 3 mV for its 14.4 mA.
+The same sum for one feed point a bump (a = 0.8 um) gives about 20 mV in M8 and M9 alone, which is why the pads are modelled.
+Over a checkpoint macro the local grid takes the 14.4 mA down through 9 V7 arrays, 24 V6 and 48 V5 vias (3.2 mV in the cuts), and into the eleven M4 pins through 66 two-cut V4 vias of 11.8 ohm a cut (1.3 mV).
+In the spine (2.2 uA/um\ :sup:`2`) a VDD rail carries 1.2 uA a micron, and with M5 every 5.4 um for each net it runs at most 2.7 um to a via stack of 46 ohm, about 0.4 mV in all.
+
+.. csv-table:: Supply straps (width and pitch for each net, in um)
+   :header: "Layer", "Core", "Single-port SRAMs", "Two-port SRAMs and 4 um around"
+   :delim: |
+
+   M1, M2 | 0.018 rails, 0.54 | | 
+   M5 | 0.12, 5.4 | 0.12, 2.7 | 0.12, 1.0
+   M6 | 0.288, 10.8 | 0.288, 5.4 | 0.288, 2.0
+   M7 | 0.544, 10.8 | 0.544, 5.4 | 0.288, 2.0
+   M8, M9 | 2.0, 6.0 | core | core
+
+Every crossing of two straps of one net from M5 up has a via array, with the cut pitches that the kit's spacing rules need above M6.
+The core's straps take 7% of the M5 and M6 tracks and 12% of the M7 tracks.
+The block's supply pins are its M9 straps.
+Sign-off reads 1.80% on VDD and 1.83% on VSS at full load, both at checkpoint macros, and Archivolt-DRU static IR drop gives the map at 1.25 times full load.
 
 Verification
 ------------

@@ -129,10 +129,14 @@ lassign [macro_size fakeram_256x128] cache_width cache_height
 set intake_width 24.0
 place_at [find_macro fakeram_256x128 u_desc_cache] [expr {$core_x0 + $intake_width}] [expr {$core_y1 - $cache_height}] R0 $single_port_halo
 
-# checkpoint macros along the south edge, below the buses, with the fault handler in the channels between them
+# A checkpoint macro draws 10 mW for IR on 100 um2. Each stands on the south edge halfway between a VDD and a
+# VSS bump of the first row, which runs every 50 um from x = 12.5 um, so that no two share a bump pair.
+set bump_pitch 50.0
+set bump_x0 12.5
 lassign [macro_size fakeregfile_32x46] ckpt_width ckpt_height
-foreach name {u_ckpt_count u_ckpt_dptr u_ckpt_poff} share {0.40 0.48 0.56} {
-  place_at [find_macro fakeregfile_32x46 $name] [expr {$core_x0 + $share * $core_width}] $core_y0 R0 $two_port_halo
+foreach name {u_ckpt_count u_ckpt_dptr u_ckpt_poff} column {0 1 2} {
+  set centre [expr {$bump_x0 + ($column + 0.5) * $bump_pitch}]
+  place_at [find_macro fakeregfile_32x46 $name] [expr {$centre - $ckpt_width / 2}] $core_y0 R0 $two_port_halo
 }
 
 # no rows within the halos

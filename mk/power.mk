@@ -1,6 +1,6 @@
 include tools/power.mk
 
-POWER_DIR = $(BUILD)/power
+POWER_DIR = $(BUILD)/power/$(LAYOUT_STAGE)
 IR_DIR = $(BUILD)/ir
 POWER_WORKLOADS := full_load quarter_load idle
 POWER_RATIOS := idle=15 quarter_load=40
@@ -59,7 +59,8 @@ power: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload)/power.txt)
 	  $(foreach workload,$(POWER_WORKLOADS),--workload $(workload) $(POWER_DIR)/$(workload)/run.log $(POWER_DIR)/$(workload)/power.txt) \
 	  > $(POWER_DIR)/power.rpt; status=$$?; cat $(POWER_DIR)/power.rpt; exit $$status
 
-# Reports of a layout whose idle power is a fifth of full load, and whose quarter-load report lost its power table.
+# Reports of a layout whose idle power is a fifth of full load, whose idle clock tree parts miss the timer's Clock
+# row, and whose quarter-load report lost its power table.
 POWER_CASE := tests/cases/power_idle_over
 
 power-case:
@@ -70,41 +71,32 @@ power-case:
 	  cat $(POWER_DIR)/power_idle_over.txt; echo "FAIL: power_table.py passed idle at a fifth of full load"; exit 1; fi
 	@grep 'FAIL power idle/full_load standard cells: 20.0% (at most 15%)' $(POWER_DIR)/power_idle_over.txt
 	@grep 'FAIL power: quarter_load: .* has no Total row of the power report' $(POWER_DIR)/power_idle_over.txt
+	@grep 'FAIL power: idle: clock tree parts add up to 0.400 mW, the Clock row 0.500 mW' $(POWER_DIR)/power_idle_over.txt
 
-# IR map at 1.25 times full-load power, from the sign-off run's drop data once it exists, else from
-# analyze_power_grid on the current layout with the full-load activity and bumps on a 50 um checkerboard.
-SIGNOFF_IR_DIR ?= $(BUILD)/signoff/full/ir
-BUMP_UM ?= 10
+# IR map at 1.25 times full-load power, from the drop files of a sign-off run with the ir check. Static drop is
+# linear in current, so its figures are scaled. The bump lattice and pad size are those of the [power] sources,
+# and the report fails on a feed point that lies on no pad of its net.
+SIGNOFF_RUN ?= $(BUILD)/signoff/full
+IR_FEEDS := signoff/dru.toml
+IR_BUMPS := --bump-origin 12.5,10 --bump-pitch 50 --pad-um 25
 IR_MAP := doc/ir_map.png
+IR_INPUTS = $(SIGNOFF_RUN)/ir/VDD.voltage.csv $(SIGNOFF_RUN)/ir/VSS.voltage.csv $(SIGNOFF_RUN)/layout/final.def
 
-ifneq ($(wildcard $(SIGNOFF_IR_DIR)/VDD.voltage.csv),)
-IR_VOLTAGE_DIR = $(SIGNOFF_IR_DIR)
-IR_FROM = the sign-off run's drop data in $(SIGNOFF_IR_DIR)
-else
-IR_VOLTAGE_DIR = $(IR_DIR)
-IR_FROM = analyze_power_grid on $(LAYOUT_STAGE) with full-load activity, bumps of $(BUMP_UM) um on a 50 um checkerboard at M9
-endif
-
-$(IR_DIR)/VDD.voltage.csv: $(POWER_DIR)/full_load/activity.saif $(LAYOUT_DB) scripts/ir_grid.tcl $(POWER_SCRIPTS) $(POWER_LIMITS)
-	@mkdir -p $(@D)
-	@start=$$(date +%s); \
-	  LAYOUT_DEF=$(LAYOUT_DEF) SPEF=$(POWER_SPEF) SDC_FILE=$(FUNC_SDC) SAIF=$< SAIF_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
-	  LIMITS=$(POWER_LIMITS) IR_DIR=$(IR_DIR) SUPPLY_V=$(SUPPLY_V) BUMP_UM=$(BUMP_UM) \
-	  openroad -no_init -exit scripts/ir_grid.tcl > $(IR_DIR)/ir_grid.log 2>&1 \
-	    || { grep -E 'Error|ERROR' $(IR_DIR)/ir_grid.log | tail -5; rm -f $@; echo "FAIL ir: analyze_power_grid, see $(IR_DIR)/ir_grid.log"; exit 1; }; \
-	  echo "analyze_power_grid in $$(( $$(date +%s) - start )) s"
-
-ir-map: $(IR_VOLTAGE_DIR)/VDD.voltage.csv
+ir-map:
+	@for file in $(IR_INPUTS); do \
+	  [ -f $$file ] || { echo "FAIL ir-map: no $$file; run the sign-off command with the ir check first"; exit 1; }; done
 	@mkdir -p $(IR_DIR)
-	@python3 scripts/ir_report.py --rail VDD=$(IR_VOLTAGE_DIR)/VDD.voltage.csv --rail VSS=$(IR_VOLTAGE_DIR)/VSS.voltage.csv \
-	  --supply $(SUPPLY_V) --limits $(POWER_LIMITS) --source "$(IR_FROM)" --def $(LAYOUT_DEF) --lef $(MACRO_LEFS) \
+	@python3 scripts/ir_report.py --rail VDD=$(SIGNOFF_RUN)/ir/VDD.voltage.csv --rail VSS=$(SIGNOFF_RUN)/ir/VSS.voltage.csv \
+	  --supply $(SUPPLY_V) --limits $(POWER_LIMITS) --source "sign-off run $(SIGNOFF_RUN)" \
+	  --def $(SIGNOFF_RUN)/layout/final.def --lef $(MACRO_LEFS) --feeds $(IR_FEEDS) $(IR_BUMPS) \
 	  --map-data $(IR_DIR)/ir_map.json > $(IR_DIR)/ir.rpt; status=$$?; cat $(IR_DIR)/ir.rpt; \
 	  if [ -f $(IR_DIR)/ir_map.json ]; then \
 	    QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/ir_picture.py -rd data=$(IR_DIR)/ir_map.json -rd out=$(IR_MAP) \
 	      > $(IR_DIR)/ir_picture.log 2>&1 || { tail -5 $(IR_DIR)/ir_picture.log; exit 1; }; echo "map: $(IR_MAP)"; fi; \
 	  exit $$status
 
-# drop data of a layout whose VDD drop is 20 mV at full load, 3.6% at 1.25 times, and whose VSS file is missing
+# Drop data of a layout whose VDD drop is 20 mV at full load, 3.6% at 1.25 times, and whose VSS file is missing.
+# The folder is no sign-off run, so the map must refuse it.
 IR_CASE := tests/cases/ir_over
 
 ir-map-case:
@@ -114,3 +106,6 @@ ir-map-case:
 	  cat $(IR_DIR)/ir_over.txt; echo "FAIL: ir_report.py passed a drop over the limit"; exit 1; fi
 	@grep 'FAIL ir VDD: 3.57% at 1.25 times full load (at most 3.00%' $(IR_DIR)/ir_over.txt
 	@grep 'FAIL ir: VSS: .*No such file' $(IR_DIR)/ir_over.txt
+	@if $(MAKE) --no-print-directory ir-map SIGNOFF_RUN=$(IR_CASE) > $(IR_DIR)/ir_no_run.txt 2>&1; then \
+	  cat $(IR_DIR)/ir_no_run.txt; echo "FAIL: ir-map passed without the sign-off run's drop files"; exit 1; fi
+	@grep 'FAIL ir-map: no $(IR_CASE)/ir/VDD.voltage.csv' $(IR_DIR)/ir_no_run.txt

@@ -98,3 +98,13 @@ Each run has a record of the same name beside this table.
      - n/a
      - n/a
      - n/a
+   * - ``ir-1``, sign-off ``power`` and ``ir``
+     - c7a9154 with the new grid
+     - routed and patched layout, IR 1.80% VDD and 1.83% VSS
+     - +49.4 (extracted)
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0 (router's check)
+     - 76,076
+     - 25,038

@@ -13,6 +13,8 @@ top = layout.create_cell("ir_map")
 die = drop_map["die"]
 step = drop_map["step"]
 limit = drop_map["limit_pct"] / 100.0 * drop_map["supply"]
+width = die[2] - die[0]
+gap = 30.0
 
 # blue to red in equal steps up to the limit, dark red above it
 levels = 10
@@ -24,52 +26,74 @@ for level in range(levels):
     green = int(255 * (1 - abs(2 * share - 1)))
     colours.append((red << 16) | (green << 8) | blue)
 colours.append(0x7f0000)
-
 shapes = [layout.layer(level + 1, 0) for level in range(len(colours))]
-for i, j, drop in drop_map["bins"]:
-    level = len(colours) - 1 if drop > limit else min(levels - 1, int(levels * drop / limit))
-    box = pya.DBox(die[0] + i * step, die[1] + j * step, die[0] + (i + 1) * step, die[1] + (j + 1) * step)
-    top.shapes(shapes[level]).insert(box)
 
 outline = layout.layer(100, 0)
-top.shapes(outline).insert(pya.DPath([pya.DPoint(die[0], die[1]), pya.DPoint(die[2], die[1]), pya.DPoint(die[2], die[3]),
-                                      pya.DPoint(die[0], die[3]), pya.DPoint(die[0], die[1])], 0.6))
 macros = layout.layer(101, 0)
 labels = layout.layer(102, 0)
-for macro in drop_map["macros"]:
-    x0, y0, x1, y1 = macro["box"]
-    top.shapes(macros).insert(pya.DPath([pya.DPoint(x0, y0), pya.DPoint(x1, y0), pya.DPoint(x1, y1), pya.DPoint(x0, y1),
-                                         pya.DPoint(x0, y0)], 0.5))
-    short = macro["name"].split(".")[1] if "." in macro["name"] else macro["name"]
-    short = short.removeprefix("u_")
-    label = pya.DText(short, pya.DTrans(pya.DTrans.R90 if x1 - x0 < 20 else pya.DTrans.R0, pya.DVector((x0 + x1) / 2, (y0 + y1) / 2)))
-    label.size = min(3.0, 0.9 * max(x1 - x0, y1 - y0) / len(short))
-    label.halign = pya.DText.HAlignCenter
-    label.valign = pya.DText.VAlignCenter
-    top.shapes(labels).insert(label)
-
-# worst point
-x, y, drop = drop_map["worst"]
-top.shapes(labels).insert(pya.DBox(x - 1.5, y - 1.5, x + 1.5, y + 1.5))
-mark = pya.DText(f"worst {1e3 * drop:.1f} mV", pya.DTrans(pya.DVector(x + 4, y + 8)))
-mark.size = 3.0
-top.shapes(labels).insert(mark)
-
-# scale beside the die, one box a level, labelled in mV at the judged power
 scale = layout.layer(103, 0)
-left = die[2] + 8
+own_pads = layout.layer(104, 0)
+other_pads = layout.layer(105, 0)
+feeds = layout.layer(106, 0)
+
+
+def frame(layer, x0, y0, x1, y1, width):
+    top.shapes(layer).insert(pya.DPath([pya.DPoint(x0, y0), pya.DPoint(x1, y0), pya.DPoint(x1, y1), pya.DPoint(x0, y1),
+                                        pya.DPoint(x0, y0)], width))
+
+
+def text(layer, string, x, y, size, rotate=False):
+    label = pya.DText(string, pya.DTrans(pya.DTrans.R90 if rotate else pya.DTrans.R0, pya.DVector(x, y)))
+    label.size = size
+    top.shapes(layer).insert(label)
+    return label
+
+
+# one panel a rail, side by side
+for panel, rail in enumerate(drop_map["rails"]):
+    dx = panel * (width + gap)
+    for i, j, drop in rail["bins"]:
+        level = len(colours) - 1 if drop > limit else min(levels - 1, int(levels * drop / limit))
+        top.shapes(shapes[level]).insert(pya.DBox(dx + die[0] + i * step, die[1] + j * step,
+                                                  dx + die[0] + (i + 1) * step, die[1] + (j + 1) * step))
+    frame(outline, dx + die[0], die[1], dx + die[2], die[3], 0.6)
+    for macro, drop in zip(drop_map["macros"], rail["macros"]):
+        x0, y0, x1, y1 = macro["box"]
+        level = len(colours) - 1 if drop > limit else min(levels - 1, int(levels * drop / limit))
+        top.shapes(shapes[level]).insert(pya.DBox(dx + x0, y0, dx + x1, y1))
+        frame(macros, dx + x0, y0, dx + x1, y1, 0.4)
+        short = macro["name"].split(".")[1] if "." in macro["name"] else macro["name"]
+        short = short.removeprefix("u_")
+        label = text(labels, short, dx + (x0 + x1) / 2, (y0 + y1) / 2, min(3.0, 0.9 * max(x1 - x0, y1 - y0) / len(short)),
+                     x1 - x0 < 20)
+        label.halign = pya.DText.HAlignCenter
+        label.valign = pya.DText.VAlignCenter
+    for pad in drop_map["pads"]:
+        x0, y0, x1, y1 = pad["box"]
+        frame(own_pads if pad["net"] == rail["net"] else other_pads, dx + x0, y0, dx + x1, y1, 0.8)
+    for x, y in rail["feeds"]:
+        top.shapes(feeds).insert(pya.DBox(dx + x - 0.6, y - 0.6, dx + x + 0.6, y + 0.6))
+    x, y, drop = rail["worst"]
+    frame(labels, dx + x - 2, y - 2, dx + x + 2, y + 2, 0.5)
+    text(labels, f"worst {1e3 * drop:.1f} mV", dx + x + 3, y + 4, 3.0)
+    text(scale, f"{rail['net']}, {rail['verdict']}", dx + die[0], die[3] + 3, 4.0)
+
+# scale beside the panels, one box a level, labelled in mV at the judged power
+left = die[2] + (len(drop_map["rails"]) - 1) * (width + gap) + 8
 height = (die[3] - die[1]) / (len(colours) + 2)
 for level in range(len(colours)):
     bottom = die[1] + level * height
     top.shapes(shapes[level]).insert(pya.DBox(left, bottom, left + 8, bottom + height))
-    text = f"> {1e3 * limit:.1f} mV" if level == levels else f"{1e3 * limit * level / levels:.1f} mV"
-    top.shapes(scale).insert(pya.DText(text, pya.DTrans(pya.DVector(left + 10, bottom + height / 2))))
-title = (f"{drop_map['net']} static drop at {drop_map['scale']:g} x full load, limit {1e3 * limit:.1f} mV "
-         f"({drop_map['limit_pct']:.1f}%)")
-top.shapes(scale).insert(pya.DText(title, pya.DTrans(pya.DVector(die[0], die[3] + 7))))
-origin = pya.DText(f"from {drop_map['source']}", pya.DTrans(pya.DVector(die[0], die[3] + 2)))
-origin.size = 2.6
-top.shapes(scale).insert(origin)
+    string = f"> {1e3 * limit:.1f} mV" if level == levels else f"{1e3 * limit * level / levels:.1f} mV"
+    top.shapes(scale).insert(pya.DText(string, pya.DTrans(pya.DVector(left + 10, bottom + height / 2))))
+frame(own_pads, left, die[1] + (len(colours) + 0.3) * height, left + 8, die[1] + (len(colours) + 1.1) * height, 0.8)
+text(scale, "bump pad of the rail", left + 10, die[1] + (len(colours) + 0.7) * height, 3.0)
+frame(other_pads, left, die[1] + (len(colours) + 1.3) * height, left + 8, die[1] + (len(colours) + 2.1) * height, 0.8)
+text(scale, "pad of the other rail", left + 10, die[1] + (len(colours) + 1.7) * height, 3.0)
+title = (f"static drop at {drop_map['scale']:g} x full load, limit {1e3 * limit:.1f} mV ({drop_map['limit_pct']:.1f}%), "
+         f"{drop_map['pad_um']:g} um pads, feed points as dots")
+text(scale, title, die[0], die[3] + 13, 3.4)
+text(scale, f"from {drop_map['source']}", die[0], die[3] + 9, 2.6)
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -89,14 +113,16 @@ for level, colour in enumerate(colours):
     node.dither_pattern = 0
     node.width = 0
     view.insert_layer(view.end_layers(), node)
-for source, colour, width in (("100/0", 0x000000, 2), ("101/0", 0x000000, 1), ("102/0", 0x000000, 1), ("103/0", 0x000000, 1)):
+for source, colour, width_px in (("100/0", 0x000000, 2), ("101/0", 0x000000, 1), ("102/0", 0x000000, 1),
+                                 ("103/0", 0x000000, 1), ("104/0", 0x000000, 2), ("105/0", 0x808080, 1),
+                                 ("106/0", 0x000000, 1)):
     node = pya.LayerPropertiesNode()
     node.source = source
     node.fill_color = colour
     node.frame_color = colour
-    node.dither_pattern = 1
-    node.width = width
+    node.dither_pattern = 1 if source != "106/0" else 0
+    node.width = width_px
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
-view.zoom_box(pya.DBox(die[0] - 5, die[1] - 5, die[2] + 75, die[3] + 14))
-view.save_image(out, 800, 860)
+view.zoom_box(pya.DBox(die[0] - 5, die[1] - 5, left + 75, die[3] + 17))
+view.save_image(out, 1400, 900)

@@ -4,7 +4,8 @@ import re
 import sys
 import tomllib
 
-REPORT_ROWS = ("Total", "Macro", "Pad", "Clock")
+REPORT_ROWS = ("Total", "Sequential", "Combinational", "Clock", "Macro", "Pad")
+TREE_PARTS = ("buffers", "gates")
 
 
 class Missing(Exception):
@@ -39,6 +40,7 @@ def read_report(path):
         return match
 
     report = {"path": path}
+    report["setting"] = tuple(find(rf"^{key} (.*)$", key).group(1).strip() for key in ("layout", "parasitics", "clocks"))
     report["duration_ns"] = float(find(r"^duration_ns ([0-9.]+)", "duration").group(1))
     nets = find(r"^nets (\d+) with activity, (\d+) without", "count of nets with activity")
     report["nets"] = (int(nets.group(1)), int(nets.group(2)))
@@ -48,6 +50,10 @@ def read_report(path):
     for row in REPORT_ROWS:
         match = find(rf"^{row}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", f"{row} row of the power report")
         report["rows"][row] = [1e3 * float(value) for value in match.groups()]
+    report["tree"] = {}
+    for part in TREE_PARTS:
+        match = find(rf"^clock_tree {part} (\d+) (\S+) (\S+) (\S+)\s*$", f"clock_tree {part} line")
+        report["tree"][part] = [int(match.group(1))] + [1e3 * float(value) for value in match.groups()[1:]]
     report["macros"] = []
     for line in re.findall(r"^macro (.*)$", text, re.M):
         name, cell, *fields = line.split()
@@ -115,6 +121,13 @@ def main():
             failures.append(f"{name}: {report['nets'][1]} nets have no activity record")
         rows = report["rows"]
         standard = rows["Total"][3] - rows["Macro"][3] - rows["Pad"][3]
+        tree = report["tree"]
+        parts = dict(buffers=tree["buffers"][1] + tree["buffers"][3], gates=tree["gates"][1] + tree["gates"][3],
+                     nets=tree["buffers"][2] + tree["gates"][2])
+        clock = rows["Clock"][3]
+        if abs(sum(parts.values()) - clock) > max(0.01 * clock, 1e-3):
+            failures.append(f"{name}: clock tree parts add up to {sum(parts.values()):.3f} mW, "
+                            f"the Clock row {clock:.3f} mW")
         sram = 0.0
         shares = {}
         for macro, cell, enables in report["macros"]:
@@ -125,18 +138,34 @@ def main():
             shares[macro] = (cell, share)
             sram += macro_mw[cell] * (1.0 if share is None else share)
         results[name] = dict(window=window, simulated=simulated, standard=standard, sram=sram, shares=shares,
-                             liberty=rows["Macro"][3], clock=rows["Clock"][3], report=report)
+                             registers=rows["Sequential"][3], logic=rows["Combinational"][3], clock=clock,
+                             parts=parts, liberty=rows["Macro"][3], report=report)
+
+    settings = {result["report"]["setting"] for result in results.values()}
+    if len(settings) > 1:
+        failures.append("the workloads were measured on different layouts: "
+                        + "; ".join(", ".join(setting) for setting in sorted(settings)))
 
     # workloads
-    print("Workload power at TT, standard cells from the layout's netlist and its simulated activity.")
-    print("SRAM figures are estimates: locked [power] macro_mw scaled by each macro's enabled share of the window.")
+    for layout, parasitics, clocks in sorted(settings):
+        print(f"Workload power at TT on {layout}, parasitics {parasitics}, clocks {clocks}.")
+    print("Standard cells from the layout's netlist and its simulated activity, in mW.")
     print()
-    print(f"{'workload':<14}{'window ns':>18}{'pins simulated':>16}{'std cells mW':>14}"
-          f"{'SRAM mW (est.)':>16}{'total mW (est.)':>17}")
+    print(f"{'workload':<14}{'window ns':>12}{'pins sim.':>11}{'registers':>11}{'logic':>9}"
+          f"{'clk bufs':>10}{'clk gates':>11}{'clk nets':>10}{'clk tree':>10}{'std cells':>11}")
     for name, result in results.items():
         window = f"{result['window'][0]}-{result['window'][1]}"
-        print(f"{name:<14}{window:>18}{result['simulated']:>15.1f}%{result['standard']:>14.3f}"
-              f"{result['sram']:>16.3f}{result['standard'] + result['sram']:>17.3f}")
+        parts = result["parts"]
+        print(f"{name:<14}{window:>12}{result['simulated']:>10.1f}%{result['registers']:>11.3f}{result['logic']:>9.3f}"
+              f"{parts['buffers']:>10.3f}{parts['gates']:>11.3f}{parts['nets']:>10.3f}{result['clock']:>10.3f}"
+              f"{result['standard']:>11.3f}")
+    print()
+    print("SRAM estimates in mW: the macros' typical views, and the locked [power] macro_mw scaled by each")
+    print("macro's enabled share of the window. The total takes the second.")
+    print()
+    print(f"{'workload':<14}{'typical views':>15}{'macro_mw x share':>18}{'total':>10}")
+    for name, result in results.items():
+        print(f"{name:<14}{result['liberty']:>15.3f}{result['sram']:>18.3f}{result['standard'] + result['sram']:>10.3f}")
     print()
 
     # macro enables
@@ -158,9 +187,7 @@ def main():
         counted = [name for name, result in results.items() if any(share is None for _, share in result["shares"].values())]
         if counted:
             print(f"note: macros without a simulated enable in {', '.join(counted)} are counted every cycle")
-    if results:
-        liberty = ", ".join(f"{result['liberty']:.2f} mW in {name}" for name, result in results.items())
-        print(f"note: the macros' typical Liberty gives {liberty}, left out of both columns")
+            print()
 
     # ratios on standard-cell power
     reference = results.get(args.reference)

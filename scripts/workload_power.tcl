@@ -21,7 +21,9 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts $out "pins $origins"
 
-# share of the window in which each macro enable is high
+# Share of the window in which each macro enable is high, and the macro's power by its typical view in W
+# (internal, switching, leakage).
+set scene [sta::cmd_scene]
 foreach inst [get_cells *] {
   set cell [get_property $inst ref_name]
   if {$cell ni $macro_masters} continue
@@ -33,9 +35,35 @@ foreach inst [get_cells *] {
     lappend fields $pin [format %.4f $duty] $origin
   }
   puts $out "macro $name $cell $fields"
+  puts $out [format "macro_power %s %.5e %.5e %.5e" $name {*}[lrange [sta::instance_power $inst $scene] 0 2]]
 }
 
 with_output_to_variable summary { report_power -digits 5 }
 puts $out [string trim $summary]
+
+# Clock tree by part. The timer's Clock group holds the cells whose outputs all carry a clock, and a cell's
+# switching power is that of the net that it drives, so the clock nets are the switching power of the group.
+set parts {buffers {BUF* HB* INV* CKINV*} gates ICG*}
+foreach {part patterns} $parts {
+  set sums {0 0 0}
+  set count 0
+  foreach pattern $patterns {
+    foreach inst [get_cells -quiet -filter "ref_name =~ $pattern" *] {
+      set outputs [get_pins -of_objects $inst -filter "direction == output"]
+      if {[llength $outputs] == 0} continue
+      set clocked 1
+      foreach pin $outputs {
+        if {![sta::is_clock $pin]} {
+          set clocked 0
+          break
+        }
+      }
+      if {!$clocked} continue
+      set sums [lmap sum $sums value [lrange [sta::instance_power $inst $scene] 0 2] { expr {$sum + $value} }]
+      incr count
+    }
+  }
+  puts $out [format "clock_tree %s %d %.5e %.5e %.5e" $part $count {*}$sums]
+}
 close $out
 puts $summary
