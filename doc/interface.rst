@@ -274,6 +274,7 @@ Commands
 ENABLE lets the scheduler run the stream's descriptors; DISABLE stops it from issuing further chunks, and chunks already issued complete.
 FLUSH writes the stream's held lines with their strobes and leaves it running.
 ABORT discards the stream's queued descriptors, lets its issued chunks complete, writes its held lines, clears its stop byte, pending resume and error, disables it, and leaves it IDLE.
+The stream reads ABORTING until all of this is done and its error page request, if it has one, has been transferred, and for as long as ``prq_valid`` offers a page request of the stream.
 Descriptors accepted after the ABORT took effect are kept and run after the next ENABLE.
 ABORT wins over a pending RESUME.
 A command that names a stream of ``NUM_STREAMS`` or more is ignored.

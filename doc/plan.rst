@@ -166,7 +166,9 @@ An entry keeps the chunk, its stream, the two virtual page numbers, the head des
 Responses enter a two-entry skid buffer, and ``xlat_rsp_ready`` is high while it has a free entry.
 A response without a fault writes its physical page number into its entry's side.
 The oldest entry is offered on the chunk interface once both its sides are translated, with the physical addresses formed from the page numbers and the page offsets.
-An oldest entry whose chunk starts at or beyond its stream's stop byte, or whose stream is in ERROR or ABORTING, is dropped instead of issued.
+An oldest entry whose chunk starts at or beyond its stream's stop byte, or whose stream is in ERROR or ABORTING, is dropped instead of issued, without waiting for its responses.
+A fault that arrives after its entry has been dropped still counts while the stream stays in RUN or STOPPING, where it can only equal the stop byte, so a fault on the chunk's other page that arrives before the pause is reported with the first.
+Once the stream has left RUN and STOPPING such a response only marks its tag as returned, because after a pause, ABORT or error a new chunk can start at that byte.
 An entry is freed once its chunk has issued or been dropped and neither of its tags is waiting for a response or holds a fault queue entry.
 
 Read issue and read staging
@@ -326,7 +328,8 @@ Chunks already issued run on and their writes complete, and the held lines stay 
 FLUSH sends a flush for the stream and changes nothing else.
 
 ABORT moves the stream to ABORTING, discards its queued descriptors, clears the enabled bit, stop byte, resume-pending and error bits, and lets the chunk table drop its unissued chunks.
-When its count of issued chunks is zero, the stream table sends a flush, and once ``wr_busy`` is low the stream enters IDLE.
+When its count of issued chunks is zero, the stream table sends a flush.
+The stream enters IDLE once ``wr_busy`` is low, the chunk table holds none of its chunks, and neither its pending-error bit nor the output register holds a page request of the stream.
 Descriptors taken after the ABORT are queued as usual.
 
 Protocol rules from the models

@@ -140,6 +140,7 @@ module dru
   // stream table
   logic stream_table_cmd_ready;
   logic [NUM_STREAMS-1:0] kill;
+  logic [NUM_STREAMS-1:0] running;
   logic [NUM_STREAMS-1:0] error_raise;
   logic [NUM_STREAMS-1:0][1:0] error_raise_kind;
   logic flush_valid;
@@ -232,6 +233,7 @@ module dru
   logic [STREAM_INDEX_BITS-1:0] ckpt_write_stream;
   logic [17:0] dptr_write_data;
   logic [25:0] poff_write_data;
+  logic [NUM_STREAMS-1:0] request_waiting;
   logic fault_busy;
   logic ckpt_busy;
 
@@ -454,8 +456,10 @@ module dru
     .stop_write_offset(stop_write_offset),
     .stop_write_side(stop_write_side),
     .kill(kill),
+    .running(running),
     .error_raise(error_raise),
     .error_raise_kind(error_raise_kind),
+    .request_waiting(request_waiting),
     .flush_valid(flush_valid),
     .flush_ready(flush_ready),
     .flush_stream(flush_stream),
@@ -580,6 +584,7 @@ module dru
     .pop_dispatched(pop_dispatched),
     .pop_last(pop_last),
     .kill(kill),
+    .running(running),
     .fault_valid(fault_valid),
     .fault_tag(fault_tag),
     .fault_stream(fault_stream),
@@ -643,6 +648,7 @@ module dru
     .prq_valid(prq_valid),
     .prq_ready(prq_ready),
     .prq_data(prq_data),
+    .request_waiting(request_waiting),
     .busy(fault_busy)
   );
 

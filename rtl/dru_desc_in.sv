@@ -186,4 +186,7 @@ module dru_desc_in
 
   assign busy = (entry_valid != 2'd0) | decided;
 
+  // descriptor cache: a write cycle stores a row of the decided entry, a read cycle answers the splitter
+  a_cache_access: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~cache_enable | (cache_write ? decided : cache_read_valid));
+
 endmodule

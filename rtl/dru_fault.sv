@@ -60,6 +60,9 @@ module dru_fault
   input  logic                           prq_ready,
   output logic [127:0]                   prq_data,
 
+  // streams with an error or a page request still to send
+  output logic [NUM_STREAMS-1:0]         request_waiting,
+
   output logic                           busy
 );
 
@@ -237,6 +240,13 @@ module dru_fault
   always_ff @(posedge clk) begin
     if (prq_load) begin
       prq_data <= pick_fault ? fault_word : error_word;
+    end
+  end
+
+  // the stream field sits at the same place in both words
+  always_comb begin
+    for (int i = 0; i < NUM_STREAMS; i++) begin
+      request_waiting[i] = error_pending[i] | (prq_valid & (prq_data[64 +: STREAM_BITS] == i[STREAM_BITS-1:0]));
     end
   end
 

@@ -773,4 +773,15 @@ module dru_held
   a_data_port: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(decide_go & decide_reads & merge_writes));
 
+  // data and mask macros: a write cycle stores the merge register, and a read cycle loads the read stage while
+  // its previous contents move on to the merge register
+  a_data_lo_access: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ~data_lo_ce | (data_we ? merge_writes : mask_ren));
+  a_data_hi_access: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ~data_hi_ce | (data_we ? merge_writes : mask_ren));
+  a_mask_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ~mask_wen | (merge_valid & merge_write));
+  a_read_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ~mask_ren | (read_advance & decide_go & decide_reads));
+
 endmodule

@@ -306,6 +306,10 @@ module dru_splitter
   // a chunk holds 1 to 4096 bytes and stays inside its source and destination pages
   a_chunk_bounds: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~alloc_valid | ((length != 13'd0) & (length <= src_room) & (length <= dst_room) & (length <= remain_clip)));
 
+  // cache reads are granted and their rows taken only while the descriptor is fetched
+  a_cache_read_fetch: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(cache_read_valid & cache_read_grant) | (phase == SPLIT_FETCH));
+  a_cache_read_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~read_wait | (phase == SPLIT_FETCH));
+
   assign split_busy = phase != SPLIT_IDLE;
   assign busy = split_busy | pick_valid;
 

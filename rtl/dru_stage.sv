@@ -410,4 +410,9 @@ module dru_stage
   ring_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) ring_count <= 8'd128);
   gather_empty_at_read: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_phase || !g_valid);
 
+  // staging macros: a write cycle stores a captured line, and a read cycle loads m_count once the serializer has
+  // taken every line of the previous read
+  stage_access: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(a_ce || b_ce) || (write_phase ? first_valid : read_go));
+  stage_read_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((a_ce && !a_we) || (b_ce && !b_we)) || (read_go && (m_count == m_taken)));
+
 endmodule

@@ -58,8 +58,10 @@ module dru_stream_table
   input  logic [31:0]                           stop_write_offset,
   input  logic [1:0]                            stop_write_side,
   output logic [NUM_STREAMS-1:0]                kill,
+  output logic [NUM_STREAMS-1:0]                running,
   output logic [NUM_STREAMS-1:0]                error_raise,
   output logic [NUM_STREAMS-1:0][1:0]           error_raise_kind,
+  input  logic [NUM_STREAMS-1:0]                request_waiting,
 
   // held lines
   output logic                                  flush_valid,
@@ -281,6 +283,7 @@ module dru_stream_table
       // A chunk still in flight when ABORT took effect can leave a partial line held after the first flush, so an
       // aborting stream flushes again once its last chunk has left the aligner and it still has writes pending.
       abort_reflush[i] = (stream_state[i] == ST_ABORTING) & (inflight[i] == 8'd0) & (table_count[i] == 2'd0) & ~flush_busy[i] & write_busy[i];
+      running[i] = (stream_state[i] == ST_RUN) | (stream_state[i] == ST_STOPPING);
     end
   end
 
@@ -463,7 +466,7 @@ module dru_stream_table
           end
         end
         ST_ABORTING: begin
-          if (drained[i] & (table_count[i] == 2'd0)) begin
+          if (drained[i] & (table_count[i] == 2'd0) & ~request_waiting[i]) begin
             state_next[i] = enabled[i] ? ST_RUN : ST_IDLE;
           end
         end
@@ -697,6 +700,17 @@ module dru_stream_table
     a_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~push[i] | advance[i] | abort_cmd[i] | (queue_count[i] != 3'd4));
     a_table_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) table_count[i] != 2'd3);
   end
+
+  // checkpoint macros: a read cycle moves exactly one of the status and resume machines to its data cycle, and
+  // the count is written only at a pause
+  a_count_read_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ~count_read_valid | (status_macro ^ resume_start));
+  a_dptr_read_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ~dptr_read_valid | (status_macro & ~resume_start));
+  a_poff_read_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ~poff_read_valid | (status_macro & ~resume_start));
+  a_count_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ~count_write_valid | (pause_valid & (stream_state[pause_stream] == ST_STOPPING)));
 
   always_comb begin
     busy = (status_phase != STATUS_IDLE) | stat_rsp_valid | pause_valid | (resume_phase != RESUME_IDLE) | flush_valid | flush_handshake;

@@ -47,6 +47,7 @@ module dru_xlat
 
   // streams whose entries are dropped
   input  logic [NUM_STREAMS-1:0]         kill,
+  input  logic [NUM_STREAMS-1:0]         running,
 
   // faulting response, read of its entry
   output logic                           fault_valid,
@@ -88,6 +89,7 @@ module dru_xlat
   logic [ENTRIES-1:0][1:0]               faulted;
   logic [ENTRIES-1:0][1:0]               hold;
   logic [ENTRIES-1:0]                    drop;
+  logic [ENTRIES-1:0]                    fault_counts;
   logic [ENTRIES-1:0][STREAM_BITS-1:0]   stream;
   logic [ENTRIES-1:0][31:0]              start;
   logic [ENTRIES-1:0][12:0]              len;
@@ -134,7 +136,9 @@ module dru_xlat
   logic [2:0]                            prq_entry;
 
   // allocation in order
-  assign alloc_ready = ~valid[tail] & (hold[tail] == 2'b00);
+  // An entry is reused only once both its responses are back, because a chunk can be dropped with a request
+  // still outstanding and that response must not find a new chunk under its tag.
+  assign alloc_ready = ~valid[tail] & (hold[tail] == 2'b00) & (back[tail] == 2'b11);
 
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
@@ -237,7 +241,10 @@ module dru_xlat
   end
 
   // a faulting response: its entry and every later entry of the stream are dropped
-  assign fault_valid = response_pop & response.fault;
+  // A fault still counts after its entry has been dropped, as long as the stream has stayed in RUN or STOPPING,
+  // where it can only equal the stop byte. Once the stream has paused, aborted or failed, a new chunk can stand
+  // at that byte, so the fault is ignored.
+  assign fault_valid = response_pop & response.fault & fault_counts[response_entry];
   assign fault_tag = response.tag;
   assign fault_stream = stream[response_entry];
   assign fault_start = start[response_entry];
@@ -245,6 +252,18 @@ module dru_xlat
   assign fault_dst_offset = dst_offset[response_entry];
   assign fault_desc_id = desc_id[response_entry];
   assign fault_slot = slot[response_entry];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (rst) begin
+        fault_counts[i] <= 1'b0;
+      end else if (alloc_valid & (tail == 3'(i))) begin
+        fault_counts[i] <= 1'b1;
+      end else if (~running[stream[i][$clog2(NUM_STREAMS)-1:0]]) begin
+        fault_counts[i] <= 1'b0;
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -255,9 +274,9 @@ module dru_xlat
     end
   end
 
-  // head of the table: dispatch once both pages are back, or drop
-  assign head_ready = valid[head] & (back[head] == 2'b11);
+  // head of the table: dispatch once both pages are back, or drop without waiting for them
   assign head_discard = drop[head] | (faulted[head] != 2'b00);
+  assign head_ready = valid[head] & ((back[head] == 2'b11) | head_discard);
   assign chunk_load = ~chunk_valid | chunk_ready;
   assign pop = head_ready & (head_discard | chunk_load);
 
@@ -292,7 +311,7 @@ module dru_xlat
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
-      back <= '0;
+      back <= '1;
       faulted <= '0;
       hold <= '0;
       drop <= '0;
@@ -306,7 +325,7 @@ module dru_xlat
       end
       if (response_pop) begin
         back[response_entry][response_side] <= 1'b1;
-        if (response.fault) begin
+        if (fault_valid) begin
           faulted[response_entry][response_side] <= 1'b1;
           hold[response_entry][response_side] <= 1'b1;
         end
@@ -349,11 +368,11 @@ module dru_xlat
   assign prq_desc_id = desc_id[prq_entry];
   assign prq_start = start[prq_entry];
 
-  // every response belongs to an entry waiting for that side
-  a_response_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~response_pop | (valid[response_entry] & ~back[response_entry][response_side]));
+  // every response belongs to a tag waiting for it
+  a_response_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~response_pop | ~back[response_entry][response_side]);
   a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~alloc_valid | alloc_ready);
   a_unrequested_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) unrequested <= 4'd8);
 
-  assign busy = (valid != '0) | (hold != '0) | xlat_req_valid | chunk_valid | (response_valid != 2'b00) | xlat_rsp_valid;
+  assign busy = (valid != '0) | (back != '1) | (hold != '0) | xlat_req_valid | chunk_valid | (response_valid != 2'b00) | xlat_rsp_valid;
 
 endmodule

@@ -19,3 +19,144 @@ Changes after the freeze
    * - 2cd4a27
      - ``dru_stream_table``
      - failing bench case: an ABORT while a chunk ending in a held line was in flight left the stream ABORTING; the stream now flushes again once its last chunk has left the aligner
+   * - after 05efec0
+     - ``dru_xlat``, ``dru_stream_table``
+     - failing bench case ``+test=faults``: a late translation response for a dropped chunk kept the chunk in the table
+   * - after 05efec0
+     - ``dru_fault``, ``dru_stream_table``
+     - failing bench case ``+test=prq_backpressure``: ABORT ended while the stream's error page request waited at the output
+   * - after 05efec0
+     - ``dru_stage``, ``dru_held``, ``dru_desc_in``, ``dru_splitter``, ``dru_stream_table``
+     - assertions on every SRAM access, no change of function
+
+Dropped chunks with a response outstanding
+------------------------------------------
+
+The chunk table freed an entry only once both its responses were back, and a dropped chunk left the table only then.
+With the destination response held until the stream reads PAUSED, the stream never paused (rule 2 of the protocol models), and when the response came it was still counted, so it raised a second page request and set the destination-faulted flag.
+An ABORT waited for the held responses in the same way.
+
+.. code-block:: text
+
+   %Error: 17655000: dropped chunk, fault while paused: stream 0 not paused with the dropped chunk's response held: state 1 ...
+   %Error: 17963000: stream 0 CKPT_POFF 0x3000800, expected 0x1000800
+   %Error: 17963000: dropped chunk, fault while paused: 2 page requests, expected 1
+   %Error: 27755000: abort before drop: stream 0 not IDLE: state 5 ...
+
+The head entry is now dropped as soon as it is marked, and its slot stays reserved until both responses are back, because the response must not find a new chunk under its tag.
+Each entry has a bit that says whether its fault still counts.
+It is set at allocation and cleared once the entry's stream is neither in RUN nor in STOPPING.
+A fault of a dropped entry therefore still counts before the pause, where it can only equal the stop byte, and is ignored after a pause, ABORT or error.
+The bit is what keeps ``+test=faults`` (both pages of one chunk faulting 12 cycles apart) and ``+test=mixed +seed=2`` passing together with the new cases.
+Two earlier attempts failed and were dropped.
+Ignoring every response of a dropped entry lost the second fault of one chunk in ``+test=faults`` (``stream 1 CKPT_POFF 0x1000000, expected 0x3000000``) and in ``+test=mixed +seed=2`` (``page request out of fault order``), because the page faulted again after RESUME.
+Keeping a dropped entry while its stream still had chunks in flight fixed the first but not the second, where the chunk was the stream's first.
+
+Abort with a page request at the output
+---------------------------------------
+
+The ABORTING state ended on the issued-chunk count, the table count and ``wr_busy`` alone.
+With ``prq_ready`` low and the stream's write error loaded into the output register, the stream read IDLE before the request was transferred (rule 5).
+
+.. code-block:: text
+
+   %Error: 2935000: abort with a request waiting: stream 0 left ABORTING with prq_ready low and prq_valid 1: state 0 ...
+
+The fault handler now gives the stream table one bit per stream, set while the stream's pending-error bit is set or the output register holds a request of the stream (the stream field sits at bits 68:64 of both request words).
+ABORTING ends only when that bit is clear.
+The bit is decoded from registers and acts only on the next state of an ABORTING stream.
+
+Results
+-------
+
+Bench at c7a9154, Verilator, each run with ``+verilator+seed+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL at c7a9154
+     - RTL with these changes
+   * - ``errors``
+     - pass
+     - pass
+   * - ``faults``
+     - fail, 8 mismatches
+     - pass, fault path 4 cycles
+   * - ``full_load``
+     - pass, 66 cycles a page
+     - pass, 66 cycles a page
+   * - ``idle``
+     - pass
+     - pass
+   * - ``mixed``, seed 1
+     - pass
+     - pass
+   * - ``mixed``, seed 2
+     - pass
+     - pass
+   * - ``ordering``
+     - pass
+     - pass
+   * - ``prq_backpressure``
+     - fail, 1 mismatch
+     - pass
+   * - ``quarter_load``
+     - pass
+     - pass
+   * - ``registers``
+     - pass
+     - pass
+   * - ``reset_sweep``
+     - pass
+     - pass
+   * - ``resets``
+     - pass
+     - pass
+
+The full_load run starts and ends its measured pages at the same times as before (869 ns and 5,648 ns).
+The sign-off bench step on this RTL passed eleven runs, with ``faults`` and ``prq_backpressure`` among them, and failed ``errors`` with 23 mismatches, all of a newer testbench case in that run (ABORT while a one-line chunk is between the read port and the write queue, ``64 bytes written after the stream read IDLE``).
+These changes do not touch that drain path, and whether the RTL at c7a9154 fails the case in the same way was not checked.
+Synthesis and timing were not run on these changes.
+The new logic is eight flip-flops in the chunk table, each loaded through a 16-to-1 selection of a per-stream state decode, and a per-stream decode of five output-register bits into the ABORTING exit, all away from the translation port and the fault path.
+
+SRAM access assertions
+----------------------
+
+Each unit that drives an SRAM read port checks, in every cycle out of reset, that an enabled cycle is a read or a write that the unit intends, and that a read is taken by the stage that holds its data.
+The properties are combinational, because the SystemVerilog front end of Yosys rejects implication operators.
+The two-port macros have separate read and write enables, so an enabled port is always one access, and their checks cover the requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Unit
+     - Assertions
+     - Property
+   * - ``u_stage_0`` to ``u_stage_3``
+     - ``dru_stage``
+     - ``stage_access``, ``stage_read_taken``
+     - A write cycle has a captured line to store. A read cycle is a ring read (``read_go``) that starts only when the serializer takes the last line of the previous read, so ``m_count`` holds the new lines in the next cycle.
+   * - ``u_held_data_lo``, ``u_held_data_hi``
+     - ``dru_held``
+     - ``a_data_lo_access``, ``a_data_hi_access``, ``a_read_taken``
+     - A write cycle writes the merge register back. A read cycle is also a mask read, which ``a_read_taken`` covers.
+   * - ``u_held_mask``
+     - ``dru_held``
+     - ``a_mask_write``, ``a_read_taken``
+     - A write comes from a valid merge register that writes back. A read loads the read stage (``read_valid`` with a reading operation) while its previous contents move to the merge register.
+   * - ``u_desc_cache``
+     - ``dru_desc_in``, ``dru_splitter``
+     - ``a_cache_access``, ``a_cache_read_fetch``, ``a_cache_read_taken``
+     - A write stores a row of the decided descriptor. A read answers a splitter request and is granted only in the fetch phase, and its row (``read_wait``) is taken in that phase.
+   * - ``u_ckpt_count``
+     - ``dru_stream_table``
+     - ``a_count_read_taken``, ``a_count_write``
+     - A read moves exactly one of the status and resume machines to its data cycle. A write is a granted pause of a stream in STOPPING.
+   * - ``u_ckpt_dptr``, ``u_ckpt_poff``
+     - ``dru_stream_table``
+     - ``a_dptr_read_taken``, ``a_poff_read_taken``
+     - A read is a status read that moves the status machine to its data cycle, never in a resume read cycle. The write port is driven by the fault handler's registered checkpoint write alone.
+
+None of them fires in the twelve runs above.
