@@ -40,10 +40,13 @@ check-floorplan-case:
 	@grep 'FAIL pin sides: .*axi_rvalid on north, expected west' $(BUILD)/pin_on_wrong_edge.txt
 	@grep 'FAIL frozen outline: die 168.912 x 236.520 um' $(BUILD)/pin_on_wrong_edge.txt
 
-# every check of the sign-off command on the routed layout and its GDS
-signoff: $(GDS)
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full; verdict=$$?; \
-	  $(MAKE) checks power ir-map LAYOUT_STAGE=$(FINAL_STAGE) && exit $$verdict
+# Every check of the sign-off command on the final layout, its GDS and the hand-off views, then the own checks.
+# SIGNOFF_FLAGS takes --release and --record for the release run.
+SIGNOFF_FLAGS ?=
+
+signoff: $(GDS) handoff
+	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; verdict=$$?; \
+	  $(MAKE) checks power ir-map check-views LAYOUT_STAGE=$(FINAL_STAGE) && exit $$verdict
 
 # routed layout with its supply straps, for the README, outside CI
 FINAL_STAGE ?= 12_eco
