@@ -139,6 +139,10 @@ A translation response with ``xlat_rsp_fault`` set marks its page.
 The stream's stop byte becomes the lower of its present stop byte and the first byte of the chunk that needed the page.
 A fault on a chunk that starts beyond the present stop byte raises no page request; its page is translated again after resume.
 Every other fault raises one page request.
+A chunk that is dropped at the stop byte can still have a response outstanding for its other page.
+If that response faults before the stream pauses, it equals the stop byte and raises a page request like any other fault.
+Once the stream has paused, taken an error or been aborted, such a fault raises no page request, even after the stream has started to run again.
+A fault of a stream that is IDLE, PAUSED, ERROR or ABORTING raises none either.
 The stream goes on issuing the chunks before its stop byte.
 Chunks at or after it are dropped.
 When every chunk before the stop byte has left the aligner, the stream writes its held lines with their strobes and, once all its writes have completed, it is paused and its checkpoint is written.

@@ -125,7 +125,7 @@ The bench cases use 4 KB pages and 64-byte lines, and the test names are those o
    :widths: 4, 60, 16
    :delim: |
 
-   1 | A translation response for a chunk that has been dropped changes nothing and raises no page request, whatever the state of its stream. | new
+   1 | A translation response for a chunk that has been dropped changes nothing and raises no page request once its stream has paused, failed or been aborted. Before the pause it can only equal the stop byte, and it may then count as a fault at that byte. | new
    2 | A stream in STOPPING pauses only when the chunk table holds none of its chunks. Its chunks at or after the stop byte must have been dropped first. | changes the pause condition
    3 | A stream in ERROR has its chunks dropped without firmware acting. | confirms the plan
    4 | ABORTING ends only when the chunk table holds no undropped chunk of the stream. | new
@@ -293,7 +293,7 @@ Decisions the models settle
 These follow the plan where it speaks, and the models were written to them.
 
 * A fault raises a page request only when it sets or equals the stop byte of a chunk still in the table.
-  A fault beyond the stop byte, of a dropped chunk, or of a stream in ERROR or ABORTING changes nothing.
+  A fault beyond the stop byte, of a stream in IDLE, PAUSED, ERROR or ABORTING, or of a dropped chunk whose stream has left RUN and STOPPING changes nothing.
 * The first error of a stream is reported, and errors in ERROR or ABORTING are ignored.
   A RESUME is pending while the stream has a stop byte and has not paused, takes effect at the pause, stays pending in ERROR until ABORT clears it, and is dropped otherwise.
   ABORT clears the stop byte, the pending resume and the pending-error bit at once.

@@ -294,7 +294,7 @@ A fault response takes a fixed path, with no other request in its way, from the 
    3 | fault queue head selected by the output arbiter and loaded into the output register
    4 | ``prq_valid`` high from the output register
 
-A fault on a chunk that starts beyond the present stop byte, or of a stream in ERROR or ABORTING, changes nothing and raises no page request.
+A fault on a chunk that starts beyond the present stop byte, or of a stream in IDLE, PAUSED, ERROR or ABORTING, changes nothing and raises no page request.
 The fault queue keeps the order in which faults arrived, and its entry and the tag are freed when the page request has been transferred.
 The output register takes the fault queue and the pending-error bits in turn when both wait, and pending errors go lowest stream first.
 
@@ -328,8 +328,10 @@ Chunks already issued run on and their writes complete, and the held lines stay 
 FLUSH sends a flush for the stream and changes nothing else.
 
 ABORT moves the stream to ABORTING, discards its queued descriptors, clears the enabled bit, stop byte, resume-pending and error bits, and lets the chunk table drop its unissued chunks.
-When its count of issued chunks is zero, the stream table sends a flush.
-The stream enters IDLE once ``wr_busy`` is low, the chunk table holds none of its chunks, and neither its pending-error bit nor the output register holds a page request of the stream.
+The stream table sends a flush at once, and again when its count of issued chunks is zero and ``wr_busy`` is still high, because a chunk in flight can leave a partial line held after the first flush.
+The stream enters IDLE once its count of issued chunks is zero, ``wr_busy`` is low, the chunk table holds none of its chunks, and neither its pending-error bit nor the output register holds a page request of the stream.
+A chunk leaves the count in the third cycle after its last line leaves the aligner, which is the first cycle in which the stream table's registered copy of ``wr_busy`` shows that line, so the count and ``wr_busy`` are never both clear while the line is on its way to the write port.
+The same drain condition decides the pause in STOPPING.
 Descriptors taken after the ABORT are queued as usual.
 
 Protocol rules from the models
@@ -338,7 +340,7 @@ Protocol rules from the models
 The protocol models (Archivolt-DRU protocol models) add these rules to the sections above.
 Each one has a model run that fails without it.
 
-#. A translation response for a chunk that has been dropped changes nothing and raises no page request, whatever the state of its stream.
+#. A translation response for a chunk that has been dropped changes nothing and raises no page request once its stream has paused, failed or been aborted. Before the pause it can only equal the stop byte, and it counts as a fault at that byte.
 #. A stream in STOPPING pauses only when the chunk table holds none of its chunks, so its chunks at or after the stop byte have been dropped first.
 #. A stream in ERROR has its chunks dropped without firmware acting.
 #. ABORTING ends only when the chunk table holds no undropped chunk of the stream and no page request of the stream waits at the output.

@@ -136,6 +136,8 @@ module dru_stream_table
   logic                                  pop_event_last;
   logic                                  done_event;
   logic [STREAM_BITS-1:0]                done_event_stream;
+  logic                                  done_late;
+  logic [STREAM_BITS-1:0]                done_late_stream;
   logic [NUM_STREAMS-1:0]                write_busy;
   logic [NUM_STREAMS-1:0]                kill_next;
 
@@ -203,6 +205,9 @@ module dru_stream_table
   logic                                  core_busy;
 
   // commands, errors, pops and done pulses are registered before they act, to keep the per-stream counters short
+  // A done pulse takes a second register, so that a chunk leaves inflight in the cycle in which write_busy first
+  // shows its last line, three cycles after the aligner sends it. With one register a stream could drain while
+  // that line was still on its way to the write queue.
   assign cmd_take = cmd_valid & cmd_ready;
 
   always_ff @(posedge clk) begin
@@ -213,6 +218,7 @@ module dru_stream_table
       write_error_valid <= 1'b0;
       pop_event <= 1'b0;
       done_event <= 1'b0;
+      done_late <= 1'b0;
       write_busy <= '0;
       kill <= '0;
     end else begin
@@ -222,6 +228,7 @@ module dru_stream_table
       write_error_valid <= wr_err_valid;
       pop_event <= pop_valid;
       done_event <= done_valid;
+      done_late <= done_event;
       write_busy <= wr_busy;
       kill <= kill_next;
     end
@@ -246,6 +253,9 @@ module dru_stream_table
     if (done_valid) begin
       done_event_stream <= done_stream;
     end
+    if (done_event) begin
+      done_late_stream <= done_event_stream;
+    end
   end
 
   // events by stream
@@ -261,7 +271,7 @@ module dru_stream_table
       alloc[i] = alloc_valid & (alloc_stream == i[STREAM_BITS-1:0]);
       pop[i] = pop_event & (pop_event_stream == i[STREAM_BITS-1:0]);
       dispatch[i] = pop[i] & pop_event_dispatched;
-      done[i] = done_event & (done_event_stream == i[STREAM_BITS-1:0]);
+      done[i] = done_late & (done_late_stream == i[STREAM_BITS-1:0]);
       stop_write[i] = stop_write_valid & (stop_write_stream == i[STREAM_BITS-1:0]) & ~abort_cmd[i];
       active[i] = (stream_state[i] == ST_RUN) | (stream_state[i] == ST_STOPPING) | (stream_state[i] == ST_PAUSED);
       error_take[i] = ((read_error_valid & (read_error_stream == i[STREAM_BITS-1:0])) | (write_error_valid & (write_error_stream == i[STREAM_BITS-1:0]))) & active[i] & ~abort_cmd[i];
@@ -715,7 +725,7 @@ module dru_stream_table
   always_comb begin
     busy = (status_phase != STATUS_IDLE) | stat_rsp_valid | pause_valid | (resume_phase != RESUME_IDLE) | flush_valid | flush_handshake;
     busy = busy | stat_valid | cmd_valid | push_valid | done_valid | rd_err_valid | wr_err_valid | stop_write_valid | alloc_valid | pop_valid | zero_valid | head_id_valid;
-    busy = busy | command_valid | read_error_valid | write_error_valid | pop_event | done_event | (kill != '0);
+    busy = busy | command_valid | read_error_valid | write_error_valid | pop_event | done_event | done_late | (kill != '0);
     for (int i = 0; i < NUM_STREAMS; i++) begin
       busy = busy | (inflight[i] != 8'd0) | (table_count[i] != 2'd0) | flush_pending[i] | wr_busy[i];
       busy = busy | (stream_state[i] == ST_STOPPING) | (stream_state[i] == ST_ABORTING) | resume_ready[i];

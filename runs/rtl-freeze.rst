@@ -19,15 +19,18 @@ Changes after the freeze
    * - 2cd4a27
      - ``dru_stream_table``
      - failing bench case: an ABORT while a chunk ending in a held line was in flight left the stream ABORTING; the stream now flushes again once its last chunk has left the aligner
-   * - after 05efec0
+   * - dfc27e6
      - ``dru_xlat``, ``dru_stream_table``
      - failing bench case ``+test=faults``: a late translation response for a dropped chunk kept the chunk in the table
-   * - after 05efec0
+   * - dfc27e6
      - ``dru_fault``, ``dru_stream_table``
      - failing bench case ``+test=prq_backpressure``: ABORT ended while the stream's error page request waited at the output
-   * - after 05efec0
+   * - dfc27e6
      - ``dru_stage``, ``dru_held``, ``dru_desc_in``, ``dru_splitter``, ``dru_stream_table``
      - assertions on every SRAM access, no change of function
+   * - after d1396bc
+     - ``dru_stream_table``
+     - failing bench case ``+test=errors`` (abort as the line leaves): an ABORTING stream read IDLE with its last line still to be written
 
 Dropped chunks with a response outstanding
 ------------------------------------------
@@ -160,3 +163,85 @@ The two-port macros have separate read and write enables, so an enabled port is 
      - A read is a status read that moves the status machine to its data cycle, never in a resume read cycle. The write port is driven by the fault handler's registered checkpoint write alone.
 
 None of them fires in the twelve runs above.
+
+Abort as the line leaves
+------------------------
+
+The ``errors`` case holds the read data of a one-line descriptor, writes ABORT, releases the data three to six cycles after the ABORT's address phase and keeps W low.
+On the RTL at d1396bc, 23 of the 64 points read IDLE and then wrote the line (16 at six cycles, 3 at five and 4 at four).
+
+.. code-block:: text
+
+   %Error: 10094000: abort as the line leaves, stream 0, 6 cycles: 64 bytes written after the stream read IDLE
+   %Error: 11460000: abort as the line leaves, stream 2, 5 cycles: 32 bytes written after the stream read IDLE
+   23 mismatches
+
+A stream counts as drained when its count of issued chunks is zero, no flush is under way and its copy of ``wr_busy`` is low.
+The aligner's done pulse was registered once in the stream table, so the chunk left the count two cycles after its last line left the aligner.
+The line reaches ``wr_busy`` one cycle later, because the write issue unit registers its busy bits from the candidate queue and the held unit, and the stream table registers them again.
+In the cycle between, a stream with nothing else outstanding was drained and left ABORTING.
+STOPPING used the same condition, so a pause could be granted in that cycle as well.
+
+The done pulse now passes a second register (``done_late``) before it decrements the count, so the chunk leaves the count in the cycle in which ``wr_busy`` first shows its line.
+Both terms of the drain condition stay registered, and the change adds six flip-flops.
+Pauses and the end of ABORTING come one cycle later, and nothing else in the data path moves.
+
+Bench, Verilator, each run with ``+verilator+seed+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL at d1396bc
+     - RTL with the change
+   * - ``errors``
+     - fail, 23 mismatches
+     - pass
+   * - ``faults``
+     - pass
+     - pass, fault path 4 cycles
+   * - ``full_load``
+     - pass, 66 cycles a page
+     - pass, 66 cycles a page
+   * - ``idle``
+     - pass
+     - pass
+   * - ``mixed``, seed 1
+     - pass
+     - pass
+   * - ``mixed``, seed 2
+     - pass
+     - pass
+   * - ``ordering``
+     - pass
+     - pass
+   * - ``prq_backpressure``
+     - pass
+     - pass
+   * - ``quarter_load``
+     - pass
+     - pass
+   * - ``registers``
+     - pass
+     - pass
+   * - ``reset_sweep``
+     - pass
+     - pass
+   * - ``resets``
+     - pass
+     - pass
+
+The sign-off bench step on the changed RTL passed all twelve runs (16 of 16 items, ``bench_page_cycles`` 66, fault path at most 4 cycles), and the full_load pages start and end at 869 ns and 5,648 ns as before.
+
+A second report had the ``errors`` case ``after an abort with a held line in flight`` stop stream 7 in ABORTING on the Yosys-read netlist used for mutants, while the RTL passed.
+That netlist had been read from the RTL of 2bce457, before 2cd4a27 added the second flush of an aborting stream, and it was run with the later testbench that checks for it.
+The RTL of 2bce457 in Verilator fails in the same way, at the same time and for the same stream, so the failure is the one that 2cd4a27 fixed and not a difference between the netlist and the RTL.
+
+.. code-block:: text
+
+   %Error: 29357000: after an abort with a held line in flight: stream 7 status state 5 queued 0 enabled 0 error 0 kind 0 resume 0 stop 0 busy 1 head 0x0000
+
+No blocking assignment in a clocked block and no initial value is in the RTL, and the RTL passes ``errors`` with ``+verilator+seed`` 1 to 7, which change the start values of every register without reset.
+A netlist read from the changed RTL with the same Yosys steps as the mutant netlist passes all twelve runs, and ``errors`` also with seeds 2 to 4.
+The sign-off mutant step on the changed RTL passes all twelve runs twice with no mutant active.
+Synthesis, timing and the gate-level runs on synthesized and routed netlists were not run on this change.
