@@ -44,9 +44,9 @@ check-floorplan-case:
 # SIGNOFF_FLAGS takes --release and --record for the release run.
 SIGNOFF_FLAGS ?=
 
-signoff: $(GDS) handoff
+signoff: $(GDS) $(HANDOFF_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; verdict=$$?; \
-	  $(MAKE) checks power ir-map check-views LAYOUT_STAGE=$(FINAL_STAGE) && exit $$verdict
+	  $(MAKE) -k handoff checks power ir-map check-views LAYOUT_STAGE=$(FINAL_STAGE) && exit $$verdict
 
 # routed layout with its supply straps, for the README, outside CI
 FINAL_STAGE ?= 12_eco

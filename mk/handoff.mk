@@ -39,9 +39,12 @@ export MODEL_TOLERANCE_PS
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/model_compare.rpt
 	@$(VIEW_CHECK) --lef $(HANDOFF_DIR)/dru.lef $(addprefix --liberty ,$(HANDOFF_LIBS))
 	@python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --stage $(FINAL_STAGE) --config $(SIGNOFF_CONFIG) --compare $(HANDOFF_DIR)/model_compare.rpt \
-	  --committed $(COMMITTED_VIEWS) > doc/handoff.rst.new && mv doc/handoff.rst.new doc/handoff.rst
+	  --committed $(COMMITTED_VIEWS) > doc/handoff.rst.new || grep -q '^Timing models against the flat block' doc/handoff.rst.new \
+	  || { echo "FAIL handoff: no manifest"; exit 1; }
+	@mv doc/handoff.rst.new doc/handoff.rst
 	@echo "manifest: doc/handoff.rst"
 	@for view in $(COMMITTED_VIEWS); do cmp -s $$view $(HANDOFF_DIR)/$$(basename $$view) || echo "$$view differs from the one just built: make views"; done
+	@if grep '^FAIL' $(HANDOFF_DIR)/model_compare.rpt; then echo "FAIL handoff: a timing model differs from the flat block"; exit 1; fi
 
 # the small views are committed; sign-off compares them with the ones just built
 views: $(HANDOFF_DIR)/dru.lef $(HANDOFF_LIBS)
@@ -91,10 +94,14 @@ $(HANDOFF_DIR)/dru_%.lib: $(HANDOFF_DIR)/dru_%.spef $(HANDOFF_DIR)/dru.odb flow/
 	@HANDOFF_CORNER=$(corner_$*) HANDOFF_DB=$(HANDOFF_DIR)/dru.odb HANDOFF_SPEF=$< MODEL_DIR=$(HANDOFF_DIR)/model_$* \
 	  $(LAYPNR) flow/handoff_model.tcl > $(HANDOFF_DIR)/model_$*/model.log 2>&1 || { tail -20 $(HANDOFF_DIR)/model_$*/model.log; exit 1; }
 
+# A comparison that finds a difference still writes its report, so that the manifest can give it; the handoff
+# target fails on it at the end. One that stops without a report fails here.
 $(HANDOFF_DIR)/model_%/compare.rpt: $(HANDOFF_DIR)/dru_%.lib flow/handoff_compare.tcl
 	@echo "flow/handoff_compare.tcl $* > $(HANDOFF_DIR)/model_$*/compare.log"
+	@rm -f $@
 	@HANDOFF_CORNER=$(corner_$*) MODEL_DIR=$(HANDOFF_DIR)/model_$* \
-	  $(LAYPNR) flow/handoff_compare.tcl > $(HANDOFF_DIR)/model_$*/compare.log 2>&1 || { tail -30 $(HANDOFF_DIR)/model_$*/compare.log; exit 1; }
+	  $(LAYPNR) flow/handoff_compare.tcl > $(HANDOFF_DIR)/model_$*/compare.log 2>&1 || tail -3 $(HANDOFF_DIR)/model_$*/compare.log
+	@grep -q 'model against flat at' $@ || { tail -30 $(HANDOFF_DIR)/model_$*/compare.log; echo "FAIL handoff: no comparison at $*"; exit 1; }
 
 $(HANDOFF_DIR)/model_compare.rpt: $(MODEL_REPORTS)
 	@cat $^ > $@

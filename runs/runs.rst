@@ -99,7 +99,7 @@ Each run has a record of the same name beside this table.
      - n/a
      - n/a
    * - ``ir-1``, sign-off ``power`` and ``ir``
-     - c7a9154 with the new grid
+     - 6a7c2ba
      - routed and patched layout, IR 1.80% VDD and 1.83% VSS
      - +49.4 (extracted)
      - 0
@@ -108,3 +108,33 @@ Each run has a record of the same name beside this table.
      - 0 (router's check)
      - 76,076
      - 25,038
+   * - ``hold-repair``, trial build ``h-flow-1`` / ``h-flow-3``
+     - 8f358b0
+     - hold repair without the flow's own margin, ECO stage
+     - +46.0 / +47.6 (extracted)
+     - 0
+     - +5.6 / +1.8 (FF)
+     - 0
+     - 0 (router's check)
+     - 80,812 / 76,075
+     - 25,319 / 25,040
+   * - ``mutants``, sign-off ``mutants``
+     - 68f883d
+     - 27 of 30 and 18 of 20 caught, 14 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``power-routed``, ``make power``
+     - 6a7c2ba
+     - routed workload power, quarter-load ratio 47.4%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 80,522
+     - n/a
