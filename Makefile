@@ -51,9 +51,9 @@ signoff: $(GDS) $(HANDOFF_VIEWS)
 # routed layout with its supply straps, for the README, outside CI
 FINAL_STAGE ?= 12_eco
 
-picture-routed: $(FLOW_DIR)/$(FINAL_STAGE).odb
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/$(FINAL_STAGE).def LAYOUT_PNG=doc/layout_routed.png \
-	  openroad -no_init -exit scripts/routed_picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
+picture-routed: $(GDS)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/routed_picture.py -rd gds=$(GDS) -rd out=doc/layout_routed.png \
+	  > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
 
 # feed points of the bump pads on the grid's M9 straps, for [power] in the sign-off configuration
 bump-sources: $(FLOW_DIR)/3_pdn.odb

@@ -443,8 +443,8 @@ The outline is a rectangle with height 1.4 times width, sized for 50% utilizatio
 The eleven macros take 11,282 um\ :sup:`2`.
 Cells at 32 streams take about 12,100 um\ :sup:`2` (25,000 scan flip-flops at 0.36 um\ :sup:`2`, 34,000 other cells at about 0.08 um\ :sup:`2` and 1,000 clock gates).
 At 50% that gives a core of about 46,800 um\ :sup:`2`, 183 um wide and 256 um tall.
-The outline is recomputed in the same way from the first synthesis and frozen with the RTL.
-Coordinates below are for the 183 by 256 um core, from its lower left corner, and the floorplan script derives them from the frozen outline.
+The outline was computed in the same way from the first synthesis at 16 streams and frozen with the RTL at 181.008 by 253.53 um (45,891 um\ :sup:`2`, with a 1.08 um margin to the core), and later netlists are placed in it unchanged.
+Coordinates below are for the planned 183 by 256 um core, from its lower left corner, except the checkpoint macros, which are given in the frozen die, and the floorplan script derives them from the frozen outline.
 
 .. csv-table::
    :header: "Region", "Place", "Contents"
@@ -466,7 +466,7 @@ Coordinates below are for the 183 by 256 um core, from its lower left corner, an
    ``u_held_data_lo``, ``u_held_data_hi`` | 64x256, 33.25 x 46.8 | (80.5, 130.0), (80.5, 180.8) | MY | east, the spine
    ``u_held_mask`` | 64x64 two-port, 8.36 x 28.0 | (105.39, 97.0) | MY | east, the spine
    ``u_desc_cache`` | 256x128, 16.72 x 84.0 | (50.0, 168.0) | R0 | west, the intake
-   ``u_ckpt_count``, ``u_ckpt_dptr``, ``u_ckpt_poff`` | 32x46 two-port, 6.08 x 16.8 | (78, 5), (94, 5), (110, 5) | R0 | west
+   ``u_ckpt_count``, ``u_ckpt_dptr``, ``u_ckpt_poff`` | 32x46 two-port, 6.08 x 16.8 | (34.46, 1.10), (84.46, 1.10), (134.46, 1.10), each between a VDD and a VSS bump of the first row | R0 | west
 
 Every macro has its pins on one vertical edge on M4, faces a channel of standard cells, and obstructs M1 to M4.
 The staging macros stand 4 um apart, and the two-port macros keep 5 um clear around them for their local power grid.

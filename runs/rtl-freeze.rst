@@ -28,7 +28,7 @@ Changes after the freeze
    * - dfc27e6
      - ``dru_stage``, ``dru_held``, ``dru_desc_in``, ``dru_splitter``, ``dru_stream_table``
      - assertions on every SRAM access, no change of function
-   * - after d1396bc
+   * - 68f883d
      - ``dru_stream_table``
      - failing bench case ``+test=errors`` (abort as the line leaves): an ABORTING stream read IDLE with its last line still to be written
 
