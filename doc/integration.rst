@@ -112,13 +112,18 @@ A single stream reaches line rate only when its translation round trip is shorte
 Power
 -----
 
-Supply comes from bumps on a 50 um pitch with VDD and VSS alternating in a checkerboard, landing on the block's M9 straps.
+Supply comes from bumps on a 50 um pitch with VDD and VSS alternating in a checkerboard, landing on pads over the block's M9 straps.
 Nominal supply is 0.7 V, and timing is closed at 0.63 V.
 
 Bump array
 ~~~~~~~~~~
 
-.. The paragraph on the bump pads, the array's offset from the block's lower left corner and the pad size stands here.
+The bumps stand on a 50 um pitch with their centres at (12.5 + 50 i, 10 + 50 j) um from the block's lower left corner, i = 0 to 3 and j = 0 to 4, 20 in all.
+VDD is at (12.5, 10) and wherever i + j is even, VSS wherever it is odd.
+Each bump lands on a 25 um square pad, which covers four 2 um M9 straps of its own net.
+The M9 straps run north to south, VDD centred at 5.08 + 6 k um and VSS at 2.08 + 6 k um.
+The block's IR analysis feeds each net at points every 4 um along those straps under its pads.
+The first row lies 10 um from the south edge because the three checkpoint macros, which draw a quarter of the block's current on 300 um\ :sup:`2`, stand between its bumps.
 
 Every feed point that the block's IR analysis uses is a bump port of VDD or VSS in the LEF, on the M9 strap under its bump.
 The top must place the block on its bump array with that alignment, or the block's IR analysis is repeated with the real positions.
