@@ -41,7 +41,7 @@ check-floorplan-case:
 	@grep 'FAIL frozen outline: die 168.912 x 236.520 um' $(BUILD)/pin_on_wrong_edge.txt
 
 # Every check of the sign-off command on the final layout, its GDS and the hand-off views, then the own checks.
-# SIGNOFF_FLAGS takes --release and --record for the release run.
+# SIGNOFF_FLAGS takes --record, or --release once the record is committed; sign-off refuses both in one run.
 SIGNOFF_FLAGS ?=
 
 signoff: $(GDS) $(HANDOFF_VIEWS)

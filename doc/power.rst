@@ -22,29 +22,29 @@ The check fails when a workload's testbench run fails, when less than 95% of pin
 Results
 -------
 
-The figures below are from the routed layout (stage ``11_route``), in mW.
+The figures below are from the final layout (stage ``12_eco``, ``make signoff`` on a clean build of commit 33a3115), in mW.
 
 .. csv-table::
    :header: "Workload", "Window (ns)", "Registers", "Logic", "Clock buffers", "Clock gates", "Clock nets", "Clock tree", "Standard cells"
    :delim: |
 
-   full load | 869 to 5,648 | 13.16 | 12.05 | 2.19 | 2.50 | 7.12 | 11.81 | 37.02
-   quarter load | 1,281 to 9,248 | 4.05 | 3.70 | 2.14 | 1.94 | 5.73 | 9.81 | 17.56
-   idle | 135 to 6,159 | 0.18 | 0.08 | 0.21 | 0.11 | 0.36 | 0.67 | 0.93
+   full load | 869 to 5,648 | 13.33 | 12.63 | 2.88 | 2.40 | 7.37 | 12.65 | 38.61
+   quarter load | 1,281 to 9,248 | 4.10 | 3.84 | 2.84 | 1.84 | 6.01 | 10.68 | 18.62
+   idle | 135 to 6,159 | 0.17 | 0.07 | 0.30 | 0.10 | 0.39 | 0.79 | 1.02
 
-In every workload 98.4% of the pins have simulated activity, and every net has a record.
+In every workload 98.3% of the pins have simulated activity, and every net has a record.
 
 .. csv-table::
    :header: "Ratio of standard-cell power", "Measured", "Limit", "Result"
    :delim: |
 
-   idle to full load | 2.5% | at most 15% | met
-   quarter load to full load | 47.4% | at most 40% | missed
+   idle to full load | 2.6% | at most 15% | met
+   quarter load to full load | 48.2% | at most 40% | missed
 
 The quarter-load ratio is missed because of the clock tree.
 At quarter load the three root gates pass every clock edge, as at full load, since the busy flags that enable them stay high for the whole transfer.
 The 494 buffers between the root gates and the gates below them then switch at the full clock rate, as do those gates' clock pins.
-At quarter load these buffers and their nets take 7.0 mW of the tree's 9.8 mW, although the register groups behind them load only one cycle in four.
+On the routing stage's layout these buffers and their nets took 7.0 mW of the tree's 9.8 mW at quarter load, although the register groups behind them load only one cycle in four.
 The placed layout without a clock tree gave 29.4%, because its clocks were ideal and its clock power was that of the gates alone.
 
 SRAM estimates
@@ -60,9 +60,9 @@ The totals take the second.
    :header: "Workload", "Standard cells", "SRAM, typical views (estimate)", "SRAM, per-macro figures (estimate)", "Total (estimate)"
    :delim: |
 
-   full load | 37.02 | 44.27 | 16.62 | 53.63
-   quarter load | 17.56 | 44.28 | 4.11 | 21.67
-   idle | 0.93 | 5.89 | 0.00 | 0.93
+   full load | 38.61 | 44.27 | 16.62 | 55.22
+   quarter load | 18.62 | 44.28 | 4.11 | 22.74
+   idle | 1.02 | 5.89 | 0.00 | 1.02
 
 .. csv-table::
    :header: "Macros", "Figure (mW)", "Enabled share, full load", "Quarter load", "Idle"
@@ -86,9 +86,9 @@ Gating is counted on the routed layout by walking back from each flip-flop's clo
    :header: "Item", "Routed layout", "Limit"
    :delim: |
 
-   flip-flops | 20,602 |
-   behind a clock gate | 20,560 (99.8%) | at least 90%
-   clock gates | 3,028, none with its enable tied high |
+   flip-flops | 20,616 |
+   behind a clock gate | 20,574 (99.8%) | at least 90%
+   clock gates | 3,029, none with its enable tied high |
 
 The 42 flip-flops on a free clock are the reset and handshake synchronizers (12), registers of the control unit in both domains (16), registers of the descriptor intake (11) and the three registers at the top level that hold the root gates' enables.
 They are the logic that idle leaves clocked.
@@ -103,12 +103,12 @@ Taps, fillers and the SRAMs are left out of the count.
    :header: "Vt", "Placed layout", "Routed layout"
    :delim: |
 
-   SLVT | 7,114 (9.9%) | 4,600 (5.7%)
-   LVT | 64,967 | 75,922
-   all standard cells | 72,081 | 80,522
+   SLVT | 7,114 (9.9%) | 2,326 (3.0%)
+   LVT | 64,967 | 74,167
+   all standard cells | 72,081 | 76,493
 
 The limit is at most 32% SLVT.
-Of the cells that were SLVT at placement, 3,480 are LVT in the routed layout, most of them BUFx3 and INVx1.
+The placed figures are from the layout of commit 2116063; repair after placement swaps most SLVT cells back to LVT once timing allows.
 
 Runs
 ----
@@ -117,10 +117,10 @@ Runs
    :header: "Figures", "Command", "Commit"
    :delim: |
 
-   workload power, clock tree, SRAM estimates and ratios | ``make power LAYOUT_STAGE=11_route`` | ``<commit>``
-   clock gating | ``make check-gating LAYOUT_STAGE=11_route`` | ``<commit>``
-   Vt mix, routed | ``make check-vt LAYOUT_STAGE=11_route`` | ``<commit>``
-   Vt mix, placed | ``make check-vt`` | ``<commit>``
+   workload power, clock tree, SRAM estimates and ratios | ``make power LAYOUT_STAGE=12_eco``, run by ``make signoff`` | 33a3115
+   clock gating | ``make check-gating LAYOUT_STAGE=12_eco``, run by ``make signoff`` | 33a3115
+   Vt mix, routed | ``make check-vt LAYOUT_STAGE=12_eco``, run by ``make signoff`` | 33a3115
+   Vt mix, placed | ``make check-vt`` | 2116063
 
-``LAYOUT_STAGE`` names the layout that these targets read, and the ECO stage takes the routing stage's place once it is the final one.
+``LAYOUT_STAGE`` names the layout that these targets read; ``make signoff`` sets it to the final stage, ``12_eco``.
 ``make power`` takes about 16 minutes on four threads, most of it in the three power computations.

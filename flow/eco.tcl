@@ -86,6 +86,29 @@ if {$hold_worst < $hold_margin} {
   repair_limits
 }
 
+# Input ports. Their budgets count from a register at the mean clock arrival, and sign-off's timer picks
+# another such register than this stage's, so it has read hold at the AXI4 read data up to 8 ps worse (3 ends
+# at -3 ps at SS). Each port end under 14 ps of hold here gets a delay cell before its register, where setup
+# has over 300 ps to spare.
+set port_hold_margin 14
+set port_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] { get_name $port }] {^scan_|_rst_n$}]
+set port_ends {}
+foreach scene {slow fast} {
+  foreach path [find_timing_paths -from [get_ports $port_inputs] -path_delay min -scenes [sta::find_scene $scene] \
+      -group_path_count 5000 -endpoint_path_count 1 -slack_max $port_hold_margin] {
+    dict set port_ends [get_full_name [$path pin]] 1
+  }
+}
+puts "eco: [dict size $port_ends] input port ends under $port_hold_margin ps of hold"
+set index 0
+foreach pin [dict keys $port_ends] {
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name port_hold_$index -net_name port_hold_$index
+  incr index
+}
+if {$index > 0} {
+  repair_limits
+}
+
 # legalize new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
