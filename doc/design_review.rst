@@ -20,16 +20,16 @@ The last column gives the result of the covering run on the design as it stands.
    R7 | Crossing handshakes. A core reset during ABORT left the fabric toggle at 1 and the core's at 0, and after reset the core saw a second ABORT that killed a new stream. A fabric reset after the acknowledge replayed the last command. | high | Each domain takes a synchronized copy of the other's reset, either reset clears both ends of every handshake, and a pending core transfer ends with ERROR. | ``+test=reset_sweep`` in every cycle of a command and a status read, each reset alone and both; the crossing configuration of the fault model | passes
    R8 | Page request overflow. Sixteen faults fill the queue while ``prq_ready`` is low, an R error then finds no entry and is lost, and a reused tag could bring a seventeenth fault. | high | One fault queue entry per tag, a faulted tag freed only when its request has left, and pending-error bits per stream taken in turn with the queue. | ``+test=prq_backpressure`` | passes
    R9 | Peers and first access after reset. A core reset alone left translations, reads and writes outstanding at the peers, whose late responses matched new tags, staging slots and B tracking. The first AHB write after ``fabric_rst_n`` rose was lost. | high | ``core_rst_n`` is also the reset of every core interface's peer. The AHB address phase is captured without reset and completes once the reset has ended. | ``+test=resets`` with the peer models reset by ``core_rst_n``, an access in the first cycle after each reset | passes
-   R10 | IR at two-port macros. A 32x46 two-port macro draws 5 mW on 102 um2, and under a stock strap pitch its pins drop 17 to 21 mV against 21 mV at 1.25 times full load. | high | A dense local grid over each two-port macro and 5 um around it, with stacked vias to M8. | sign-off ``ir`` with bump sources, ``make ir-map`` at 1.25 times full load | fails, 9.63% against 2.4%, open
+   R10 | IR at two-port macros. A 32x46 two-port macro draws 5 mW on 102 um2, and under a stock strap pitch its pins drop 17 to 21 mV against 21 mV at 1.25 times full load. | high | A dense local grid over each two-port macro and 5 um around it, with stacked vias to M8. | sign-off ``ir`` with bump sources, ``make ir-map`` at 1.25 times full load | passes after the grid of ``ir-1``, 1.80% and 1.84% against 2.4%
    R11 | Wires over a macro column. About 1,730 R, W and match wires had to cross a 140 um macro column on M6 alone, at 74 to 81% of its tracks. | medium | The staging macros stand in one column on the east edge and the held-line macros in the northern half, so the buses cross the southern half on M2, M4 and M6. | global route congestion map at the trial placement | passes, no overflow
-   R12 | Size. The unit estimates left out the write and priority queues, the fault queue, skid buffers and hold buffers, about 56,000 cells and 21,000 flip-flops at 32 streams. | medium | The estimates include them, about 59,000 cells at 32 streams, and ``NUM_STREAMS`` is set from the first synthesis nearest 50,000 cells. | first synthesis at two settings of ``NUM_STREAMS``, kept with the runs | 66,965 cells at 16 streams, 30% over, open
-   R13 | Match timing. The one-cycle match is about 500 ps at SS, and a stall that also stopped the aligner came to 906 to 954 ps against 943. | medium | The stall drives only the head of the candidate queue and the AW and W registers, the aligner stops on registered almost-full flags, and the comparators may use SLVT. | placed timing at SS with the worst paths through the match | passes, +44.9 ps at sign-off
+   R12 | Size. The unit estimates left out the write and priority queues, the fault queue, skid buffers and hold buffers, about 56,000 cells and 21,000 flip-flops at 32 streams. | medium | The estimates include them, about 59,000 cells at 32 streams, and ``NUM_STREAMS`` is set from the first synthesis nearest 50,000 cells. | first synthesis at two settings of ``NUM_STREAMS``, kept with the runs | 67,284 cells at 16 streams, 35% over, open
+   R13 | Match timing. The one-cycle match is about 500 ps at SS, and a stall that also stopped the aligner came to 906 to 954 ps against 943. | medium | The stall drives only the head of the candidate queue and the AW and W registers, the aligner stops on registered almost-full flags, and the comparators may use SLVT. | placed timing at SS with the worst paths through the match | passes, +21.3 ps at sign-off (``record-1``)
    S1 | Age. Stream 5 writes a full line X and then 8 bytes of X while ``axi_wready`` is low. The match ignored age, so the newer partial line was written before the older full line. | high | A partial line entering the held input queue waits for the older lines at its address in the candidate queue and the AW and W registers, and is left out of their match. | pipeline model, ``+test=ordering`` with this case | passes
    S2 | Priority queue overtaken. A merged line waiting in the priority queue was outside the match, so another stream's full line at its address could be written first. | high | The match also covers the merge register and both priority lines, a hit drains the priority queue up to the matching line, and a partial first line written at once goes through the priority queue. | pipeline model, ``+test=ordering`` with this case | passes
    S3 | Resume waiting on its own tail. Source 0x1000, destination 0x8020, 8192 bytes, with the source page at 0x2000 faulting. The stop byte is 4096, the stream holds bytes 0 to 31 of line 0x9000, its writes never complete, and the resume never takes effect. | high | A stream pausing at its stop byte writes out its held lines with strobes. After the resume the first line at 0x9000 is written at once with the other 32 bytes. | message model, ``+test=faults`` with this case | model passes
    S4 | Early resume. A RESUME that arrived before the stream had paused could restart it at a stale checkpoint and skip data, or be lost. | high | RESUME is held pending until the stream is paused and every write before its stop byte has completed. | message model, ``+test=faults`` with RESUME in every cycle from the fault to the pause | passes
    S5 | Starved priority queue. Aligned traffic offers a candidate line every cycle, so merged and written-out lines never got the write port and a pausing or aborting stream never drained. | high | The line at the head of the priority queue takes the write port after waiting 16 cycles there, so any priority line is written within 33 cycles. | ``+test=ordering`` with aligned streams at line rate beside a misaligned one, pipeline model with the wait cut to two cycles | model passes
    T1 | SRAM enables. The specification says that the testbench checks that no SRAM is enabled in a cycle without an access, but the testbench had no such check, so an enable left high in idle would have passed every run. | medium | The macro models count every enabled edge as a read or a write by instance, ``+test=idle`` and ``+test=quarter_load`` print the counts of all eleven macros, and idle fails on any enable after reset. RTL assertions hold each enable to an access and each read to a stage that takes its data. | ``+test=idle``, ``+test=quarter_load``, ``make sram-enable-case`` | passes, no macro enabled in idle
-   T2 | IR map. The own IR map at 1.25 times full load came from a grid model of its own with 10 um bumps and showed about half the drop of the sign-off run on the same grid (4.98% against 9.63% at full load). | medium | The map scales the sign-off run's drop data by 1.25 and fails without it. | ``make ir-map`` after the sign-off run | passes, see the README
-   T3 | Workload power without a clock tree. The ratios of 1.4% and 29.4% were measured on the placed netlist with ideal clocks. On the routed netlist the tree below the root gates switches at the full clock rate at quarter load, 9.8 of 17.6 mW, and the quarter-load ratio is 47.4% against 40%. | high | Workload power is measured on the routed netlist with extracted parasitics and the tree, shown apart. Root enables that follow the cycles in which a line moves, with the ready outputs towards the AXI4 ports gated by them, are the proposed fix and were not made. | ``make power`` on the final stage | fails, open
-   T4 | Abort drain. An ABORT whose last line leaves the aligner 3 to 6 cycles after the command let the stream read IDLE one cycle before that line was written, because the drain counted the stream's chunks before its write-busy flag showed the line. | high | See the RTL freeze record. | ``+test=errors``, abort sweep over every stream | see the README
+   T2 | IR map. The own IR map at 1.25 times full load came from a grid model of its own with 10 um bumps and showed about half the drop of the sign-off run on the same grid (4.98% against 9.63% at full load). | medium | The map scales the sign-off run's drop data by 1.25 and fails without it. | ``make ir-map`` after the sign-off run | passes, 2.25% and 2.30% against 3%
+   T3 | Workload power without a clock tree. The ratios of 1.4% and 29.4% were measured on the placed netlist with ideal clocks. On the routed netlist the tree below the root gates switches at the full clock rate at quarter load, 9.8 of 17.6 mW, and the quarter-load ratio is 47.4% against 40%. | high | Workload power is measured on the routed netlist with extracted parasitics and the tree, shown apart. Root enables that follow the cycles in which a line moves, with the ready outputs towards the AXI4 ports gated by them, are the proposed fix and were not made. | ``make power`` on the final stage | fails, 48.2%, open
+   T4 | Abort drain. An ABORT whose last line leaves the aligner 3 to 6 cycles after the command let the stream read IDLE one cycle before that line was written, because the drain counted the stream's chunks before its write-busy flag showed the line. | high | See the RTL freeze record. | ``+test=errors``, abort sweep over every stream | passes

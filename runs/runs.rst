@@ -138,3 +138,13 @@ Each run has a record of the same name beside this table.
      - n/a
      - 80,522
      - n/a
+   * - ``record-1``, whole sign-off with ``--record``
+     - 33a3115
+     - routed, ECO, GDS, views; SIGNOFF FAIL on hold at SS
+     - +21.3
+     - 0
+     - -3.0 (SS)
+     - 0
+     - 0
+     - 76,493
+     - 13,645 (cells)
