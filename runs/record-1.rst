@@ -56,7 +56,7 @@ Hold at the AXI4 read data
 --------------------------
 
 Three AXI4 read data ends missed hold at SS by up to 3.0 ps, where the flow's own timing of the same layout read +4.7 ps.
-The input budgets count from a register at the mean clock arrival (the SDC's helper picks it), and sign-off's timer picked ``u_stream_table.stop_offset[413]`` at 275 ps, while the flow's timer picks another.
+The input budgets count from a register at the mean clock arrival (a procedure of the sign-off command's SDC library picks it), and sign-off's timer picked ``u_stream_table.stop_offset[413]`` at 275 ps, while the flow's timer picks another.
 The capture registers behind the port buffers sit on the read group's tree 52 ps after that reference, so the difference of reference shows as a few picoseconds of hold at the ports alone.
 At SS the spread of the tree is largest, which is why the miss is at the slow corner.
 
