@@ -148,3 +148,13 @@ Each run has a record of the same name beside this table.
      - 0
      - 76,493
      - 13,645 (cells)
+   * - ``release-1``, ``make signoff SIGNOFF_FLAGS=--release``
+     - 7320a6f
+     - routed, ECO, GDS, views; SIGNOFF PASS with the release bars
+     - +21.5
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 76,656
+     - 13,655 (cells)
