@@ -111,6 +111,9 @@ module dru
   logic read_clk;
   logic write_clk;
   logic control_clk;
+  logic held_enable_q;
+  logic held_enable;
+  logic held_clk;
 
   // descriptor intake and cache
   logic push_valid;
@@ -123,6 +126,7 @@ module dru
   logic cache_write_valid;
   logic [6:0] cache_write_slot;
   logic bad_desc;
+  logic push_pending;
   logic desc_in_busy;
 
   // control registers
@@ -349,12 +353,28 @@ module dru
     .gclk(control_clk)
   );
 
+  // stage gate of the held unit
+  // The held unit is idle while every line is full. Its enable register carries the unit's busy flag and the
+  // reset, and the gate also opens at once on a partial line or a flush, which have no ready.
+  always_ff @(posedge core_clk) begin
+    held_enable_q <= core_rst | held_unit_busy | part_valid | flush_valid;
+  end
+
+  assign held_enable = held_enable_q | part_valid | flush_valid;
+
+  dru_clock_gate u_held_clock_gate (
+    .clk(write_clk),
+    .enable(held_enable),
+    .test_enable(scan_en),
+    .gclk(held_clk)
+  );
+
   // ready outputs between groups
   // axi_rready, axi_bready and xlat_rsp_ready stay as their units drive them, so that each port is driven from a
   // register; a response arrives only for a request that keeps its group busy until the response is taken.
   assign cmd_ready = stream_table_cmd_ready & control_enable;
   assign chunk_ready = rd_issue_chunk_ready & read_enable;
-  assign flush_ready = held_flush_ready & write_enable;
+  assign flush_ready = held_flush_ready & write_enable & held_enable;
 
   // control registers and crossings, free clocks
   dru_csr #(
@@ -408,6 +428,7 @@ module dru
     .cache_write_valid(cache_write_valid),
     .cache_write_slot(cache_write_slot),
     .bad_desc(bad_desc),
+    .push_pending(push_pending),
     .busy(desc_in_busy)
   );
 
@@ -417,6 +438,7 @@ module dru
   ) u_stream_table (
     .clk(control_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .cmd_valid(cmd_valid),
     .cmd_ready(stream_table_cmd_ready),
     .cmd_op(cmd_op),
@@ -484,6 +506,9 @@ module dru
     .head_desc_id(head_desc_id),
     .eligible(eligible),
     .refresh(refresh),
+    .split_pending(split_busy),
+    .stop_pending(check_valid),
+    .push_pending(push_pending),
     .busy(stream_table_busy)
   );
 
@@ -554,6 +579,7 @@ module dru
   ) u_xlat (
     .clk(control_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .alloc_ready(alloc_ready),
     .alloc_valid(alloc_valid),
     .alloc_stream(alloc_stream),
@@ -602,6 +628,7 @@ module dru
     .release_tag(release_tag),
     .send_valid(send_valid),
     .send_tag(send_tag),
+    .alloc_pending(split_busy),
     .busy(xlat_busy)
   );
 
@@ -677,6 +704,7 @@ module dru
   dru_rd_issue u_rd_issue (
     .clk(read_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .chunk_valid(chunk_valid),
     .chunk_ready(rd_issue_chunk_ready),
     .chunk(chunk),
@@ -705,6 +733,7 @@ module dru
   dru_stage u_stage (
     .clk(read_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
     .axi_rdata(axi_rdata),
@@ -720,6 +749,7 @@ module dru
   dru_align u_align (
     .clk(read_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .src_valid(src_valid),
     .src_ready(src_ready),
     .src_data(src_data),
@@ -749,7 +779,7 @@ module dru
   dru_held #(
     .NUM_STREAMS(NUM_STREAMS)
   ) u_held (
-    .clk(write_clk),
+    .clk(held_clk),
     .rst(core_rst),
     .part_valid(part_valid),
     .line(line),
@@ -778,6 +808,7 @@ module dru
   ) u_wr_issue (
     .clk(write_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .full_valid(full_valid),
     .line(line),
     .full_afull(full_afull),

@@ -3,6 +3,7 @@ module dru_align
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // source lines from staging
   input  logic                      src_valid,
@@ -127,6 +128,33 @@ module dru_align
   logic [LINE_BYTES-1:0]  out_mask;
   logic                   out_route_full;
 
+  // data bank clocks
+  // Each bank's gate opens from the valid of the stage before it.
+  logic                   input_clk;
+  logic                   carry_clk;
+  logic                   out_clk;
+
+  dru_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(src_valid),
+    .test_enable(scan_en),
+    .gclk(input_clk)
+  );
+
+  dru_clock_gate u_carry_gate (
+    .clk(clk),
+    .enable(a_valid),
+    .test_enable(scan_en),
+    .gclk(carry_clk)
+  );
+
+  dru_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(a_valid || pend_valid),
+    .test_enable(scan_en),
+    .gclk(out_clk)
+  );
+
   // chunk intake
   assign src_ready = cc_valid && !(a_valid && !consume);
   assign accept = src_valid && src_ready;
@@ -205,7 +233,7 @@ module dru_align
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (accept) begin
       a_data <= word_rotated;
       a_rotate <= cc_rotate;
@@ -286,7 +314,7 @@ module dru_align
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge carry_clk) begin
     if (consume) begin
       carry_data <= byte_rotated;
       carry_error <= a_s.error;
@@ -338,7 +366,7 @@ module dru_align
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     if (out_load) begin
       for (int b = 0; b < LINE_BYTES; b++) begin
         out_line.data[b*8 +: 8] <= carry_select[b] ? carry_data[b*8 +: 8] : byte_rotated[b*8 +: 8];
@@ -362,6 +390,11 @@ module dru_align
   assign rd_err_stream = out_line.stream;
 
   assign busy = cc_valid || a_valid || pend_valid || out_full || out_part;
+
+  // a bank loads only under its open gate
+  input_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !accept || src_valid);
+  carry_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !consume || a_valid);
+  out_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !out_load || a_valid || pend_valid);
 
   // invariants
   one_route: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_full && out_part));

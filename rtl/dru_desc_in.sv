@@ -31,6 +31,7 @@ module dru_desc_in
   output logic [6:0]                         cache_write_slot,
 
   output logic                               bad_desc,
+  output logic                               push_pending,
   output logic                               busy
 );
 
@@ -173,6 +174,7 @@ module dru_desc_in
 
   // the queue count rises with the second row
   assign push_valid = write_grant & row;
+  assign push_pending = decided & row;
   assign push_stream = head.stream;
   assign push_desc_id = head.desc_id;
 

@@ -3,6 +3,7 @@ module dru_rd_issue
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // chunks from the splitter
   input  logic                      chunk_valid,
@@ -172,7 +173,17 @@ module dru_rd_issue
 
   assign pop = info_valid && info_ready;
 
-  always_ff @(posedge clk) begin
+  // the queue bank opens only while a chunk is offered
+  logic queue_clk;
+
+  dru_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(chunk_valid),
+    .test_enable(scan_en),
+    .gclk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (take) begin
       queue[write_pointer] <= chunk_info;
     end

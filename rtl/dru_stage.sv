@@ -3,6 +3,7 @@ module dru_stage
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // axi4 read data
   input  logic                 axi_rvalid,
@@ -106,6 +107,34 @@ module dru_stage
   logic                 read_a;
   logic                 read_b;
 
+  // data bank clocks
+  // The gather, third-line and output banks take their own gates, each opened by the valid that comes one
+  // stage before their load, so that their inferred gates see a clock only in cycles in which they can load.
+  logic                 gather_clk;
+  logic                 x_clk;
+  logic                 o_clk;
+
+  dru_clock_gate u_gather_gate (
+    .clk(clk),
+    .enable(r_valid),
+    .test_enable(scan_en),
+    .gclk(gather_clk)
+  );
+
+  dru_clock_gate u_third_gate (
+    .clk(clk),
+    .enable(m_count != 2'd0),
+    .test_enable(scan_en),
+    .gclk(x_clk)
+  );
+
+  dru_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(x_valid || (m_count != 2'd0)),
+    .test_enable(scan_en),
+    .gclk(o_clk)
+  );
+
   // rready
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -152,7 +181,7 @@ module dru_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gather_clk) begin
     if (!write_phase && r_valid) begin
       g_data <= r_data;
       g_error <= r_error;
@@ -250,7 +279,7 @@ module dru_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge o_clk) begin
     if (o_load) begin
       o_data <= o_from_x ? x_data : m_first_data;
       o_error <= o_from_x ? x_error : m_first_error;
@@ -267,7 +296,7 @@ module dru_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge x_clk) begin
     if (x_load) begin
       x_data <= x_from_second ? m_second_data : m_first_data;
       x_error <= x_from_second ? m_second_error : m_first_error;
@@ -413,6 +442,9 @@ module dru_stage
   // staging macros: a write cycle stores a captured line, and a read cycle loads m_count once the serializer has
   // taken every line of the previous read
   stage_access: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(a_ce || b_ce) || (write_phase ? first_valid : read_go));
+  // a bank loads only under its open gate
+  third_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !x_load || (m_count != 2'd0));
+  output_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !o_load || x_valid || (m_count != 2'd0));
   stage_read_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((a_ce && !a_we) || (b_ce && !b_we)) || (read_go && (m_count == m_taken)));
 
 endmodule

@@ -5,6 +5,7 @@ module dru_stream_table
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  scan_en,
 
   // commands from the control registers
   input  logic                                  cmd_valid,
@@ -93,6 +94,10 @@ module dru_stream_table
   output logic [NUM_STREAMS-1:0]                eligible,
   output logic [NUM_STREAMS-1:0]                refresh,
 
+  // announcements of the data register loads: a chunk being formed, a checked fault, a descriptor's last row
+  input  logic                                  split_pending,
+  input  logic                                  stop_pending,
+  input  logic                                  push_pending,
   output logic                                  busy
 );
 
@@ -587,8 +592,17 @@ module dru_stream_table
     end
   end
 
-  // per-stream data registers, no reset
-  always_ff @(posedge clk) begin
+  // per-stream data registers, no reset, on a gate of their own
+  logic data_clk;
+
+  dru_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(split_pending | stop_pending | push_pending | (resume_phase == RESUME_APPLY)),
+    .test_enable(scan_en),
+    .gclk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     for (int i = 0; i < NUM_STREAMS; i++) begin
       if (alloc[i] | resume_apply[i]) begin
         issue_offset[i] <= issue_bus;
@@ -705,6 +719,9 @@ module dru_stream_table
 
   // counters stay in range
   for (genvar i = 0; i < NUM_STREAMS; i++) begin : g_check
+    a_data_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      ~(alloc[i] | resume_apply[i] | stop_write[i] | push_to_head[i] | head_id_write[i])
+      | split_pending | stop_pending | push_pending | (resume_phase == RESUME_APPLY));
     a_done_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~done[i] | dispatch[i] | (inflight[i] != 8'd0));
     a_pop_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~pop[i] | alloc[i] | (table_count[i] != 2'd0));
     a_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~push[i] | advance[i] | abort_cmd[i] | (queue_count[i] != 3'd4));

@@ -5,6 +5,7 @@ module dru_wr_issue
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // full lines from the aligner; the mask is all ones and the flags are not needed here
   input  logic                      full_valid,
@@ -115,6 +116,25 @@ module dru_wr_issue
   logic                      issue;
   logic [1:0]                next_read;
 
+  // data bank clocks
+  // The candidate slots open on a full line from the aligner, the write registers while a line can be issued.
+  logic                      cand_clk;
+  logic                      write_clk;
+
+  dru_clock_gate u_candidate_gate (
+    .clk(clk),
+    .enable(full_valid),
+    .test_enable(scan_en),
+    .gclk(cand_clk)
+  );
+
+  dru_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(cand_present | prio_valid),
+    .test_enable(scan_en),
+    .gclk(write_clk)
+  );
+
   // candidate queue
   assign cand_push = full_valid;
   assign cand_present = |cand_live;
@@ -148,7 +168,7 @@ module dru_wr_issue
 
   assign full_afull = afull_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cand_clk) begin
     for (int j = 0; j < SLOTS; j++) begin
       if (cand_push & (cand_write == 2'(j))) begin
         cand_addr[j] <= line.addr;
@@ -205,7 +225,7 @@ module dru_wr_issue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (issue) begin
       aw_addr_q <= prio_pick ? {prio_addr, 6'd0} : {cand_addr[cand_read], 6'd0};
       w_data_q <= prio_pick ? prio_data : cand_data[cand_read];
@@ -343,6 +363,7 @@ module dru_wr_issue
               | |wr_busy_q | |held_busy;
 
   // assertions
+  a_write_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !issue | cand_present | prio_valid);
   a_cand_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(cand_push & cand_live[cand_write]));
 

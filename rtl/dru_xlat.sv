@@ -5,6 +5,7 @@ module dru_xlat
 ) (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_en,
 
   // allocation from the splitter
   output logic                           alloc_ready,
@@ -72,6 +73,8 @@ module dru_xlat
   input  logic                           send_valid,
   input  logic [TAG_BITS-1:0]            send_tag,
 
+  // the splitter is forming a chunk, so an allocation can come
+  input  logic                           alloc_pending,
   output logic                           busy
 );
 
@@ -135,12 +138,22 @@ module dru_xlat
   logic [ENTRIES-1:0]                    drop_set;
   logic [2:0]                            prq_entry;
 
+  // table bank clock, open while an allocation or a response can load an entry
+  logic                                  table_clk;
+
+  dru_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(alloc_pending | (response_valid != 2'b00)),
+    .test_enable(scan_en),
+    .gclk(table_clk)
+  );
+
   // allocation in order
   // An entry is reused only once both its responses are back, because a chunk can be dropped with a request
   // still outstanding and that response must not find a new chunk under its tag.
   assign alloc_ready = ~valid[tail] & (hold[tail] == 2'b00) & (back[tail] == 2'b11);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (alloc_valid) begin
       stream[tail] <= alloc_stream;
       start[tail] <= alloc_start;
@@ -351,7 +364,7 @@ module dru_xlat
   end
 
   // page numbers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (alloc_valid) begin
       page[tail][0] <= alloc_src_va[VA_BITS-1:12];
       page[tail][1] <= alloc_dst_va[VA_BITS-1:12];
@@ -370,6 +383,7 @@ module dru_xlat
 
   // every response belongs to a tag waiting for it
   a_response_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~response_pop | ~back[response_entry][response_side]);
+  a_table_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(alloc_valid | response_pop) | alloc_pending | (response_valid != 2'b00));
   a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~alloc_valid | alloc_ready);
   a_unrequested_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) unrequested <= 4'd8);
 
