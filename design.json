@@ -81,8 +81,7 @@
       "+test=reset_sweep",
       "+test=registers",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2",
-      "+test=full_load +rd_latency=0 +wr_latency=0 +xlat_latency=0"
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

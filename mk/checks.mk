@@ -16,9 +16,9 @@ MACRO_MODELS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeregfile_32x4
 .PHONY: checks check-cases check-gating check-gating-case check-vt check-vt-case \
   check-reset-x check-reset-x-case check-scan check-scan-case sram-enable-case
 
-checks: check-gating check-vt check-reset-x check-scan
+checks: check-gating check-vt check-reset-x check-scan bench-latency
 
-check-cases: check-gating-case check-vt-case check-reset-x-case check-scan-case sram-enable-case
+check-cases: check-gating-case check-vt-case check-reset-x-case check-scan-case sram-enable-case bench-latency-case
 
 # clock gating coverage of the flip-flops
 
@@ -75,7 +75,7 @@ SCAN_CUT ?= 5:700
 
 $(LAYOUT_NETLIST): $(LAYOUT_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	@LAYOUT_DB=$(LAYOUT_DB) NETLIST_OUT=$@ $(LAYPNR) scripts/write_netlist.tcl > $(CHECKS_DIR)/write_netlist.log 2>&1 \
+	@LAYOUT_DB=$(LAYOUT_DB) NETLIST_OUT=$@ $(LAYOUT_TOOL) scripts/write_netlist.tcl > $(CHECKS_DIR)/write_netlist.log 2>&1 \
 	  || { tail -20 $(CHECKS_DIR)/write_netlist.log; rm -f $@; exit 1; }
 
 # folder, netlist options of scan_netlist.py
@@ -120,3 +120,49 @@ sram-enable-case:
 	    grep -E 'BENCH|rror' $(SRAM_ENABLE_DIR)/run.log | head -5; \
 	    echo "FAIL: the idle run passed with u_stage_0 enabled in every cycle"; exit 1; fi
 	@grep -E 'idle: [^ ]*u_stage_0[^ ]* enabled [1-9][0-9]* times after core_rst_n rose' $(SRAM_ENABLE_DIR)/run.log
+
+# The testbench at the least peer latencies that its models take, on RTL, the synthesized netlist and the layout's
+# netlist. A response then comes one cycle after its request, which the capture registers' gates must allow for.
+# The sign-off bench takes twelve runs at most, so this run stands on its own.
+
+LATENCY_DIR = $(CHECKS_DIR)/latency
+LATENCY_ARGS := +test=full_load +rd_latency=0 +wr_latency=0 +xlat_latency=0
+LATENCY_CASE := tests/cases/write_strobe_empty.sed
+
+.PHONY: bench-latency bench-latency-case
+
+define latency_files
+	@{ grep '^+incdir' tb/files.f; printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1); \
+	  grep -v -e '^+incdir' -e '^-f' -e '^model/macros/' tb/files.f; } > $(2)
+endef
+
+define latency_verdict
+	@grep -E '^BENCH|cycles per 4 KB' $(1) | head -3; \
+	  if ! tail -1 $(1) | grep -q '^BENCH PASS'; then echo "FAIL bench latency: $(2), see $(1)"; exit 1; fi
+endef
+
+bench-latency: $(SYNTH_DIR)/dru.v $(LAYOUT_NETLIST)
+	@mkdir -p $(LATENCY_DIR)
+	@$(call sim_rtl,tb/files.f,dru_tb,1,$(LATENCY_ARGS)) > $(LATENCY_DIR)/rtl.log 2>&1; true
+	$(call latency_verdict,$(LATENCY_DIR)/rtl.log,RTL)
+	$(call latency_files,$(SYNTH_DIR)/dru.v,$(LATENCY_DIR)/synth.f)
+	@$(call sim_netlist,$(LATENCY_DIR)/synth.f,dru_tb,1,$(LATENCY_ARGS)) > $(LATENCY_DIR)/synth.log 2>&1; true
+	$(call latency_verdict,$(LATENCY_DIR)/synth.log,synthesized netlist)
+	$(call latency_files,$(LAYOUT_NETLIST),$(LATENCY_DIR)/layout.f)
+	@$(call sim_netlist,$(LATENCY_DIR)/layout.f,dru_tb,1,$(LATENCY_ARGS)) > $(LATENCY_DIR)/layout.log 2>&1; true
+	$(call latency_verdict,$(LATENCY_DIR)/layout.log,$(LAYOUT_STAGE) netlist)
+	@echo "PASS bench latency: RTL, synthesized and $(LAYOUT_STAGE) netlists"
+
+# Full lines written with an empty strobe must fail the run.
+bench-latency-case:
+	@mkdir -p $(LATENCY_DIR)/case
+	@sed -f $(LATENCY_CASE) rtl/dru_wr_issue.sv > $(LATENCY_DIR)/case/dru_wr_issue.sv
+	@if cmp -s rtl/dru_wr_issue.sv $(LATENCY_DIR)/case/dru_wr_issue.sv; then \
+	  echo "FAIL: $(LATENCY_CASE) no longer changes rtl/dru_wr_issue.sv"; exit 1; fi
+	@{ grep '^+incdir' tb/files.f; sed 's#^rtl/dru_wr_issue.sv$$#$(LATENCY_DIR)/case/dru_wr_issue.sv#' rtl/files.f; \
+	  grep -v -e '^+incdir' -e '^-f' tb/files.f; } > $(LATENCY_DIR)/case/files.f
+	@$(call sim_rtl,$(LATENCY_DIR)/case/files.f,dru_tb,1,$(LATENCY_ARGS)) > $(LATENCY_DIR)/case/least.log 2>&1; true
+	@if tail -1 $(LATENCY_DIR)/case/least.log | grep -q '^BENCH PASS'; then \
+	  echo "FAIL: the least-latency run passed lines written with an empty strobe"; exit 1; fi
+	@grep -m1 -E 'BENCH FAIL|rror' $(LATENCY_DIR)/case/least.log
+	@echo "PASS bench latency case: the run fails on the broken strobe"
