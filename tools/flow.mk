@@ -16,7 +16,7 @@ export NETLIST := $(SYNTH_DIR)/dru.v
 export SDC_FILE := $(FUNC_SDC)
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-LAYPNR := laypnr -exit
+LAYOUT_TOOL := laypnr -exit
 GATESYN := gatesyn
 
 # A stamp holds the hashes of a stage's inputs and settings. It is rewritten only when they change, so a stage
@@ -61,7 +61,7 @@ $(FLOW_DIR)/$(1).sha: $(2) $(3) flow/$(4).tcl $(5) $(FLOW_SETTINGS) FORCE
 	$$(call stamp,$(2) flow/$(4).tcl $(5) $(FLOW_SETTINGS),$$(strip $$(shell laypnr --version) $(6)))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
-	$$(call run,$(LAYPNR),flow/$(4).tcl,$(FLOW_DIR)/$(1).log)
+	$$(call run,$(LAYOUT_TOOL),flow/$(4).tcl,$(FLOW_DIR)/$(1).log)
 endef
 
 $(eval $(call flow_stage,1_floorplan,$(SYNTH_DIR)/inputs.sha,$(SYNTH_DIR)/dru.v,floorplan))
@@ -77,7 +77,7 @@ export REPAIR_HOOK := tools/laypnr/repair_aim.tcl
 $(eval $(call flow_stage,8_repair,$(FLOW_DIR)/7_detail_place.sha,$(FLOW_DIR)/7_detail_place.odb,repair_place,$(REPAIR_HOOK)))
 
 $(FLOW_DIR)/reports/place_timing.rpt: $(FLOW_DIR)/8_repair.odb flow/report_place.tcl
-	$(call run,$(LAYPNR),flow/report_place.tcl,$(FLOW_DIR)/report_place.log)
+	$(call run,$(LAYOUT_TOOL),flow/report_place.tcl,$(FLOW_DIR)/report_place.log)
 	@grep -E '^(wns|tns|worst slack|cells|vt mix)' $@
 
 floorplan: $(FLOW_DIR)/3_pdn.odb
@@ -141,7 +141,7 @@ ci-flow: $(CHECK_DB)
 	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
 	  log=$(FLOW_DIR)/check_$$(basename $$sdc .sdc).log; \
 	  echo "flow/ci_check.tcl with $$sdc > $$log"; \
-	  CHECK_DB=$(CHECK_DB) SDC_FILE=$$sdc $(LAYPNR) flow/ci_check.tcl > $$log 2>&1 || { grep -E 'CHECK|Error' $$log; exit 1; }; \
+	  CHECK_DB=$(CHECK_DB) SDC_FILE=$$sdc $(LAYOUT_TOOL) flow/ci_check.tcl > $$log 2>&1 || { grep -E 'CHECK|Error' $$log; exit 1; }; \
 	  if grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $$log; then echo "CHECK FAIL: $$sdc names objects that do not exist"; exit 1; fi; \
 	  grep 'CHECK PASS' $$log; \
 	done
@@ -159,7 +159,7 @@ comma := ,
 
 eq: $(FLOW_DIR)/8_repair.odb
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	EQ_DIR=$(EQ_DIR) $(LAYPNR) tools/eqcheck/netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	EQ_DIR=$(EQ_DIR) $(LAYOUT_TOOL) tools/eqcheck/netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
 	$(GATESYN) ref --top dru $(addprefix --lib ,$(EQ_LIBERTY)) -G NUM_STREAMS=$(NUM_STREAMS) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v -f $(SYNTH_DIR)/files.f > $(EQ_DIR)/ref.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
