@@ -84,7 +84,7 @@ $(HANDOFF_DIR)/dru_func_%.sdc $(HANDOFF_DIR)/dru_shift_%.sdc &: $(HANDOFF_DIR)/d
 # netlists and abstract
 $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/dru.lef &: $(HANDOFF_DIR)/dru.odb flow/handoff_views.tcl
 	@echo "flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log"
-	@HANDOFF_DB=$(HANDOFF_DIR)/dru.odb HANDOFF_BUMPS="$(BUMPS)" $(LAYPNR) flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
+	@HANDOFF_DB=$(HANDOFF_DIR)/dru.odb HANDOFF_BUMPS="$(BUMPS)" $(LAYOUT_TOOL) flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
 
 # Timing model of each corner in a session of its own, then the model alone against the flat block's slack.
@@ -92,7 +92,7 @@ $(HANDOFF_DIR)/dru_%.lib: $(HANDOFF_DIR)/dru_%.spef $(HANDOFF_DIR)/dru.odb flow/
 	@mkdir -p $(HANDOFF_DIR)/model_$*
 	@echo "flow/handoff_model.tcl $* > $(HANDOFF_DIR)/model_$*/model.log"
 	@HANDOFF_CORNER=$(corner_$*) HANDOFF_DB=$(HANDOFF_DIR)/dru.odb HANDOFF_SPEF=$< MODEL_DIR=$(HANDOFF_DIR)/model_$* \
-	  $(LAYPNR) flow/handoff_model.tcl > $(HANDOFF_DIR)/model_$*/model.log 2>&1 || { tail -20 $(HANDOFF_DIR)/model_$*/model.log; exit 1; }
+	  $(LAYOUT_TOOL) flow/handoff_model.tcl > $(HANDOFF_DIR)/model_$*/model.log 2>&1 || { tail -20 $(HANDOFF_DIR)/model_$*/model.log; exit 1; }
 
 # A comparison that finds a difference still writes its report, so that the manifest can give it; the handoff
 # target fails on it at the end. One that stops without a report fails here.
@@ -100,7 +100,7 @@ $(HANDOFF_DIR)/model_%/compare.rpt: $(HANDOFF_DIR)/dru_%.lib flow/handoff_compar
 	@echo "flow/handoff_compare.tcl $* > $(HANDOFF_DIR)/model_$*/compare.log"
 	@rm -f $@
 	@HANDOFF_CORNER=$(corner_$*) MODEL_DIR=$(HANDOFF_DIR)/model_$* \
-	  $(LAYPNR) flow/handoff_compare.tcl > $(HANDOFF_DIR)/model_$*/compare.log 2>&1 || tail -3 $(HANDOFF_DIR)/model_$*/compare.log
+	  $(LAYOUT_TOOL) flow/handoff_compare.tcl > $(HANDOFF_DIR)/model_$*/compare.log 2>&1 || tail -3 $(HANDOFF_DIR)/model_$*/compare.log
 	@grep -q 'model against flat at' $@ || { tail -30 $(HANDOFF_DIR)/model_$*/compare.log; echo "FAIL handoff: no comparison at $*"; exit 1; }
 
 $(HANDOFF_DIR)/model_compare.rpt: $(MODEL_REPORTS)

@@ -1,7 +1,8 @@
 Workload power on the routed layout
 ===================================
 
-The three workloads were measured on the routed layout with ``make power LAYOUT_STAGE=11_route`` (commit ``<commit>``), at TT with the routing stage's extracted parasitics and the propagated clock tree.
+The three workloads were measured on the routed layout with ``make power LAYOUT_STAGE=11_route`` (commit 6a7c2ba), at TT with the routing stage's extracted parasitics and the propagated clock tree.
+The routed database was not rebuilt at that commit. It comes from the flow of commit cb03e5e and has that flow's power grid, with 1.6 um M8 and M9 straps.
 The earlier ratios, 1.4% and 29.4%, came from the placed layout with ideal clocks and placement estimates, so they held no clock tree.
 The target took 16 minutes on four threads from a routed database alone, of which the three power computations took 14 (251, 292 and 299 s) and the six testbench runs on the netlist under two.
 A second run from scratch gave the same figures.

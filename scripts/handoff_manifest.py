@@ -59,23 +59,31 @@ def git(*arguments):
     return subprocess.run(["git"] + list(arguments), capture_output=True, text=True, check=True).stdout.strip()
 
 
+ARC = r"(input|output) (setup|hold|clock to output, late|clock to output, early)"
+
+
 def comparison(path):
     rows = []
+    beyond = set()
+    faults = []
     verdicts = []
-    corner = None
     tolerance = None
     for line in open(path):
         verdict = re.match(r"(PASS|FAIL) model against flat at (\w+): (\d+) faults, tolerance ([\d.]+) ps", line)
-        row = re.match(r"(\w+)\s+(input|output)\s+(setup|hold|clock to output, late|clock to output, early)\s+"
-                       r"(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\S+)", line)
+        row = re.match(r"(\w+)\s+%s\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\S+)"
+                       % ARC.replace(" ", r"\s+", 1), line)
+        difference = re.match(r"FAIL \w+ %s: model and flat slack differ by" % ARC, line)
         if row:
             rows.append(row.groups())
+        elif difference:
+            beyond.add(difference.groups())
         elif verdict:
-            corner = verdict.group(2)
             tolerance = float(verdict.group(4))
-            verdicts.append((corner, verdict.group(1), rows))
-            rows = []
-    if not verdicts or rows:
+            verdicts.append((verdict.group(2), verdict.group(1), rows, beyond, faults))
+            rows, beyond, faults = [], set(), []
+        elif line.startswith("FAIL "):
+            faults.append(line[5:].strip())
+    if not verdicts or rows or beyond or faults:
         raise ValueError("%s: no verdict for every corner" % path)
     return verdicts, tolerance
 
@@ -133,8 +141,13 @@ def main():
                "of the strap's width on the strap. M8 and M9 carry nothing else, so they have no blockage.\n")
     out.append("Each timing model is written in a session with one corner loaded, from the functional constraints "
                "without their driving cell, because the model would otherwise carry the port's driving cell in "
-               "every arc. Budgets in that session count from the clock edge at the port. The models carry no "
-               "on-chip variation: the top applies its own derate to their arcs.\n")
+               "every arc. Budgets in that session count from the clock edge at the port. The setup and hold arcs "
+               "of the inputs carry the block's own derate, because a top can't derate a check. The "
+               "clock-to-output arcs carry none, and the top derates them as it derates its own cells.\n")
+    out.append("The model writer does not follow an arc from one output of a cell to another, such as CON to SN of "
+               "the kit's full and half adders. Where cutting those arcs changes a port's slack in the flat block, "
+               "every entry of the port's setup and hold tables is corrected by the slack that the cut gives at "
+               "that entry's clock and data slews.\n")
 
     out.append("Timing models against the flat block\n------------------------------------\n")
     out.append("Each model is timed alone, under the same constraints and derates as the flat routed block at its "
@@ -146,19 +159,26 @@ def main():
                "the functional mode their paths are bounded by set_max_delay without clock latency, which the "
                "model does not carry.\n" % tolerance)
     summary = []
-    for corner, verdict, corner_rows in verdicts:
+    other_faults = []
+    for corner, verdict, corner_rows, beyond, faults in verdicts:
         largest = {}
         for interface, direction, arc, count, flat, model, difference, port in corner_rows:
-            key = "%s %s" % (direction, arc)
+            key = (direction, arc)
             if key not in largest or abs(float(difference)) > abs(float(largest[key][0])):
                 largest[key] = (difference, port)
-        for key in ("input setup", "input hold", "output clock to output, late", "output clock to output, early"):
+        for key in (("input", "setup"), ("input", "hold"), ("output", "clock to output, late"),
+                    ("output", "clock to output, early")):
             if key in largest:
-                summary.append((corner, key.replace("output clock", "clock"), "%.2f" % float(largest[key][0]),
-                                largest[key][1], verdict))
+                difference, port = largest[key]
+                name = " ".join(key).replace("output clock", "clock")
+                summary.append((corner, name, "%.2f" % float(difference), port, "FAIL" if key in beyond else "PASS"))
+        other_faults += ["%s: %s" % (corner, fault) for fault in faults]
     out.append(table(("corner", "arc", "model - flat (ps)", "at", "verdict"), summary) + "\n")
+    if other_faults:
+        out.append("The comparison also failed on these ports:\n")
+        out.append("\n".join("- %s" % fault for fault in other_faults) + "\n")
     print("\n".join(out))
-    return 0 if all(verdict == "PASS" for _, verdict, _ in verdicts) else 1
+    return 0 if all(verdict == "PASS" for _, verdict, *_ in verdicts) else 1
 
 
 if __name__ == "__main__":
