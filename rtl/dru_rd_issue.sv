@@ -173,12 +173,13 @@ module dru_rd_issue
 
   assign pop = info_valid && info_ready;
 
-  // the queue bank opens only while a chunk is offered
+  // The queue bank opens only while a chunk is offered and the current one is on its last burst. A chunk waits
+  // at the port while staging credit holds back the current one, which at quarter load is most cycles.
   logic queue_clk;
 
   dru_clock_gate u_queue_gate (
     .clk(clk),
-    .enable(chunk_valid),
+    .enable(chunk_valid && (!cur_valid || last_burst)),
     .test_enable(scan_en),
     .gclk(queue_clk)
   );
@@ -220,6 +221,8 @@ module dru_rd_issue
 
   // busy
   assign busy = cur_valid || ar_valid || skid_valid || (queue_count != 5'd0) || (credit != 8'(STAGE_LINES));
+
+  queue_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !take || !cur_valid || last_burst);
 
   // invariants
   credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) credit <= 8'(STAGE_LINES));
