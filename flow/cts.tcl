@@ -10,6 +10,73 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Stage gates go to the centre of the clock pins that they drive, through the gates inferred below them, and root
+# gates to the core's edge beside the core_clk pin. The root gates are locked while the tree is built, because
+# the tree builder would move them to the middle of their sinks. Stage gates stay free: the builder keeps them at
+# their sinks' centre, and locked ones took about 600 more hold buffers in a trial on the same placement.
+set core [$block getCoreArea]
+set clock_port [$block findBTerm core_clk]
+set clock_net_name [[$clock_port getNet] getName]
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set root_gates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  if {![string match *_gate.u_icg $name] && ![string match *_clock_gate.u_icg $name]} continue
+  if {[[[$inst findITerm CLK] getNet] getName] eq $clock_net_name} {
+    lappend root_gates $inst
+    set level root
+    set x [$core xMin]
+    set y $port_y
+  } else {
+    set level stage
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set sink [$iterm getInst]
+        if {[string match ICG* [[$sink getMaster] getName]]} {
+          lappend queue [[$sink findITerm GCLK] getNet]
+          continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set sum_x [expr {$sum_x + $pin_x}]
+        set sum_y [expr {$sum_y + $pin_y}]
+        incr count
+      }
+    }
+    set x [expr {round($sum_x / double($count))}]
+    set y [expr {round($sum_y / double($count))}]
+  }
+
+  # out of the macros, then inside the core
+  foreach box $macro_boxes {
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+    set sides [list [list [expr {$x - [$box xMin]}] [$box xMin] $y] [list [expr {[$box xMax] - $x}] [$box xMax] $y] \
+      [list [expr {$y - [$box yMin]}] $x [$box yMin]] [list [expr {[$box yMax] - $y}] $x [$box yMax]]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+  }
+  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  puts [format "clock tree: %s gate %s moved to %.1f %.1f" $level $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+detailed_placement
+foreach inst $root_gates {
+  $inst setPlacementStatus LOCKED
+}
 
 # The tree builder would put the SRAMs on a tree of their own and clock them well before the registers. Their
 # clock pins come off the network here and are hung on the register tree of their own clock gate afterwards.
@@ -30,6 +97,9 @@ puts "clock tree: [llength $sram_pins] SRAM clock pins taken off the network"
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers {*}$tree_options
+foreach inst $root_gates {
+  $inst setPlacementStatus PLACED
+}
 
 # the fabric clock drives few registers, and a clock of ten or fewer can be left without a tree
 set fabric_net [[$block findBTerm fabric_clk] getNet]
@@ -85,7 +155,6 @@ set leaf_nets {}
 foreach root_name [lsort -unique [dict values $sram_root]] {
   dict set leaf_nets $root_name [tree_nets [$block findNet $root_name]]
 }
-set dbu [$block getDbUnitsPerMicron]
 dict for {name iterms} $srams {
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set leaf_driver NULL
@@ -158,5 +227,7 @@ puts $report "after the tree, before repair\n$before\nafter repair\n$after\n$mix
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report_dir/cts.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $report_dir/cts.rpt
+
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 write_db $flow_dir/10_cts.odb
