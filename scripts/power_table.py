@@ -54,6 +54,15 @@ def read_report(path):
     for part in TREE_PARTS:
         match = find(rf"^clock_tree {part} (\d+) (\S+) (\S+) (\S+)\s*$", f"clock_tree {part} line")
         report["tree"][part] = [int(match.group(1))] + [1e3 * float(value) for value in match.groups()[1:]]
+    report["levels"] = {}
+    for line in re.findall(r"^clock_level (.*)$", text, re.M):
+        match = re.fullmatch(r"([^|]+)\|(\w+)\|(\d+) (\S+) (\S+) (\S+)\s*", line)
+        if match is None:
+            raise Missing(f"{path} has an unreadable clock_level line: {line}")
+        level, group, count = match.group(1), match.group(2), int(match.group(3))
+        report["levels"][(level, group)] = [count] + [1e3 * float(value) for value in match.groups()[3:]]
+    if not report["levels"]:
+        raise Missing(f"{path} has no clock_level lines")
     report["macros"] = []
     for line in re.findall(r"^macro (.*)$", text, re.M):
         name, cell, *fields = line.split()
@@ -128,6 +137,9 @@ def main():
         if abs(sum(parts.values()) - clock) > max(0.01 * clock, 1e-3):
             failures.append(f"{name}: clock tree parts add up to {sum(parts.values()):.3f} mW, "
                             f"the Clock row {clock:.3f} mW")
+        by_level = sum(sum(values[1:]) for values in report["levels"].values())
+        if abs(by_level - clock) > max(0.01 * clock, 1e-3):
+            failures.append(f"{name}: clock tree levels add up to {by_level:.3f} mW, the Clock row {clock:.3f} mW")
         sram = 0.0
         shares = {}
         for macro, cell, enables in report["macros"]:
@@ -160,6 +172,23 @@ def main():
               f"{parts['buffers']:>10.3f}{parts['gates']:>11.3f}{parts['nets']:>10.3f}{result['clock']:>10.3f}"
               f"{result['standard']:>11.3f}")
     print()
+    # clock tree by level and by root gate
+    level_order = ["buffers above roots", "root gates", "buffers below root gates", "stage gates",
+                   "buffers below stage gates", "inferred gates", "buffers below inferred gates"]
+    keys = sorted({key for result in results.values() for key in result["report"]["levels"]},
+                  key=lambda key: (level_order.index(key[0]) if key[0] in level_order else len(level_order), key[1]))
+    print("Clock tree by level and root, cells and mW (internal + switching of the nets they drive + leakage)")
+    print(f"{'level':<30}{'root':<9}{'cells':>7}" + "".join(f"{name:>14}" for name in results))
+    for key in keys:
+        count = max(result["report"]["levels"].get(key, [0])[0] for result in results.values())
+        values = [sum(result["report"]["levels"].get(key, [0, 0, 0, 0])[1:]) for result in results.values()]
+        print(f"{key[0]:<30}{key[1]:<9}{count:>7}" + "".join(f"{value:>14.3f}" for value in values))
+    for level in level_order:
+        values = [sum(sum(v[1:]) for k, v in result["report"]["levels"].items() if k[0] == level)
+                  for result in results.values()]
+        print(f"{'all ' + level:<39}" + "".join(f"{value:>14.3f}" for value in values))
+    print()
+
     print("SRAM estimates in mW: the macros' typical views, and the locked [power] macro_mw scaled by each")
     print("macro's enabled share of the window. The total takes the second.")
     print()
