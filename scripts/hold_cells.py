@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Hold cells of a layout's netlist by the kind of end that they delay."""
+import argparse
+import collections
+import re
+import sys
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|[^(){}]*?)\s*\)")
+HOLD_NAME = re.compile(r"^(hold|port_hold_)\d+$")
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out"}
+KINDS = ("port input", "SRAM input", "scan input", "register to register")
+
+
+def parse(path):
+    text = open(path).read()
+    body = text[text.index(");") + 2:] if ");" in text else text
+    inputs = set()
+    for match in re.finditer(r"^\s*input\s+(?:\[[^\]]+\]\s*)?([^;]+);", text, re.M):
+        inputs.update(name.strip() for name in match.group(1).split(","))
+    cells = {}
+    drivers = {}
+    loads = collections.defaultdict(list)
+    for match in INSTANCE.finditer(body):
+        master, name, pins = match.group(1), match.group(2).lstrip("\\"), match.group(3)
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        connections = {}
+        for pin, nets in PIN.findall(pins):
+            members = [net.strip().lstrip("\\") for net in nets.strip("{}").split(",") if net.strip()]
+            if not members:
+                continue
+            connections[pin] = members[0]
+            for net in members:
+                if pin in OUTPUT_PINS or pin.endswith("_out"):
+                    drivers[net] = (name, pin)
+                else:
+                    loads[net].append((name, pin))
+        cells[name] = (master, connections)
+    return inputs, cells, drivers, loads
+
+
+def is_hold(name):
+    return HOLD_NAME.match(name) is not None
+
+
+def output_net(connections):
+    for pin in ("Y",):
+        if pin in connections:
+            return connections[pin]
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    args = parser.parse_args()
+    try:
+        inputs, cells, drivers, loads = parse(args.netlist)
+    except (OSError, ValueError) as error:
+        print(f"FAIL hold cells: cannot read {args.netlist}: {error}")
+        return 1
+    holds = [name for name in cells if is_hold(name)]
+    if not cells:
+        print(f"FAIL hold cells: no cells in {args.netlist}")
+        return 1
+
+    # each hold cell by what drives its chain and what the chain reaches
+    counts = collections.Counter()
+    unread = 0
+    for name in holds:
+        master, connections = cells[name]
+        net_in = connections.get("A")
+        if net_in is None or output_net(connections) is None:
+            unread += 1
+            continue
+        start = net_in
+        seen = set()
+        while start in drivers and is_hold(drivers[start][0]) and start not in seen:
+            seen.add(start)
+            start = cells[drivers[start][0]][1].get("A")
+        ends = []
+        queue = [output_net(connections)]
+        visited = set()
+        while queue:
+            net = queue.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            for load, pin in loads.get(net, []):
+                load_master = cells[load][0]
+                if is_hold(load) or (load_master.startswith(("BUF", "HB")) and "Y" in cells[load][1]):
+                    queue.append(cells[load][1]["Y"])
+                else:
+                    ends.append((load_master, pin))
+        if start in inputs or start.split("[")[0] in inputs:
+            kind = "port input"
+        elif any(master.startswith("fake") for master, _ in ends):
+            kind = "SRAM input"
+        elif any(pin == "SI" for _, pin in ends):
+            kind = "scan input"
+        else:
+            kind = "register to register"
+        counts[kind] += 1
+    if unread:
+        print(f"FAIL hold cells: {unread} hold cells without an A input or a Y output")
+        return 1
+    print(f"hold cells of {args.netlist}")
+    for kind in KINDS:
+        print(f"{kind:<24}{counts[kind]:>7}")
+    print(f"{'total':<24}{sum(counts.values()):>7}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
