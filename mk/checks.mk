@@ -129,7 +129,7 @@ LATENCY_DIR = $(CHECKS_DIR)/latency
 LATENCY_ARGS := +test=full_load +rd_latency=0 +wr_latency=0 +xlat_latency=0
 LATENCY_CASE := tests/cases/write_strobe_empty.sed
 
-.PHONY: bench-latency bench-latency-case
+.PHONY: bench-latency bench-latency-case gate-enables
 
 define latency_files
 	@{ grep '^+incdir' tb/files.f; printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1); \
@@ -166,3 +166,10 @@ bench-latency-case:
 	  echo "FAIL: the least-latency run passed lines written with an empty strobe"; exit 1; fi
 	@grep -m1 -E 'BENCH FAIL|rror' $(LATENCY_DIR)/case/least.log
 	@echo "PASS bench latency case: the run fails on the broken strobe"
+
+# Setup slack into the enable of every root and stage gate, listed for the record of each layout.
+gate-enables: $(LAYOUT_DB)
+	@mkdir -p $(CHECKS_DIR)
+	@LAYOUT_DEF=$(LAYOUT_DEF) SPEF=$(FLOW_DIR)/$(LAYOUT_STAGE).spef SDC_FILE=$(FUNC_SDC) \
+	  openroad -no_init -exit scripts/gate_enables.tcl > $(CHECKS_DIR)/gate_enables.log 2>&1; \
+	  grep -E '_gate.u_icg|gate enables' $(CHECKS_DIR)/gate_enables.log; grep -q '^gate enables: [0-9]* gates timed' $(CHECKS_DIR)/gate_enables.log
