@@ -86,10 +86,10 @@ if {$hold_worst < $hold_margin} {
   repair_limits
 }
 
-# Input ports. Their budgets count from a register at the mean clock arrival, and sign-off's timer picks
-# another such register than this stage's, so it has read hold at the AXI4 read data up to 8 ps worse (3 ends
-# at -3 ps at SS). Each port end under 14 ps of hold here gets a delay cell before its register, where setup
-# has over 300 ps to spare.
+# Input ports. Their budgets count from a register at the mean clock arrival, which this session, with both
+# corners loaded, places later than sign-off does, one corner at a time (the AXI4 read data read -7 ps at SS
+# there and at least 14 ps here). Each port end under 14 ps of hold here, or at either corner alone, gets a delay
+# cell before its register, where setup has over 300 ps to spare.
 set port_hold_margin 14
 set port_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] { get_name $port }] {^scan_|_rst_n$}]
 set port_ends {}
@@ -98,6 +98,14 @@ foreach scene {slow fast} {
       -group_path_count 5000 -endpoint_path_count 1 -slack_max $port_hold_margin] {
     dict set port_ends [get_full_name [$path pin]] 1
   }
+}
+# the same ends judged with one corner loaded, listed before this stage
+foreach file [expr {[info exists ::env(PORT_HOLD_FILES)] ? $::env(PORT_HOLD_FILES) : {}}] {
+  set list [open $file]
+  foreach line [split [read $list] \n] {
+    if {[llength $line] == 2} { dict set port_ends [lindex $line 0] 1 }
+  }
+  close $list
 }
 puts "eco: [dict size $port_ends] input port ends under $port_hold_margin ps of hold"
 set index 0
