@@ -108,7 +108,16 @@ route: $(FLOW_DIR)/11_route.odb
 # legalization of the changed cells and routing of the nets that they touch. Setup repair there changes only
 # cells of failing paths and moves no others.
 export ECO_ARGS := -skip_cell_moves -few_cells
-$(eval $(call flow_stage,12_eco,$(FLOW_DIR)/11_route.sha,$(FLOW_DIR)/11_route.odb,eco,$(SHIFT_SDC) $(ROUTE_HOOK),$(HOLD_ARGS) $(ECO_ARGS)))
+
+# input port ends near hold, each corner timed alone, for the ECO
+PORT_HOLD_MARGIN := 14
+export PORT_HOLD_FILES := $(FLOW_DIR)/port_hold_slow.txt $(FLOW_DIR)/port_hold_fast.txt
+$(FLOW_DIR)/port_hold_%.txt: $(FLOW_DIR)/11_route.odb flow/port_hold_ends.tcl flow/settings.tcl $(FUNC_SDC)
+	@PORT_CORNER=$* PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_HOLD_ENDS=$@.new openroad -no_init -exit flow/port_hold_ends.tcl \
+	  > $(FLOW_DIR)/port_hold_$*.log 2>&1 || { tail -5 $(FLOW_DIR)/port_hold_$*.log; exit 1; }
+	@mv $@.new $@; grep '^port hold ends' $(FLOW_DIR)/port_hold_$*.log
+
+$(eval $(call flow_stage,12_eco,$(FLOW_DIR)/11_route.sha,$(FLOW_DIR)/11_route.odb,eco,$(SHIFT_SDC) $(ROUTE_HOOK) $(PORT_HOLD_FILES),$(HOLD_ARGS) $(ECO_ARGS)))
 
 eco: $(FLOW_DIR)/12_eco.odb
 	@sed -n '/^eco:/p;/^after the eco/,/^router checker/p' $(FLOW_DIR)/reports/eco.rpt
