@@ -76,9 +76,10 @@ if {$setup_worst < 0} {
   repair_timing -setup {*}$eco_options
 }
 
-# Sign-off has read hold up to 4.1 ps worse than this stage's timing at the same end, most at the AXI4 read data
-# inputs, so the ECO aims past that.
-set hold_margin 4.5
+# Sign-off, with its own extraction, has read hold up to 5.2 ps worse than this stage's timing at the same end
+# (a path from the translation port's chunk register into read issue at FF in release 1.1), so the ECO aims past
+# that.
+set hold_margin 7
 set hold_worst [tcl::mathfunc::min {*}[lmap scene {fast slow shift_fast shift_slow} { worst $scene min }]]
 puts [format "eco: worst hold slack %.1f ps" $hold_worst]
 if {$hold_worst < $hold_margin} {
