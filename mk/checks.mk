@@ -131,8 +131,10 @@ LATENCY_CASE := tests/cases/write_strobe_empty.sed
 
 .PHONY: bench-latency bench-latency-case gate-enables
 
+# the kit's RVT models stand for every Vt, as in the power runs
 define latency_files
-	@{ grep '^+incdir' tb/files.f; printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1); \
+	@sed -E 's/\b(\w+_ASAP7_75t_)(L|SL)\b/\1R/g' $(1) > $(2:.f=.v)
+	@{ grep '^+incdir' tb/files.f; printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(2:.f=.v); \
 	  grep -v -e '^+incdir' -e '^-f' -e '^model/macros/' tb/files.f; } > $(2)
 endef
 
