@@ -19,15 +19,16 @@ Clocks
 The two clocks are asynchronous, and the block assumes no phase or frequency relation between them.
 In ``shift`` each clock still enters at its own port.
 
-Insertion delay and skew below are the routed layout's own measurement with extracted parasitics and 5% on-chip variation, from the clock port to the clock pins of the flip-flops (SRAMs and clock gates left out).
+Insertion delay and skew below are the final layout's own measurement (the ECO stage's report of release 1.1, flow of commit c4391a2) with extracted parasitics and 5% on-chip variation, from the clock port to the clock pins of the flip-flops (SRAMs and clock gates left out).
 The late figures are at SS and the early ones at FF.
+Every ``core_clk`` flip-flop but the enable registers and synchronizers is reached through a root gate beside the clock pin, and most of them through a stage gate and a gate inferred from its register enable as well, so the insertion delay holds three gate delays.
 
 .. csv-table::
    :header: "Clock", "Flip-flops", "Late insertion, mean (range)", "Late skew", "Early insertion, mean (range)", "Early skew", "Worst slew at a clock pin"
    :delim: |
 
-   ``core_clk`` | 20,495 | 332 ps (320 to 344) | 24 ps | 167 ps (161 to 178) | 17 ps | 55 ps
-   ``fabric_clk`` | 107 | 90 ps (90 to 91) | 2 ps | 44 ps (43 to 46) | 3 ps | 14 ps
+   ``core_clk`` | 20,510 | 376 ps (362 to 403) | 42 ps | 189 ps (181 to 209) | 29 ps | 56 ps
+   ``fabric_clk`` | 107 | 95 ps (94 to 96) | 2 ps | 46 ps (45 to 48) | 3 ps | 15 ps
 
 The timing models carry the insertion delay of each corner as the clock pins' clock tree paths, without on-chip variation.
 Port budgets count from the mean arrival at the block's registers, so the top's registers on these paths are balanced to that arrival.

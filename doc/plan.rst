@@ -361,12 +361,79 @@ Clocks and resets
    ``fabric_clk`` | 2.0 ns (500 MHz) | 10 ns | AHB-Lite slave, fabric registers, fabric ends of the crossings
 
 The clocks are asynchronous.
-Each unit has a root clock gate at the first level of the tree, below which synthesis infers group gates from register enables.
-A root gate's enable comes straight from its enable register, clocked by the ungated clock and loaded with the synchronized reset ORed with the unit's ``busy`` and the valid of every interface into it.
+
+Clock gates
+~~~~~~~~~~~
+
+The core clock is gated at three levels.
+Root gates at the first level of the tree stop whole groups of units.
+Stage gates, clocked from their root's gated clock, stop the data banks of a pipeline stage, and the held unit as a whole, in the cycles in which they cannot load.
+Below both, synthesis infers gates from register enables, each for about seven flip-flops.
+The descriptor intake and the core side of the control registers have inferred gates only, and the reset synchronizers, the synchronizers of the crossings and the enable registers of the root gates and of the held unit's gate run on the ungated clocks.
+
+.. csv-table::
+   :header: "Root gate", "Units", "Enable register loaded with the synchronized reset and"
+   :delim: |
+
+   ``u_read_clock_gate`` | read issue, read staging, aligner | the busy flags of these units, ``chunk_valid``, ``axi_rvalid``
+   ``u_write_clock_gate`` | held lines (through their own gate), write issue | the busy flags of the held unit, write issue and aligner, ``full_valid``, ``part_valid``, ``flush_valid``, ``axi_bvalid``
+   ``u_control_clock_gate`` | stream table, scheduler, splitter, translation port, fault handler, checkpoint store | the busy flags of these units and of the descriptor intake, control registers, aligner and write issue, ``cmd_valid``, ``xlat_rsp_valid``
+
+A root gate's enable comes straight from its enable register, which runs on the ungated clock.
 The root gate's clock arrives about one insertion delay before the register's, and the register leaves the enable the rest of the period.
-A unit therefore wakes one cycle after a request, and its ready outputs are ANDed with its enable so that no transfer happens while its clock is stopped.
-``axi_rready`` and ``axi_bready`` are not ANDed, and read staging and write issue stay enabled while any read or write is outstanding.
-Reset synchronizers, root enable registers and the synchronizers of the crossings run on the ungated clocks.
+A group therefore wakes one cycle after a request, and its ready outputs towards other groups are ANDed with its enable so that no transfer happens while its clock is stopped.
+A valid that has no ready (lines from the aligner, done and error pulses, descriptor pushes, status requests) is announced by the sending unit's busy flag, which rises at least one cycle earlier and is part of the receiving group's enable.
+
+The gate of a data bank opens from the valid of the stage before the load, or from an OR of a few such valids.
+The bank loads from that stage, so the gate passes the edge of the load without an enable register of its own.
+An enable register loaded from the sender's valid would open one edge after the valid is taken, and the load would be lost.
+The valid and handshake bits of each stage stay on the root clock, split from the data banks, which have no reset.
+An assertion beside each bank (its name ends in ``gate_open``) checks in every testbench run that the bank loads only while its gate is open.
+
+.. csv-table::
+   :header: "Stage gate", "Registers", "Flip-flops", "Enable", "Look-ahead"
+   :delim: |
+
+   ``u_held_clock_gate`` | every register of ``dru_held`` | 6,250 | ``held_enable_q``, ``part_valid`` or ``flush_valid`` | the aligner's output register holds a partial line, or the stream table offers a flush
+   ``u_stage.u_gather_gate`` | ``g_data``, ``g_error`` | 513 | ``r_valid`` | the R capture register holds a beat
+   ``u_stage.u_third_gate`` | ``x_data``, ``x_error`` | 513 | ``m_count`` not zero | the macro outputs hold lines of a read
+   ``u_stage.u_output_gate`` | ``o_data``, ``o_error`` | 513 | ``x_valid``, or ``m_count`` not zero | the third line register or the macro outputs hold a line
+   ``u_align.u_input_gate`` | ``a_data``, ``a_rotate`` and the line descriptions ``a_f`` and ``a_s`` | 657 | ``src_valid`` | the staging output register holds a source line
+   ``u_align.u_carry_gate`` | ``carry_data``, ``carry_error`` | 513 | ``a_valid`` | the first stage holds a rotated line
+   ``u_align.u_out_gate`` | ``out_line`` | 631 | ``a_valid`` or ``pend_valid`` | the first stage or the pending line description holds a line
+   ``u_wr_issue.u_candidate_gate`` | ``cand_addr``, ``cand_data`` and ``cand_stream`` of the four slots | 2,252 | ``full_valid`` | the aligner's output register holds a full line
+   ``u_wr_issue.u_write_gate`` | ``aw_addr_q``, ``w_data_q``, ``w_strb_q``, ``issue_stream_q`` | 633 | a live candidate slot or ``prio_valid`` | the candidate queue or the priority queue offers a line
+   ``u_rd_issue.u_queue_gate`` | the 16 entries of the chunk queue | 1,248 | ``chunk_valid``, while no chunk is current or the current one is on its last burst | the translation port offers a chunk that read issue can take
+   ``u_xlat.u_table_gate`` | chunk fields and page numbers of the eight entries | 1,592 | the splitter's phase not idle, or a response in the skid buffer | the splitter forms the chunk before its allocation, and a response waits in the skid buffer before it writes its page number
+   ``u_stream_table.u_data_gate`` | ``issue_offset``, ``stop_offset``, ``head_desc_id`` of every stream | 1,280 | the splitter's phase not idle, ``check_valid``, the descriptor intake's second row decided, or the resume phase APPLY | a chunk is formed, a fault is compared with the stop byte, a descriptor's last row is written, or a resume loads the issue offset
+
+The flip-flop counts are those of the RTL.
+``held_enable_q`` runs on the ungated clock and is loaded with the synchronized reset, the held unit's busy flag, ``part_valid`` and ``flush_valid``.
+A partial line or a flush is taken at the first edge, because both are flip-flop outputs that open the gate in their own cycle, and the register then holds the gate open while the unit holds, queues, merges or writes out a line or has a flush pending.
+``flush_ready`` is ANDed with the held unit's enable as well as with the write root's.
+
+R, B and translation responses are never back-pressured and can arrive in the cycle after their request.
+Their capture registers (``r_valid`` and ``r_data`` in read staging, ``b_valid_q`` and ``b_resp_q`` in write issue, the response skid buffer of the translation port) stay on the root gates, whose enables open from the request itself and hold while any request is outstanding.
+Read issue is busy from the moment a burst loads the AR register and takes its staging credit until its last line has been read from staging.
+Write issue is busy from the loading of the AW and W registers until the last B response of every run.
+The translation port is busy while its request register is loaded or any tag waits for its response.
+A response one cycle after its request therefore finds its root open, and the valid at the port enables the inferred gate of the capture register.
+
+A unit that waits for a level from another unit keeps its clock while the wait can end.
+The stream table waits for ``wr_busy`` to fall before a pause, a resume and the end of ABORTING, and its busy flag, which holds the control root open, is set while any stream has ``wr_busy`` set, chunks in flight or in the chunk table, a resume ready, or is in STOPPING or ABORTING.
+Write issue registers ``wr_busy`` on the write root, whose enable holds while any line is queued, held or awaiting its B response.
+A line in the held input queue that waits for older lines at its address keeps the held unit busy, so ``held_enable_q`` holds until those lines have issued.
+
+The enable registers of the root gates and of the held unit's gate are loaded with the synchronized reset, so each gate passes every edge during reset and also the first edge after it ends.
+The ready registers (``rready`` in read staging, the run flag behind ``axi_bready``, ``xlat_rsp_ready``, ``cmd_ready``) load 1 at that edge.
+The other stage gates open from valid bits that reset clears, and the banks behind them hold no state that reset must clear.
+
+A gate's enable is a flip-flop output, or an OR of a few flip-flop outputs with at most a state decode in front, and nothing else, because a gate high in the tree sees an early clock.
+Its budget is given under Sizes and margins.
+Root and stage gates take ``scan_en`` as their test enable.
+
+Resets
+~~~~~~
 
 Each domain has two reset synchronizers of two stages, one for its own reset port and one for the other domain's.
 Each end of a crossing is reset by the OR of the two.
@@ -382,7 +449,7 @@ Every ready output and ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``xlat_
 
 The minimum reset length follows from the synchronizers.
 In a domain with clock period T, a synchronizer asserts within three edges of the port falling (two stages, plus one edge when the first stage sees the fall inside its setup window) and releases two to three edges after the port rises.
-Logic behind a root gate is cleared two edges after the assertion, one edge to load the enable register and one to clear the registers through the opened gates.
+Logic behind a root gate, the held unit included, is cleared two edges after the assertion, one edge to load the enable registers and one to clear the registers through the opened gates.
 A domain is therefore cleared within 5T of the fall, and it is cleared before its own release when the pulse lasts at least 3T.
 For a crossing, the end in domain X must be cleared at least one edge of domain Y before the end in domain Y leaves reset, otherwise the first stage of Y's synchronizer can sample a stale toggle.
 With X cleared by 5T\ :sub:`X` after the fall and Y released no earlier than 2T\ :sub:`Y` after the rise, the pulse must last at least 5T\ :sub:`X` - T\ :sub:`Y`.
@@ -399,6 +466,9 @@ With X cleared by 5T\ :sub:`X` after the fall and Y released no earlier than 2T\
 
 The required length is 3.5 times the worst condition in ``func`` and 4 times in ``shift``, and it also covers the same conditions for both resets together.
 The command and status words are held stable until the acknowledge returns and are bounded to one period of the receiving clock in the constraints, so no handshake needs more than its toggle to cross.
+
+Scan shift
+~~~~~~~~~~
 
 In ``shift`` both clocks run at 10 ns from their ports, ``scan_en`` is 1 and every clock gate's test enable follows it.
 Chains never mix clocks: 15 chains of about 1,600 flip-flops are on ``core_clk`` and one is on ``fabric_clk``.
@@ -421,6 +491,7 @@ Timing budgets at SS, with 5% derate, assume a flip-flop setup of about 25 ps.
    SRAM read to merge or aligner register | about 650 ps (estimate) | 943 - 240 (218 ps read with 10% derate, typical-only view) - 28 - setup
    address match to write queue head and AW and W enables | about 500 ps (estimate) | candidate register, 71 comparators of 46 bits and an OR tree of four levels, which may use SLVT
    root gate enable register to root gate | about 550 ps | 943 less an insertion delay of about 300 ps, clock-to-output and gate setup
+   stage gate enable, from its register to the stage gate | about 690 ps | 943 + 125 x 0.95 - 300 x 1.05 - 25 - 28, with the launching register at the mean insertion delay of about 300 ps, the stage gate at about 125 ps, about 25 ps of gate setup and 28 ps of uncertainty, left for clock-to-output, the OR and the wire
 
 .. csv-table::
    :header: "Size", "Value", "Derivation"
@@ -494,10 +565,10 @@ Power
    quarter load | ``+test=quarter_load`` | one stream, misaligned, at a quarter of line rate | at most 40% of full load
    idle | ``+test=idle`` | no open stream, STREAM_STATUS polled over AHB-Lite | at most 15% of full load
 
-At idle only the reset synchronizers, the root enable registers, the descriptor skid buffer's control, the crossings and the fabric domain are clocked.
-The stream table's root gate opens for a few cycles on each status read.
-At quarter load the data path units stay enabled, but their register groups load one cycle in four, and only the one stream's group in the stream table is clocked.
-At least 90% of flip-flops sit behind a gate below a root gate.
+At idle only the reset synchronizers, the enable registers of the root gates and the held unit's gate, the descriptor skid buffer's control, the crossings and the fabric domain are clocked.
+The control root gate opens for a few cycles on each status read.
+At quarter load the three root gates stay open for the whole transfer, because outstanding reads, writes and translations keep their units busy, and the stage gates pass only the edges at which their banks can load.
+At least 90% of flip-flops sit behind a clock gate.
 
 An SRAM is enabled only in a cycle in which it is read or written, and the testbench checks this.
 
@@ -509,6 +580,45 @@ An SRAM is enabled only in a cycle in which it is read or written, and the testb
    ``u_held_data_lo``, ``u_held_data_hi``, ``u_held_mask`` | a merge read, a write-back, a new tail, a written-out entry
    ``u_desc_cache`` | a row written by the intake, a row read by the splitter
    ``u_ckpt_count``, ``u_ckpt_dptr``, ``u_ckpt_poff`` | the write at a pause, the read for a checkpoint register
+
+Quarter-load estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+This subsection is an estimate from the workload power of the signed-off layout without stage gates (commit 33a3115), not a measurement.
+Each layout is measured with ``make power``, and the measured figures are in Archivolt-DRU power.
+
+On that layout quarter load took 18.62 mW of standard-cell power and full load 38.61 mW, a ratio of 48.2%.
+Registers and logic took 7.94 mW at quarter load, 31% of their full-load figure, and the clock tree took 10.68 of 12.65 mW.
+The limit of 40% is 15.44 mW, so with full load unchanged the quarter-load clock tree must fall below 7.5 mW.
+
+The tree is taken in three parts.
+The part above the root gates runs in every workload and is taken at its idle figure, 0.79 mW.
+The nets below the inferred gates switch only when their registers load, so they are taken to scale like registers and logic, which puts them at 2.84 mW at full load and 0.87 mW at quarter load.
+The rest, 9.02 mW at quarter load, is the buffers below the root gates and the clock pins of the inferred gates, which switch on every edge while the roots are open.
+With stage gates this part is shared among the register banks by their flip-flops, and each share switches only on the edges that its gate passes.
+The flip-flop counts are those of synthesis for each unit, split between the stage-gated banks and the rest by the RTL.
+The traffic is one stream of misaligned 4 KB descriptors with an R beat every fourth cycle, about 264 cycles a page.
+
+.. csv-table:: Edges passed at quarter load (estimate)
+   :header: "Registers", "Clock", "Flip-flops", "Edges passed", "Reason"
+   :delim: |
+
+   R capture and staging control, aligner chunk registers, AR register and credit | read root | 1,002 | all | the root stays open while any read is outstanding
+   B capture, run-length tracking, per-stream write counts | write root | 559 | all | the root stays open while any write is outstanding
+   stream table state, scheduler, splitter, fault handler, translation request and response registers, descriptor intake, control registers | control root, ungated clock | 2,460 | all | the running stream keeps the control units busy
+   chunk queue of read issue | ``u_rd_issue.u_queue_gate`` | 1,248 | all | Read issue is held back by staging credit, so the next translated chunk waits at the translation port with ``chunk_valid`` high. The gate was later narrowed to the current chunk's last burst, which this estimate does not count.
+   gather, third and output line registers of read staging | three stage gates | 1,539 | 0.3 | Each beat is stored and read alone, one in four cycles, and 0.3 allows for a second cycle.
+   aligner line registers | three stage gates | 1,801 | 0.3 | a source line in four cycles
+   write candidate slots, AW and W registers | two stage gates | 2,885 | 0.3 | a full line in four cycles
+   held unit | ``u_held_clock_gate`` | 6,250 | 0.05 | One destination line a page is split at a source page boundary. Its first part waits a few cycles in a tail entry for the rest, and every other line is full and goes to write issue.
+   chunk table of the translation port | ``u_xlat.u_table_gate`` | 1,592 | 0.1 | three chunks a page, each a few cycles in the splitter, and six responses
+   stream table data registers | ``u_stream_table.u_data_gate`` | 1,280 | 0.1 | the same chunk formation and one descriptor a page
+   total | | 20,616 | 0.375 |
+
+Weighted by flip-flops, the gates pass 37.5% of the edges, so the 9.02 mW falls to 3.39 mW.
+With 0.2 mW allowed for the twelve stage gates and the clock wires to them, the quarter-load clock tree becomes about 5.2 mW, standard-cell power about 13.2 mW and the ratio about 34%, all three estimates.
+Full load is taken as unchanged, because at full load the banks load in nearly every cycle.
+The estimate rests most on the held unit, and with its gate open in every cycle the ratio would be about 41%.
 
 Power grid
 ~~~~~~~~~~
@@ -583,6 +693,7 @@ The testbench is written from the interface specification alone.
    :delim: |
 
    ``+test=full_load`` | every stream with worst-case offsets (such as source 0x020, destination 0x840), AXI4 models at 96 and 100 cycles, printing ``FIGURE page_cycles N`` (at most 66) and records activity for power
+   ``+test=full_load +rd_latency=0 +wr_latency=0 +xlat_latency=0`` | the full-load traffic with the read, write and translation models at zero latency, so that a response arrives in the cycle after its request and its capture register must take it at the first edge, run by ``make bench-latency`` on the RTL and on the synthesized and layout netlists
    ``+test=quarter_load``, ``+test=idle`` | the power workloads above, with data and register checks
    ``+test=ordering`` | streams sharing lines, flushes, back-to-back and chained descriptors, four 8-byte descriptors in one line, a full line followed by a partial line of the same address with ``axi_wready`` low, a merged line in the priority queue with another stream's full line behind it, and aligned streams at line rate beside a misaligned one, with a check that no priority line waits more than 33 cycles for the write port
    ``+test=faults`` | faults on the prefetched source and destination pages of one chunk in both orders, source 0x1000 to destination 0x8020 for 8192 bytes with the source page at 0x2000 faulting, RESUME in every cycle from the fault to the pause, and the five-cycle fault path

@@ -185,3 +185,18 @@ On the mutated netlist with no mutant ``+test=errors`` also stops a stream in AB
 The same case passes on the RTL.
 Until these pass, no mutant can be counted as caught by those three runs, and the counts above rest on the earlier verdicts for 15, 22 and 100.
 Mutant 30 can be judged only after the drain condition of ABORTING is fixed, and a fix that moves the ABORT's timing can move the point at which it shows.
+
+Release 1.1
+-----------
+
+The mutants check on the RTL of the stage gates (commit e4bdc11, ``make ci-mutants``) caught 27 of 30 against a bar of 26 and 18 of 20 against a bar of 14, in 20 minutes at ``-j 8``.
+The survivors are 7, 11 and 13 of the draw over all modules and 102 and 108 of the control draw::
+
+   survivor 7 (all): rtl/dru_align.sv:392: u_align.out_part stuck at 1 in 'cc_valid || a_valid || pend_valid || out_full || out_part', in the logic of u_align.busy
+   survivor 102 (control): rtl/dru_wr_issue.sv:311: 'run_last == RUN_BITS'(i)' inverted, in the logic of u_wr_issue.run_count
+   survivor 108 (control): rtl/dru_stream_table.sv:744: u_splitter.head_id_valid stuck at 1 in '...', in the logic of u_stream_table.busy
+
+Mutants 7 and 108 hold a root gate open, and 11 and 13 are those described above.
+Mutant 102 is a weakness of the bench: a write that joins the last run of the response tracking is not counted in that run, so the run retires at its first response and the later responses are charged to the runs after it, and a stream can read idle in STREAM_STATUS while writes of it are still open.
+It needs a case in which one stream's run grows while another stream's run is outstanding, with the status read between their responses.
+The testbench is locked for release 1.1, so the case was not added, and the survivor is listed here.

@@ -31,6 +31,12 @@ Changes after the freeze
    * - 68f883d
      - ``dru_stream_table``
      - failing bench case ``+test=errors`` (abort as the line leaves): an ABORTING stream read IDLE with its last line still to be written
+   * - 043d224
+     - ``dru``, ``dru_stage``, ``dru_align``, ``dru_wr_issue``, ``dru_rd_issue``, ``dru_xlat``, ``dru_stream_table``, ``dru_desc_in``
+     - power report: quarter-load standard-cell power 48.2% of full load against at most 40% (Archivolt-DRU power, section Results), addressed by stage clock gates below the root gates
+   * - 056fa7e
+     - ``dru_rd_issue``
+     - power attempt 1: the chunk queue's gate stood open at quarter load while a chunk waited for staging credit
 
 Dropped chunks with a response outstanding
 ------------------------------------------
@@ -245,3 +251,106 @@ No blocking assignment in a clocked block and no initial value is in the RTL, an
 A netlist read from the changed RTL with the same Yosys steps as the mutant netlist passes all twelve runs, and ``errors`` also with seeds 2 to 4.
 The sign-off mutant step on the changed RTL passes all twelve runs twice with no mutant active.
 Synthesis, timing and the gate-level runs on synthesized and routed netlists were not run on this change.
+
+Stage clock gates
+-----------------
+
+The signed-off layout of 33a3115 met every limit that sign-off judges and missed the quarter-load power limit of the specification, 18.62 mW of standard-cell power against 38.61 mW at full load (48.2%, limit 40%).
+The three root gates are enabled by busy flags that outstanding reads, writes and translations hold high for the whole transfer.
+At quarter load the buffers below the root gates and the clock pins of the inferred gates therefore switch on every edge, although the registers behind them load one cycle in four, and the clock tree took 10.68 mW against 12.65 mW at full load.
+
+.. list-table:: Standard-cell power of the final layout of 33a3115 at TT (mW)
+   :header-rows: 1
+
+   * - Workload
+     - Registers and logic
+     - Clock tree
+     - Standard cells
+   * - full load
+     - 25.96
+     - 12.65
+     - 38.61
+   * - quarter load
+     - 7.94
+     - 10.68
+     - 18.62
+
+Commit 043d224 adds twelve stage gates below the root gates, as given in Archivolt-DRU specification, section Clocks and resets.
+The held unit takes its own gate (``u_held_clock_gate``), opened by ``part_valid`` and ``flush_valid`` and held open by an enable register on the ungated clock that is loaded with the synchronized reset and the unit's busy flag.
+The data banks of read staging, the aligner, write issue, read issue's chunk queue, the translation port's chunk table and the stream table's per-stream offsets take gates opened by the valid of the stage before their load.
+The descriptor intake gives the stream table ``push_pending`` (a descriptor's second row decided), which is high in every cycle in which ``push_valid`` can be, and ``flush_ready`` is ANDed with the held unit's enable.
+Each bank has an assertion that it loads only while its gate is open.
+The port capture registers and the control registers of the stream table, scheduler, splitter, fault handler and translation port stay on the root gates, whose enables are unchanged, so a response in the cycle after its request is still taken.
+A run of the testbench with every peer at zero latency, ``+test=full_load +rd_latency=0 +wr_latency=0 +xlat_latency=0``, covers a response in the cycle after its request, and ``make bench-latency`` runs it on the RTL and on the synthesized and layout netlists.
+The testbench itself is unchanged.
+
+The sign-off bench step (Verilator) was run on the RTL of 043d224 with the zero-latency run added to its list of runs, and all thirteen runs passed (17 of 17 items).
+The RTL before the change is that of the release run of 7320a6f, whose bench step passed the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL of 7320a6f, release run
+     - RTL of 043d224
+   * - ``errors``
+     - pass
+     - pass
+   * - ``faults``
+     - pass
+     - pass, fault path 4 cycles
+   * - ``full_load``
+     - pass, 66 cycles a page
+     - pass, 66 cycles a page (65.99)
+   * - ``full_load`` at zero peer latency
+     - not run
+     - pass, 66 cycles a page (65.99)
+   * - ``idle``
+     - pass
+     - pass, no macro enabled
+   * - ``mixed``, seed 1
+     - pass
+     - pass
+   * - ``mixed``, seed 2
+     - pass
+     - pass
+   * - ``ordering``
+     - pass
+     - pass
+   * - ``prq_backpressure``
+     - pass
+     - pass
+   * - ``quarter_load``
+     - pass
+     - pass, 264 cycles a page
+   * - ``registers``
+     - pass
+     - pass
+   * - ``reset_sweep``
+     - pass
+     - pass
+   * - ``resets``
+     - pass
+     - pass
+
+.. code-block:: text
+
+   fault path: worst 4 cycles
+   full load: 314560 bytes in 5068 cycles, 65.99 cycles per 4 KB
+   quarter load: 264.00 cycles per 4 KB
+   PASS  bench        17 of 17 items passed, 872 s
+
+The measurement windows of the three workloads start and end at the same times as before (full load 869 to 5,648 ns, quarter load 1,281 to 9,248 ns, idle 135 to 6,159 ns), so the power of a new layout is measured over the same traffic.
+The four-state reset check (``make check-reset-x``) passes on this RTL:
+
+.. code-block:: text
+
+   PASS reset x: every control output low in reset and known for 64 fabric cycles after it
+
+The layout of this RTL gave a quarter-load ratio of 33.4% (power attempt 1 in the runs table).
+
+Commit 056fa7e narrows the gate of read issue's chunk queue to the cycles in which no chunk is current or the current one is on its last burst, because at quarter load a chunk waits at the port while staging credit holds back the current one, and the gate stood open in most cycles.
+Its assertion (``queue_gate_open``) checks in every run that the queue loads only under the open gate.
+All twelve runs pass on its RTL, and the zero-latency run with them (fault path 4 cycles, 66 cycles a page at both latencies).
+
+On the RTL of e4bdc11, which carries both changes, the sign-off command's bench, coverage and mutants checks pass (lines 99.6%, branches 99.5%, mutants 27 of 30 and 18 of 20), and its gatesim check passes all twelve runs on the synthesized and the final netlists (24 of 24 items), as do equivalence of both netlists with the RTL (equiv, 6 of 6, and rtl, 6 of 6) in the sign-off run of that layout.

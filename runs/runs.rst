@@ -158,3 +158,33 @@ Each run has a record of the same name beside this table.
      - 0
      - 76,656
      - 13,655 (cells)
+   * - ``power-11-1``, power attempt 1, ``make power``
+     - 043d224
+     - routed, ECO; stage gates; quarter load 33.4%
+     - +12.9 (flow)
+     - 0
+     - +4.1 (FF, flow)
+     - 0
+     - 0
+     - 77,950
+     - n/a
+   * - ``power-11-2``, power attempt 2, ``make power``
+     - e4bdc11
+     - routed, ECO; root gates at the clock pin; quarter load 33.2%
+     - +12.1 (flow)
+     - 0
+     - +4.3 (FF, flow)
+     - 0
+     - 0
+     - 79,031
+     - 25,348
+   * - ``record-2``, whole sign-off with ``--record``
+     - 95cfecc
+     - layout of ``power-11-2``, GDS, views; SIGNOFF FAIL on hold at SS and FF
+     - +34.3
+     - 0
+     - -6.6 (SS)
+     - 0
+     - 0
+     - 79,031
+     - 13,899 (cells)
