@@ -3,7 +3,8 @@ Archivolt-DRU power
 
 Power in ``dru`` follows its clocks.
 The core tree feeds three root clock gates (``u_read_clock_gate``, ``u_write_clock_gate`` and ``u_control_clock_gate``), each enabled from a register while its group of units is busy or a valid arrives at its inputs.
-Below them, gates that synthesis infers from register enables clock groups of about seven flip-flops, and an SRAM is enabled only in a cycle in which it is read or written.
+Below them, twelve stage gates stop the data banks of each pipeline stage, and the held unit as a whole, in every cycle in which they cannot load.
+Below both, gates that synthesis infers from register enables clock groups of about seven flip-flops, and an SRAM is enabled only in a cycle in which it is read or written.
 The workloads and their limits are given in Archivolt-DRU specification, section Power.
 
 Measurement
@@ -22,37 +23,51 @@ The check fails when a workload's testbench run fails, when less than 95% of pin
 Results
 -------
 
-The figures below are from the final layout (stage ``12_eco``, ``make signoff`` on a clean build of commit 33a3115), in mW.
+The figures below are from the final layout of release 1.1 (stage ``12_eco`` of the flow of commit c4391a2, ``make power LAYOUT_STAGE=12_eco``), in mW.
 
 .. csv-table::
    :header: "Workload", "Window (ns)", "Registers", "Logic", "Clock buffers", "Clock gates", "Clock nets", "Clock tree", "Standard cells"
    :delim: |
 
-   full load | 869 to 5,648 | 13.33 | 12.63 | 2.88 | 2.40 | 7.37 | 12.65 | 38.61
-   quarter load | 1,281 to 9,248 | 4.10 | 3.84 | 2.84 | 1.84 | 6.01 | 10.68 | 18.62
-   idle | 135 to 6,159 | 0.17 | 0.07 | 0.30 | 0.10 | 0.39 | 0.79 | 1.02
+   full load | 869 to 5,648 | 13.27 | 13.32 | 3.24 | 2.36 | 7.50 | 13.10 | 39.68
+   quarter load | 1,281 to 9,248 | 3.90 | 4.06 | 1.48 | 0.95 | 2.77 | 5.19 | 13.16
+   idle | 135 to 6,159 | 0.17 | 0.08 | 0.22 | 0.08 | 0.30 | 0.60 | 0.85
 
-In every workload 98.3% of the pins have simulated activity, and every net has a record.
+In every workload 98.4% of the pins have simulated activity, and every net has a record.
 
 .. csv-table::
-   :header: "Ratio of standard-cell power", "Measured", "Limit", "Result"
+   :header: "Ratio of standard-cell power", "Measured", "Limit", "Result", "Release 1.0"
    :delim: |
 
-   idle to full load | 2.6% | at most 15% | met
-   quarter load to full load | 48.2% | at most 40% | missed
+   idle to full load | 2.1% | at most 15% | met | 2.6%
+   quarter load to full load | 33.2% | at most 40% | met | 48.2%
 
-The quarter-load ratio is missed because of the clock tree.
-At quarter load the three root gates pass every clock edge, as at full load, since the busy flags that enable them stay high for the whole transfer.
-The 494 buffers between the root gates and the gates below them then switch at the full clock rate, as do those gates' clock pins.
-On the routing stage's layout these buffers and their nets took 7.0 mW of the tree's 9.8 mW at quarter load, although the register groups behind them load only one cycle in four.
-The placed layout without a clock tree gave 29.4%, because its clocks were ideal and its clock power was that of the gates alone.
+Release 1.0 missed the quarter-load ratio because its three root gates passed every edge at quarter load, and the tree below them with the clock pins of the inferred gates switched at the full rate, 10.68 of 18.62 mW.
+The stage gates stop most of that tree, and the clock tree at quarter load fell from 10.68 to 5.19 mW.
+Each cell of the tree is counted below under the nearest gate above it.
+The power of a cell includes the switching of the net that it drives.
+
+.. csv-table:: Clock tree by level, release 1.1
+   :header: "Level", "Cells", "Full load", "Quarter load", "Idle"
+   :delim: |
+
+   buffers above the root gates | 57 | 0.39 | 0.39 | 0.39
+   root gates | 3 | 0.01 | 0.01 | 0.00
+   buffers below the root gates | 303 | 2.52 | 2.52 | 0.12
+   stage gates | 12 | 0.08 | 0.03 | 0.00
+   buffers below the stage gates | 578 | 5.75 | 0.84 | 0.00
+   inferred gates | 3,026 | 4.04 | 1.33 | 0.08
+   buffers below the inferred gates | 102 | 0.31 | 0.08 | 0.00
+
+At quarter load the roots stay open while any read, write or translation is outstanding, so the 303 buffers below them switch on every edge and are the largest part left.
+The two attempts that led to these figures are recorded in the run records of power attempts 1 and 2.
 
 SRAM estimates
 --------------
 
 Every SRAM figure is an estimate, because the macros have typical views only and no measured power.
 Two estimates are given.
-The first is the macros' typical views, which charge a fixed energy on every clock edge whatever the enable, so it follows each macro's clock, which runs while the root gate of its group is open.
+The first is the macros' typical views, which charge a fixed energy on every clock edge whatever the enable, so it follows each macro's clock, which runs while the gate above it is open.
 The second takes the specification's figures for an SRAM accessed in every cycle (4 mW for a single-port and 5 mW for a two-port macro) and scales each by the share of cycles in which the simulation had it enabled, the mean of read and write enables for a two-port macro.
 The totals take the second.
 
@@ -60,9 +75,9 @@ The totals take the second.
    :header: "Workload", "Standard cells", "SRAM, typical views (estimate)", "SRAM, per-macro figures (estimate)", "Total (estimate)"
    :delim: |
 
-   full load | 38.61 | 44.27 | 16.62 | 55.22
-   quarter load | 18.62 | 44.28 | 4.11 | 22.74
-   idle | 1.02 | 5.89 | 0.00 | 1.02
+   full load | 39.68 | 44.27 | 16.62 | 56.29
+   quarter load | 13.16 | 33.26 | 4.11 | 17.27
+   idle | 0.85 | 5.89 | 0.00 | 0.85
 
 .. csv-table::
    :header: "Macros", "Figure (mW)", "Enabled share, full load", "Quarter load", "Idle"
@@ -86,11 +101,11 @@ Gating is counted on the routed layout by walking back from each flip-flop's clo
    :header: "Item", "Routed layout", "Limit"
    :delim: |
 
-   flip-flops | 20,616 |
+   flip-flops | 20,617 |
    behind a clock gate | 20,574 (99.8%) | at least 90%
-   clock gates | 3,029, none with its enable tied high |
+   clock gates | 3,041, none with its enable tied high |
 
-The 42 flip-flops on a free clock are the reset and handshake synchronizers (12), registers of the control unit in both domains (16), registers of the descriptor intake (11) and the three registers at the top level that hold the root gates' enables.
+The 43 flip-flops on a free clock are the reset and handshake synchronizers (12), registers of the control unit in both domains (16), registers of the descriptor intake (11) and the four registers at the top level that hold the enables of the root gates and of the held unit's gate.
 They are the logic that idle leaves clocked.
 The SRAM models flag any cycle in which a macro is enabled with neither a read nor a write, in every testbench run.
 
@@ -103,9 +118,9 @@ Taps, fillers and the SRAMs are left out of the count.
    :header: "Vt", "Placed layout", "Routed layout"
    :delim: |
 
-   SLVT | 7,114 (9.9%) | 2,326 (3.0%)
-   LVT | 64,967 | 74,167
-   all standard cells | 72,081 | 76,493
+   SLVT | 7,114 (9.9%) | 2,610 (3.3%)
+   LVT | 64,967 | 77,329
+   all standard cells | 72,081 | 79,939
 
 The limit is at most 32% SLVT.
 The placed figures are from the layout of commit 2116063; repair after placement swaps most SLVT cells back to LVT once timing allows.
@@ -117,9 +132,9 @@ Runs
    :header: "Figures", "Command", "Commit"
    :delim: |
 
-   workload power, clock tree, SRAM estimates and ratios | ``make power LAYOUT_STAGE=12_eco``, run by ``make signoff`` | 33a3115
-   clock gating | ``make check-gating LAYOUT_STAGE=12_eco``, run by ``make signoff`` | 33a3115
-   Vt mix, routed | ``make check-vt LAYOUT_STAGE=12_eco``, run by ``make signoff`` | 33a3115
+   workload power, clock tree, SRAM estimates and ratios | ``make power LAYOUT_STAGE=12_eco``, also run by ``make signoff`` | ed55506 (flow of c4391a2)
+   clock gating | ``make check-gating LAYOUT_STAGE=12_eco``, run by ``make signoff`` | 95cfecc (layout of e4bdc11, the same flip-flops and gates)
+   Vt mix, routed | ``make check-vt LAYOUT_STAGE=12_eco`` and the ECO stage's report | ed55506 (flow of c4391a2)
    Vt mix, placed | ``make check-vt`` | 2116063
 
 ``LAYOUT_STAGE`` names the layout that these targets read; ``make signoff`` sets it to the final stage, ``12_eco``.

@@ -188,3 +188,13 @@ Each run has a record of the same name beside this table.
      - 0
      - 79,031
      - 13,899 (cells)
+   * - ``record-3``, whole sign-off with ``--record``
+     - ed55506
+     - layout of release 1.1 (flow of c4391a2), GDS, views; SIGNOFF PASS
+     - +35.1
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 79,939
+     - 13,951 (cells)
