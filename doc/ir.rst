@@ -16,7 +16,7 @@ Map
 .. image:: ir_map.png
    :alt: Static drop of VDD and VSS at 1.25 times full load, with the bump pads and feed points
 
-The map is drawn from the whole sign-off run ``record-1`` in the runs table (layout of commit 33a3115), in bins of 2 um that show the worst instance in each.
+The map is drawn from the release run ``release-2`` in the runs table (layout of release 1.1, commit f6ae9ab), in bins of 2 um that show the worst instance in each.
 A macro is drawn in the colour of its own worst pin.
 Heavy frames are the pads of the rail shown, light frames those of the other rail, and the dots are the feed points.
 
@@ -28,24 +28,24 @@ Worst places
    :delim: |
 
    (137.5, 9.6) | ``u_ckpt.u_ckpt_poff`` macro | 15.7 | 2.25
-   (87.5, 9.6) | ``u_ckpt.u_ckpt_dptr`` macro | 15.2 | 2.17
    (37.5, 9.6) | ``u_ckpt.u_ckpt_count`` macro | 15.2 | 2.16
-   (139.8, 105.6) | row beside the staging column | 9.8 | 1.40
-   (95.9, 139.6) | row under ``u_held_data_lo`` | 9.5 | 1.35
+   (87.5, 9.6) | ``u_ckpt.u_ckpt_dptr`` macro | 15.1 | 2.16
+   (96.8, 140.7) | clock buffer under ``u_held_data_lo`` | 12.9 | 1.84
+   (113.5, 160.1) | row beside ``u_held_mask`` | 9.9 | 1.42
 
 .. csv-table:: VSS at 1.25 times full load
    :header: "Place (um)", "Instance", "Drop (mV)", "Drop (%)"
    :delim: |
 
-   (87.5, 8.9) | ``u_ckpt.u_ckpt_dptr`` macro | 16.1 | 2.30
+   (87.5, 8.9) | ``u_ckpt.u_ckpt_dptr`` macro | 16.1 | 2.29
    (37.5, 8.9) | ``u_ckpt.u_ckpt_count`` macro | 15.7 | 2.24
+   (96.7, 140.4) | row under ``u_held_data_lo`` | 15.2 | 2.17
    (137.5, 8.9) | ``u_ckpt.u_ckpt_poff`` macro | 14.9 | 2.12
-   (95.9, 139.9) | row under ``u_held_data_lo`` | 11.3 | 1.61
-   (107.6, 108.0) | clock gate beside ``u_held_mask`` | 10.8 | 1.54
+   (107.2, 108.0) | inferred clock gate | 12.3 | 1.76
 
-Both rails pass, with 2.25% on VDD and 2.30% on VSS against 3% (1.80% and 1.84% at full load against 2.4%).
+Both rails pass, with 2.25% on VDD and 2.29% on VSS against 3% (1.80% and 1.83% at full load against 2.4%).
 The three checkpoint macros are the worst places, each 25 um from its two bumps and drawing 14.4 mA on 102 um\ :sup:`2`.
-The standard cells stay under 1.7%, and their worst places are the rows beside the held-line and staging macros, where the rails run furthest to a strap of the core's grid.
+The standard cells stay under 2.2%, and their worst places are the rows and clock cells under the held-line macros, where the rails run furthest to a strap of the core's grid.
 
 Reproducing
 -----------

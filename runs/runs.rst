@@ -198,3 +198,13 @@ Each run has a record of the same name beside this table.
      - 0
      - 79,939
      - 13,951 (cells)
+   * - ``release-2``, ``make signoff SIGNOFF_FLAGS=--release``
+     - f6ae9ab
+     - release 1.1: routed, ECO, GDS, views; SIGNOFF PASS with the release bars
+     - +35.1
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 79,939
+     - 13,951 (cells)

@@ -7,62 +7,75 @@ The block is flat, in ASAP7, with a 1.06 GHz core clock and a 500 MHz AHB-Lite c
 
 <img src="doc/layout_routed.png" width="360" alt="routed layout: M1 of the cells in grey, the eleven macros black, the 2 um M9 supply straps drawn hollow over them">
 
-The picture is the routed layout after the ECO stage, drawn from the GDS of commit 68f883d's build, which lacks only the ECO's 163 port hold cells of the release (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
+The picture is the final layout of release 1.1 after the ECO stage, drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
 `doc/ir_map.png` is the IR map at 1.25 times full load and `doc/congestion.png` the global route congestion of the placement.
 
 ## Status
 
-The release run gives **SIGNOFF PASS**: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 7320a6f rebuilt the block from synthesis to GDS and the hand-off views, and `signoff run signoff/dru.toml --release` passed all 30 checks that apply (record in `runs/release-1.rst`).
-Two targets that the sign-off command does not judge are still missed and stand open in `signoff/pending`: the quarter-load power ratio and the timing models' agreement with the flat block at one port.
+Release 1.1 gives **SIGNOFF PASS**: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout rebuilt the block from synthesis to GDS and the hand-off views, and `signoff run signoff/dru.toml --release` passed all 30 checks that apply, with the record of the whole `--record` run of the same layout 22 of 22 within its band (`runs/release-2.rst`, `runs/record-3.rst`).
+Quarter-load power, which release 1.0 missed, is now 33.2% of full load against at most 40%.
+One target that the sign-off command does not judge stays open in `signoff/pending`: the cell count.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func, SS, routed and extracted | WNS >= 0 | +21.5 ps | `release-1`, 7320a6f |
-| Hold, func, SS and FF | >= 0 | +7.0 ps at SS, +0.9 ps at FF | `release-1`, 7320a6f |
-| Setup / hold, shift, SS / FF | >= 0 | +565 / +0.9 ps | `release-1`, 7320a6f |
-| Clock skew, port skew, clock-pin slew | port skew 47 ps, slew 60 ps | passes (`clocks`, 16 of 16) | `release-1`, 7320a6f |
-| Router violations, DRC, LVS | 0 | 0, pass, pass | `release-1`, 7320a6f |
-| Global route overflow, signals on M2 to M7 | 0 | 0 (`routing`, 6 of 6) | `release-1`, 7320a6f |
-| Static IR drop at full load (3% at 1.25 times) | 2.4% per rail | 1.80% VDD, 1.84% VSS (2.25% and 2.30% at 1.25 times) | `record-1` and `make ir-map`, 33a3115 |
-| Die area | at most 45,900 um2 | 45,891 um2 (181.008 by 253.53 um, frozen) | `release-1`, 7320a6f |
-| Cells | about 50,000 | 67,284 synthesized, 76,656 routed | `release-1`, 7320a6f |
-| SLVT share of cells | at most 32% | 3.0% routed | `make check-vt`, 33a3115 |
-| Flip-flops behind clock gates | at least 90% | 99.8% of 20,616 | `make check-gating`, 33a3115 |
+| Setup, func, SS, routed and extracted | WNS >= 0 | +35.1 ps | `release-2`, f6ae9ab |
+| Hold, func, SS and FF | >= 0 | +10.1 ps at SS, +4.3 ps at FF | `release-2`, f6ae9ab |
+| Setup / hold, shift, SS / FF | >= 0 | +492 / +4.3 ps | `release-2`, f6ae9ab |
+| Clock skew, port skew, clock-pin slew | port skew 47 ps, slew 60 ps | passes (`clocks`, 16 of 16) | `release-2`, f6ae9ab |
+| Gate enables, setup at SS | >= 0 | +190 ps at least, 15 root and stage gates | `make gate-enables`, ed55506 |
+| Router violations, DRC, LVS | 0 | 0, pass, pass | `release-2`, f6ae9ab |
+| Static IR drop at full load (3% at 1.25 times) | 2.4% per rail | 1.80% VDD, 1.83% VSS (2.25% and 2.29% at 1.25 times) | `release-2` and `make ir-map`, f6ae9ab |
+| Die area | at most 45,900 um2 | 45,891 um2 (181.008 by 253.53 um, frozen) | `release-2`, f6ae9ab |
+| Cells | about 50,000 | **67,307 synthesized, 79,939 routed, open** | `release-2`, f6ae9ab |
+| SLVT share of cells | at most 32% | 3.3% routed (2,610 of 79,939) | `make check-vt`, f6ae9ab |
+| Flip-flops behind clock gates | at least 90% | 99.8% of 20,617 | `make check-gating`, f6ae9ab |
 | Utilization at floorplan | 50% | 50.0% | `make check-floorplan`, CI of 33a3115 |
-| Cycles per 4 KB page at full load | at most 66 | 66 | bench `+test=full_load`, `release-1`, 7320a6f |
-| Fault response to page request | 5 cycles | 4 | bench `+test=faults`, 68f883d |
-| Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `release-1`, 7320a6f |
-| Line and branch coverage | 90% | 99.6%, 99.5% | CI of 33a3115 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | `release-1`, 7320a6f |
-| Macro enables in idle | none | 0 on all eleven macros | bench `+test=idle`, afff0d8 |
-| Full-load power | none | 118.6 mW, of which about 87 mW SRAM (estimate) | `record-1`, 33a3115 |
-| Idle standard-cell power | at most 15% of full load | 2.6% (1.02 of 38.6 mW) | `make power`, 33a3115 |
-| Quarter-load standard-cell power | at most 40% of full load | **48.2% (18.6 of 38.6 mW), open** | `make power`, 33a3115 |
-| No control output unknown after reset | none | none | `make check-reset-x`, 33a3115 |
-| Scan shift through all 16 chains | all | all | `make check-scan`, 33a3115 |
-| Timing models against the flat block | 2 ps | **5.18 ps at `prq_ready` input setup, open**; every other arc within 0.7 ps | `make handoff`, c86d76b |
+| Cycles per 4 KB page at full load | at most 66 | 66 | bench `+test=full_load`, `release-2`, f6ae9ab |
+| Fault response to page request | 5 cycles | 4 | bench `+test=faults`, e4bdc11 |
+| Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `release-2`, f6ae9ab |
+| Least-latency run, RTL and netlists | passes | passes on all three | `make bench-latency`, f6ae9ab |
+| Line and branch coverage | 90% | 99.6%, 99.5% | `release-2`, f6ae9ab |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | `release-2`, f6ae9ab |
+| Macro enables in idle | none | 0 on all eleven macros | bench `+test=idle`, `release-2` |
+| Full-load power | none | 118.7 mW, of which about 87 mW SRAM (estimate) | `release-2`, f6ae9ab |
+| Idle standard-cell power | at most 15% of full load | 2.1% (0.85 of 39.7 mW) | `make power`, f6ae9ab |
+| Quarter-load standard-cell power | at most 40% of full load | 33.2% (13.2 of 39.7 mW) | `make power`, f6ae9ab |
+| No control output unknown after reset | none | none | `make check-reset-x`, f6ae9ab |
+| Scan shift through all 16 chains | all | all | `make check-scan`, f6ae9ab |
+| Timing models against the flat block | 2 ps | within 0.7 ps at every arc and corner (prq_ready input setup within 0.1 ps) | `make handoff`, f6ae9ab |
 
-The workload power is measured at TT on the routed netlist with extracted parasitics and the clock tree (doc/power.rst).
+The workload power is measured at TT on the final netlist with extracted parasitics and the clock tree (doc/power.rst).
 Sign-off's power and IR drop add each macro's locked figure (4 mW single-port, 5 mW two-port) to its Liberty view's own power, so they count about 87 mW of SRAM against the 48 mW of the figures alone; that is left as it is, and every SRAM-based figure is an estimate, since the macros have typical-only views.
 The block is flat, so flat timing across a hierarchy does not apply.
-RTL freeze was declared at commit 2bce457, and each later RTL change is listed with its failing test in `runs/rtl-freeze.rst`.
+RTL freeze was declared at commit 2bce457, and each later RTL change is listed with its reason in `runs/rtl-freeze.rst`.
 
-## Release 1.0
+## Release 1.1
 
-The block moves 16 streams of DMA at one 64-byte line per 1.06 GHz cycle, survives translation faults by checkpoint, page request and resume, and keeps writes to one line in order across streams.
-Its figures against the requirements are in the table above: timing closed in both modes at SS, TT and FF with 5% OCV, IR drop within the limit with a grid designed from a current budget, 66 cycles a page, and idle power at 2.6% of full load.
+Release 1.1 is a power-recovery release.
+Quarter-load standard-cell power fell from 48.2% to 33.2% of full load (limit 40%), and the function, interface, outline, pins, macros, grid and every other target are those of release 1.0.
 
-Delivered, all rebuilt by `make signoff` from a clean checkout:
-- the RTL, testbench, reference and protocol models, constraints of the `func` and `shift` modes, and the flow from synthesis through the ECO stage;
-- the hand-off views in `build/handoff/` (`make handoff`): routed netlists with and without physical cells, DEF, database and GDS, SPEF at SS, TT and FF, the SDC of each mode and corner, and the abstract LEF and Liberty models at SS, TT and FF, which are also committed under `views/`; `doc/handoff.rst` is their manifest;
-- the reports: `doc/power.rst` (the three workloads), `doc/ir.rst` (IR map at 1.25 times full load), `doc/integration.rst` (clocks, resets, budgets, pin sides, bump array, scan chains and what the integrator provides).
+What changed:
+- Twelve stage clock gates below the three root gates (doc/plan.rst, section Clock gates). The held unit has its own gate, and the data banks of read staging, the aligner, write issue, read issue, the translation port and the stream table each open from the valid one stage before their load, so that their inferred gates see a clock only in cycles in which they can load.
+- Before the tree is built, the root gates are placed beside the `core_clk` pin and the stage gates at the centre of their registers. `reports/clock_gates.rpt` of the tree stage lists each gate's tree.
+- The ECO judges input port ends for hold with one corner loaded, as sign-off does, and aims hold at 7 ps.
+- The Liberty models are corrected for the output-to-output arcs of adder cells, which the model writer does not follow. `prq_ready` input setup now agrees with the flat block within 0.1 ps, where it was 5.18 ps optimistic.
+- The testbench is unchanged. `make bench-latency` runs it at the least peer latencies on RTL and both netlists, since the sign-off bench takes twelve runs at most.
 
-Known limits:
-- Quarter-load standard-cell power is 48.2% of full load against 40%, because the three root clock gates stay open for a whole transfer; the fix (root enables that follow the cycles in which a line moves) was not made.
-- The Liberty models are 5.18 ps optimistic at `prq_ready` input setup at SS against the flat block; the integrator should time that input flat or with that margin.
-- The block has about 67,300 cells at the lowest accepted stream count, 35% over the planned 50,000.
-- SRAM power and the timing of SRAM paths rest on typical-only views and are estimates.
-- The record in `runs/signoff.csv` holds the figures of the run before the ECO's port hold cells (hold -3.0 ps at SS); the release run's figures lie within its 2% band.
+Standard-cell power at TT on the final layout, in mW:
+
+| Workload | Release 1.0 (33a3115) | Release 1.1 (f6ae9ab) |
+|---|---|---|
+| full load | 38.61 | 39.68 |
+| quarter load | 18.62 (48.2%) | 13.16 (33.2%) |
+| idle | 1.02 (2.6%) | 0.85 (2.1%) |
+| clock tree at quarter load | 10.68 | 5.19 |
+
+Still open, in `signoff/pending`: the cell count, about 67,300 synthesized and 79,900 routed against about 50,000 at the lowest accepted stream count, to which release 1.1 added about 2,000 hold cells.
+Mutant 102 of the control draw survives, a weakness of the locked testbench described in `runs/mutants.rst`.
+SRAM power and the timing of SRAM paths rest on typical-only views and are estimates.
+
+Release 1.0 stays buildable from its commit: `git checkout 7320a6f` and `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS on a clean checkout (record in `runs/release-1.rst`).
+Its open items, quarter-load power at 48.2% and the timing models 5.18 ps optimistic at `prq_ready`, are closed in release 1.1.
 
 ## Build and test
 
@@ -70,11 +83,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesis through placement and timing repair with the flow's own checks in both modes, equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed design, and the project's own checks (floorplan and scan targets, clock gating, Vt mix, four-state reset, scan shift, SRAM enables, power table, IR map and views), each with the bad input it must reject.
-CI of commit 33a3115 took 47 minutes on a clean checkout, 14 of them for mutants.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesis through placement and timing repair with the flow's own checks in both modes, equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed design, and the project's own checks (floorplan and scan targets, clock gating, Vt mix, four-state reset, scan shift, the least-latency run, SRAM enables, power table, IR map and views), each with the bad input it must reject.
+`.ci/run` on a clean checkout of commit afe059e with an empty HOME took 54 minutes, 15 of them for mutants, on a machine that was running a sign-off run at the same time.
 
 `make signoff` rebuilds everything from synthesis to GDS and the hand-off views, runs every check of the sign-off command (`SIGNOFF_FLAGS=--release` for the release bars, `--record` in a run of its own), and then the own checks on the final layout.
-On a clean checkout of 7320a6f it took 14 minutes for synthesis, layout, GDS and views and 84 minutes for the sign-off command at `-j 6`, and the machine's memory in use peaked at 25.6 GB; the own checks after it take about 20 minutes more.
+On a clean clone with an empty build folder it took 8 minutes for synthesis, layout and GDS, and then 106 minutes for the views, the sign-off command (81 minutes at `-j 6`) and the own checks; the machine's memory in use peaked at 25.6 GB, with a CI run sharing the machine for the first 13 minutes.
 `make place`, `make groute`, `make route`, `make eco` and `make gds` stop at their stage, `make handoff` builds the views, `make power` and `make ir-map` the workload power and IR map, `make model` the protocol models, and `make picture-routed` the picture above.
 
 The project needs the `signoff` command, OpenROAD, Yosys, Verilator and KLayout, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions and steps.
