@@ -34,7 +34,7 @@ The last column gives the result of the covering run on the design as it stands.
    T3 | Workload power without a clock tree. The ratios of 1.4% and 29.4% were measured on the placed netlist with ideal clocks. On the routed netlist the tree below the root gates switches at the full clock rate at quarter load, 9.8 of 17.6 mW, and the quarter-load ratio is 47.4% against 40%. | high | Workload power is measured on the routed netlist with extracted parasitics and the tree, shown apart. Release 1.1 leaves the root enables as they are and adds stage gates below them (U5). | ``make power`` on the final stage | passes, 33.2% in release 1.1
    T4 | Abort drain. An ABORT whose last line leaves the aligner 3 to 6 cycles after the command let the stream read IDLE one cycle before that line was written, because the drain counted the stream's chunks before its write-busy flag showed the line. | high | See the RTL freeze record. | ``+test=errors``, abort sweep over every stream | passes
    U1 | Ready registers after reset. Reset falls after edge r, and the registers that leave reset by loading 1 (``rready`` in read staging, the run flag behind ``axi_bready``, ``xlat_rsp_ready``, ``cmd_ready``) need edge r+1. A stage gate whose enable register is ORed with the reset only at the gate is closed at that edge, so ``axi_rready`` stays low and the block stops. | high | The enable registers of the root gates and of the held unit's gate are loaded with the synchronized reset, so these gates also pass the first edge after reset. The other stage gates clock only data banks without reset, and their valids stay on the root clocks. | ``+test=resets`` and ``+test=reset_sweep``, where the port checker reports ``axi_rready`` low out of reset, and ``make check-reset-x`` | passes on RTL and on the synthesized and final netlists
-   U2 | Response one cycle after its request. A write issued at edge i completes AW and W at i+1 and its B response comes in that cycle. A capture gate enabled by a register of the outstanding count is closed at i+2, so B is transferred at the port but not loaded, and the write never retires. Reads and translations fail in the same way. | medium | The capture registers of R, B and translation responses stay on the root gates, whose enables open from the request itself (a burst in the AR register with its credit taken, the AW and W registers, the translation request register) and hold while any request is outstanding. | ``make bench-latency``, which runs ``+test=full_load +rd_latency=0 +wr_latency=0 +xlat_latency=0`` on the RTL and on the synthesized and layout netlists | passes on RTL and both netlists
+   U2 | Response one cycle after its request. A write issued at edge i completes AW and W at i+1 and its B response comes in that cycle. A capture gate enabled by a register of the outstanding count is closed at i+2, so B is transferred at the port but not loaded, and the write never retires. Reads and translations fail in the same way. | medium | The capture registers of R, B and translation responses stay on the root gates, whose enables open from the request itself (a burst in the AR register with its credit taken, the AW and W registers, the translation request register) and hold while any request is outstanding. | ``make bench-latency``, which runs ``+test=full_load +rd_latency=0 +wr_latency=0 +xlat_latency=0`` on the RTL and on the synthesized and layout netlists; at full load the aligner keeps every root gate open, so this run would not show a capture gate that closes one edge early | passes on RTL and both netlists
    U3 | Enables one edge late. A fault response taken at edge 1 sets the fault handler's input valid, and an enable register loaded from that valid opens the gate at edge 3, so the stop byte check is missed, no page request leaves and the faulted tag is never freed. A one-cycle status pulse and a RESUME taken under the root's enable are lost in the same way. | high | The gate of each data bank opens from the valid of the stage before its load, a flip-flop output, so it passes the edge at which the bank loads, and the held unit's gate opens at once on ``part_valid`` and ``flush_valid``. The fault handler and the stream table's control registers stay on the control root. Every ready between groups is ANDed with the enable of the receiving gate (``flush_ready`` with the held unit's). | ``+test=faults`` (fault path within five cycles), ``+test=registers``, ``+test=resets`` with commands in every cycle | passes on RTL and both netlists, fault path 4 cycles
    U4 | Level inputs not watched. A stream in STOPPING waits for ``wr_busy`` to fall, which no valid announces. With its gate closed the stream never pauses, CKPT_COUNT is not written and RESUME stays pending, and ABORTING never ends in the same way. | medium to high | Units that wait for a level run on clocks that stay open while the wait can end. The stream table's busy flag, which holds the control root open, is set while a stream has ``wr_busy`` set, a resume ready, or is in STOPPING or ABORTING. Write issue's registered ``wr_busy`` is on the write root, and a line in the held input queue waiting for older lines keeps the held unit's gate open. | ``+test=faults``, ``+test=errors``, ``+test=prq_backpressure`` | passes on RTL and both netlists
    U5 | Power estimate. An estimate that let every stage close three cycles in four gave a quarter-load ratio of about 33%. At quarter load R capture, B capture and the staging read stay open in most cycles (about 24 beats and 25 writes outstanding at the stated latencies, four edges per staging line), about a quarter of the flip-flops, and the recomputed ratio is about 37%. | low | The estimate counts every register bank by the edges that its gate passes at quarter load, about 34% (Archivolt-DRU specification, section Power). Valid bits are split from the data banks, so that a bank's gate opens only when it can load, and the held unit, the largest unit, has its own gate. | ``make power`` on the final layout after each attempt, with the power attempt records in runs/ | passes, 33.4% after attempt 1 and 33.2% after attempt 2, the layout of release 1.1

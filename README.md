@@ -14,7 +14,7 @@ The picture is the final layout of release 1.1 after the ECO stage, drawn from i
 
 Release 1.1 gives **SIGNOFF PASS**: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout rebuilt the block from synthesis to GDS and the hand-off views, and `signoff run signoff/dru.toml --release` passed all 30 checks that apply, with the record of the whole `--record` run of the same layout 22 of 22 within its band (`runs/release-2.rst`, `runs/record-3.rst`).
 Quarter-load power, which release 1.0 missed, is now 33.2% of full load against at most 40%.
-One target that the sign-off command does not judge stays open in `signoff/pending`: the cell count.
+Three items stay open in `signoff/pending`, none judged by the sign-off command: the cell count, the least-latency run kept outside the sign-off bench (which takes twelve runs at most) and weak against early-closing capture gates, and surviving control mutant 102.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
