@@ -189,6 +189,8 @@ dict for {name iterms} $srams {
 read_modes
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 set before [timing_summary]
 puts $before
 
@@ -231,3 +233,4 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $
 source [file join [file dirname [info script]] clock_gates.tcl]
 
 write_db $flow_dir/10_cts.odb
+write_def $flow_dir/10_cts.def

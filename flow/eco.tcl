@@ -76,17 +76,6 @@ if {$setup_worst < 0} {
   repair_timing -setup {*}$eco_options
 }
 
-# Sign-off, with its own extraction, has read hold up to 5.2 ps worse than this stage's timing at the same end
-# (a path from the translation port's chunk register into read issue at FF in release 1.1), so the ECO aims past
-# that.
-set hold_margin 7
-set hold_worst [tcl::mathfunc::min {*}[lmap scene {fast slow shift_fast shift_slow} { worst $scene min }]]
-puts [format "eco: worst hold slack %.1f ps" $hold_worst]
-if {$hold_worst < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_options {*}$eco_options
-  repair_limits
-}
-
 # Input ports. Their budgets count from a register at the mean clock arrival, which this session, with both
 # corners loaded, places later than sign-off does, one corner at a time (the AXI4 read data read -7 ps at SS
 # there and at least 14 ps here). Each port end under 14 ps of hold here, or at either corner alone, gets a delay
@@ -109,12 +98,31 @@ foreach file [expr {[info exists ::env(PORT_HOLD_FILES)] ? $::env(PORT_HOLD_FILE
   close $list
 }
 puts "eco: [dict size $port_ends] input port ends under $port_hold_margin ps of hold"
+# An end whose setup could not take the cell's 25 ps at SS is left to the hold repair below, which weighs setup.
 set index 0
+set tight 0
 foreach pin [dict keys $port_ends] {
+  if {[get_property [get_pins $pin] slack_max] < 40} {
+    incr tight
+    continue
+  }
   insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name port_hold_$index -net_name port_hold_$index
   incr index
 }
+puts "eco: $index input port ends delayed, $tight left to hold repair for their setup"
 if {$index > 0} {
+  repair_limits
+}
+
+
+# Sign-off, with its own extraction, has read hold up to 5.2 ps worse than this stage's timing at the same end
+# (a path from the translation port's chunk register into read issue at FF in release 1.1), so the ECO aims past
+# that.
+set hold_margin 7
+set hold_worst [tcl::mathfunc::min {*}[lmap scene {fast slow shift_fast shift_slow} { worst $scene min }]]
+puts [format "eco: worst hold slack %.1f ps" $hold_worst]
+if {$hold_worst < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options {*}$eco_options
   repair_limits
 }
 
