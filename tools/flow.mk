@@ -91,7 +91,7 @@ export CTS_ARGS := -max_slew 55 -max_skew 30
 # laypnr pads ends that meet hold narrowly against crosstalk, which sign-off does not time. Every hold repair of
 # the flow turns that padding off.
 export HOLD_ARGS := -hold_missed_only
-$(eval $(call flow_stage,10_cts,$(FLOW_DIR)/8_repair.sha,$(FLOW_DIR)/8_repair.odb,cts,$(SHIFT_SDC) flow/clock_gates.tcl,$(CTS_ARGS) $(HOLD_ARGS)))
+$(eval $(call flow_stage,10_cts,$(FLOW_DIR)/8_repair.sha,$(FLOW_DIR)/8_repair.odb,cts,$(SHIFT_SDC) flow/clock_gates.tcl flow/scan_restitch.tcl scripts/scan_order.py,$(CTS_ARGS) $(HOLD_ARGS)))
 
 cts: $(FLOW_DIR)/10_cts.odb
 	@sed -n '/^after repair/,/^vt mix/p' $(FLOW_DIR)/reports/cts.rpt
