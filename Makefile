@@ -9,7 +9,7 @@ include mk/handoff.mk
 SIGNOFF_CONFIG := signoff/dru.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-bench ci-mutants ci-early bench signoff check-floorplan check-floorplan-case picture picture-routed bump-sources
+.PHONY: ci ci-bench ci-mutants ci-early bench signoff check-floorplan check-floorplan-case check-chain-cases picture picture-routed bump-sources
 
 # continuous integration: the README's test command
 ci: ci-bench ci-mutants ci-flow eq ci-early check-floorplan check-floorplan-case checks check-cases power-case ir-map-case check-views check-views-case
@@ -33,12 +33,44 @@ check-floorplan: $(FLOW_DIR)/8_repair.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/8_repair.def --floorplan-def $(FLOW_DIR)/1_floorplan.def
 
 # a pin of the read data channel placed on the north edge must fail the pin sides, and a smaller die the frozen outline
-check-floorplan-case:
+check-floorplan-case: check-chain-cases
 	@mkdir -p $(BUILD)
 	@if python3 scripts/check_floorplan.py --def tests/cases/pin_on_wrong_edge_def.txt --checks outline,pins > $(BUILD)/pin_on_wrong_edge.txt; then \
 	  cat $(BUILD)/pin_on_wrong_edge.txt; echo "FAIL: check_floorplan.py passed a pin on the wrong edge"; exit 1; fi
 	@grep 'FAIL pin sides: .*axi_rvalid on north, expected west' $(BUILD)/pin_on_wrong_edge.txt
 	@grep 'FAIL frozen outline: die 168.912 x 236.520 um' $(BUILD)/pin_on_wrong_edge.txt
+
+# Sixteen short chains with a lockup latch between two leaves, a reset synchronizer and a held word pass every chain
+# check. The same chains cut just after the latch, with a latch after the synchronizer's first stage, with its second
+# stage on another leaf net, or with one chain five flops longer, each fail their own check.
+CHAIN_CASES_DIR = $(BUILD)/chain_cases
+CHAIN_CASE_CHECKS := --checks chains,balance,first-stages --first-stages tests/cases/scan_latch_chains.txt
+
+# DEF case, a line that the failing check must print
+define chain_case
+	@if python3 scripts/check_floorplan.py --def tests/cases/$(1)_def.txt $(CHAIN_CASE_CHECKS) > $(CHAIN_CASES_DIR)/$(1).txt; then \
+	  cat $(CHAIN_CASES_DIR)/$(1).txt; echo "FAIL: check_floorplan.py passed tests/cases/$(1)_def.txt"; exit 1; fi
+	@grep '$(2)' $(CHAIN_CASES_DIR)/$(1).txt
+endef
+
+check-chain-cases:
+	@mkdir -p $(CHAIN_CASES_DIR)
+	@python3 scripts/check_floorplan.py --def tests/cases/scan_latch_def.txt $(CHAIN_CASE_CHECKS) > $(CHAIN_CASES_DIR)/scan_latch.txt \
+	  || { cat $(CHAIN_CASES_DIR)/scan_latch.txt; echo "FAIL: check_floorplan.py failed chains with a lockup latch"; exit 1; }
+	@grep 'PASS scan chains: lengths 2 2 2 1 1 1 1 1 1 1 1 1 1 1 1 1, latches 1 0 ' $(CHAIN_CASES_DIR)/scan_latch.txt
+	@grep -E '^PASS (chain balance|first stages)' $(CHAIN_CASES_DIR)/scan_latch.txt | wc -l | grep -qx 2
+	$(call chain_case,scan_cut_after_latch,FAIL scan chains: .*chain 0 breaks after latch scan_lockup_0_1)
+	$(call chain_case,latch_after_first_stage,FAIL first stages: .*latch scan_lockup_1_1 follows first stage u_core_reset_sync.stage1)
+	@grep -q 'PASS scan chains: .*latches 1 1 0 ' $(CHAIN_CASES_DIR)/latch_after_first_stage.txt
+	$(call chain_case,chains_unbalanced,FAIL chain balance: core chains of 1 to 6 flops)
+	@sed -f tests/cases/sync_leaf_step.sed tests/cases/scan_latch_def.txt > $(CHAIN_CASES_DIR)/sync_leaf_step_def.txt
+	@if cmp -s tests/cases/scan_latch_def.txt $(CHAIN_CASES_DIR)/sync_leaf_step_def.txt; then \
+	  echo "FAIL: tests/cases/sync_leaf_step.sed no longer changes tests/cases/scan_latch_def.txt"; exit 1; fi
+	@if python3 scripts/check_floorplan.py --def $(CHAIN_CASES_DIR)/sync_leaf_step_def.txt $(CHAIN_CASE_CHECKS) \
+	  > $(CHAIN_CASES_DIR)/sync_leaf_step.txt; then \
+	  cat $(CHAIN_CASES_DIR)/sync_leaf_step.txt; echo "FAIL: check_floorplan.py passed a tree step after a first stage"; exit 1; fi
+	@grep -o 'u_core_reset_sync.stage2.* follows first stage .* on clock net clknet_leaf_2_core_clk, not clknet_leaf_1_core_clk' \
+	  $(CHAIN_CASES_DIR)/sync_leaf_step.txt
 
 # Every check of the sign-off command on the final layout, its GDS and the hand-off views, then the own checks.
 # SIGNOFF_FLAGS takes --record, or --release once the record is committed; sign-off refuses both in one run.

@@ -7,7 +7,11 @@ LAYOUT_STAGE ?= 8_repair
 LAYOUT_DB = $(FLOW_DIR)/$(LAYOUT_STAGE).odb
 LAYOUT_DEF = $(FLOW_DIR)/$(LAYOUT_STAGE).def
 LAYOUT_NETLIST = $(CHECKS_DIR)/$(LAYOUT_STAGE).v
-SCAN_REPORT = $(FLOW_DIR)/scan_chains.txt
+
+# The tree stage restitches the chains and reports them with their latches for itself and the later stages.
+TREE_STAGES := 10_cts 11_route 12_eco
+TREE_LAYOUT = $(filter $(LAYOUT_STAGE),$(TREE_STAGES))
+SCAN_REPORT = $(FLOW_DIR)/$(if $(TREE_LAYOUT),scan_chains_tree.txt,scan_chains.txt)
 
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
   $(PLATFORM_DIR)/verilog/stdcell/empty.v
@@ -16,9 +20,11 @@ MACRO_MODELS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeregfile_32x4
 .PHONY: checks check-cases check-gating check-gating-case check-vt check-vt-case \
   check-reset-x check-reset-x-case check-scan check-scan-case sram-enable-case
 
-checks: check-gating check-vt check-reset-x check-scan bench-latency
+checks: check-gating check-vt check-reset-x check-scan bench-latency hold-cells \
+  $(if $(TREE_LAYOUT),check-chains check-scan-latch-case)
 
-check-cases: check-gating-case check-vt-case check-reset-x-case check-scan-case sram-enable-case bench-latency-case
+check-cases: check-gating-case check-vt-case check-reset-x-case check-scan-case sram-enable-case bench-latency-case \
+  bench-latency-gate-case hold-cells-case scan-stitch-case
 
 # clock gating coverage of the flip-flops
 
@@ -102,6 +108,72 @@ check-scan-case: $(LAYOUT_NETLIST)
 	@grep -E '^chain +5: length' $(SCAN_CUT_DIR)/run.log
 	@grep 'FAIL scan shift: 1 of 16 chains' $(SCAN_CUT_DIR)/run.log
 
+# The output of the first lockup latch left open, on SCAN_LATCH_CHAIN or else the first chain with a latch: that
+# chain's output turns unknown. A netlist without a latch fails here.
+SCAN_LATCH_DIR = $(CHECKS_DIR)/scan_latch_cut
+SCAN_LATCH_CHAIN ?=
+
+.PHONY: check-chains check-scan-latch-case scan-report hold-cells hold-cells-case
+
+check-scan-latch-case: $(LAYOUT_NETLIST)
+	$(call scan_prepare,$(SCAN_LATCH_DIR),--cut-after-latch $(SCAN_LATCH_CHAIN))
+	@grep '^cut:' $(SCAN_LATCH_DIR)/prepare.log
+	@if $(call sim_netlist,$(SCAN_LATCH_DIR)/files.f,scan_shift_tb,1) > $(SCAN_LATCH_DIR)/run.log 2>&1; then \
+	  grep -E 'PASS|FAIL' $(SCAN_LATCH_DIR)/run.log; echo "FAIL: the scan check passed a chain cut after its lockup latch"; exit 1; fi
+	@chain=$$(sed -n 's/^cut: .* of chain \([0-9]*\), left open$$/\1/p' $(SCAN_LATCH_DIR)/prepare.log); \
+	  grep -E "^chain +$$chain: length" $(SCAN_LATCH_DIR)/run.log && grep 'FAIL scan shift: 1 of 16 chains' $(SCAN_LATCH_DIR)/run.log
+
+# The stitching of the tree stage with a hold aim that no link meets: a latch would then follow a synchronizer's
+# first stage, and the stage must stop with an error before it writes anything. It runs in a folder of its own
+# that sees only the placed database.
+SCAN_STITCH_DIR = $(FLOW_DIR)/stitch_case
+
+.PHONY: scan-stitch-case
+
+scan-stitch-case: $(FLOW_DIR)/8_repair.odb
+	@rm -rf $(SCAN_STITCH_DIR) && mkdir -p $(SCAN_STITCH_DIR)
+	@ln -s $(abspath $(FLOW_DIR)/8_repair.odb) $(SCAN_STITCH_DIR)/8_repair.odb
+	@if FLOW_DIR=$(SCAN_STITCH_DIR) SCAN_LATCH_AIM=1000 $(LAYOUT_TOOL) flow/cts.tcl > $(SCAN_STITCH_DIR)/cts.log 2>&1; then \
+	  echo "FAIL: the tree stage stitched chains with a latch after a first stage"; exit 1; fi
+	@grep -m1 'scan: a latch would follow synchronizer first stage' $(SCAN_STITCH_DIR)/cts.log | cut -c1-160
+	@if [ -e $(SCAN_STITCH_DIR)/10_cts.odb ]; then echo "FAIL: the failed tree stage wrote its database"; exit 1; fi
+	@echo "PASS scan stitch case: the stitching stops before a latch after a first stage"
+
+# Chain order of the layout. From the tree stage on, the chains follow the tree, and their balance and the
+# first-stage rule are checked as well.
+TREE_CHAIN_CHECKS := ,balance,first-stages
+
+check-chains: $(LAYOUT_DB)
+	@python3 scripts/check_floorplan.py --def $(LAYOUT_DEF) --checks chains$(if $(TREE_LAYOUT),$(TREE_CHAIN_CHECKS)) \
+	  --first-stages $(SCAN_REPORT)
+
+# Chains of a routed layout with their scan wire and worst link hold slack at shift FF, for the run records
+SCAN_CHAIN_REPORT = $(FLOW_DIR)/reports/scan_chains_$(LAYOUT_STAGE).rpt
+
+scan-report: $(LAYOUT_DB)
+	@mkdir -p $(CHECKS_DIR) $(FLOW_DIR)/reports
+	@LAYOUT_DEF=$(LAYOUT_DEF) SPEF=$(FLOW_DIR)/$(LAYOUT_STAGE).spef SDC_FILE=$(SHIFT_SDC) CHAIN_REPORT=$(SCAN_CHAIN_REPORT) \
+	  openroad -no_init -exit scripts/scan_report.tcl > $(CHECKS_DIR)/scan_report.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|Error)' $(CHECKS_DIR)/scan_report.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^scan report: ' $(CHECKS_DIR)/scan_report.log; then \
+	    echo "FAIL scan report: see $(CHECKS_DIR)/scan_report.log"; exit 1; fi
+	@cat $(SCAN_CHAIN_REPORT)
+
+# Hold cells of the layout's netlist by the kind of end that they delay. A cell that reaches no end fails.
+
+HOLD_CELLS = $(CHECKS_DIR)/hold_cells_$(LAYOUT_STAGE).txt
+
+hold-cells: $(LAYOUT_NETLIST)
+	@python3 scripts/hold_cells.py $(LAYOUT_NETLIST) > $(HOLD_CELLS); status=$$?; cat $(HOLD_CELLS); exit $$status
+
+# one delay cell left on a flop's output with nothing to drive
+hold-cells-case:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/hold_cells.py tests/cases/hold_no_end.v > $(CHECKS_DIR)/hold_no_end.txt; then \
+	  cat $(CHECKS_DIR)/hold_no_end.txt; echo "FAIL: hold_cells.py passed a delay cell that reaches no end"; exit 1; fi
+	@grep -E '^no end +1$$' $(CHECKS_DIR)/hold_no_end.txt
+	@grep 'FAIL hold cells: 1 reach no end, such as hold5' $(CHECKS_DIR)/hold_no_end.txt
+
 # Macro enables. With u_stage_0 enabled in every cycle, the testbench's idle run must fail on that macro's count.
 
 SRAM_ENABLE_DIR = $(CHECKS_DIR)/sram_enable
@@ -128,8 +200,9 @@ sram-enable-case:
 LATENCY_DIR = $(CHECKS_DIR)/latency
 LATENCY_ARGS := +test=full_load +rd_latency=0 +wr_latency=0 +xlat_latency=0
 LATENCY_CASE := tests/cases/write_strobe_empty.sed
+LATENCY_GATE_CASE := tests/cases/response_gate_late.sed
 
-.PHONY: bench-latency bench-latency-case gate-enables
+.PHONY: bench-latency bench-latency-case bench-latency-gate-case gate-enables
 
 # the kit's RVT models stand for every Vt, as in the power runs
 define latency_files
@@ -168,6 +241,21 @@ bench-latency-case:
 	  echo "FAIL: the least-latency run passed lines written with an empty strobe"; exit 1; fi
 	@grep -m1 -E 'BENCH FAIL|rror' $(LATENCY_DIR)/case/least.log
 	@echo "PASS bench latency case: the run fails on the broken strobe"
+
+# B capture behind a gate opened by a register of the outstanding count. A response in the cycle after its write
+# then finds the gate shut and the write never retires, which the runs of the sign-off bench do not show.
+bench-latency-gate-case:
+	@mkdir -p $(LATENCY_DIR)/gate_case
+	@sed -f $(LATENCY_GATE_CASE) rtl/dru_wr_issue.sv > $(LATENCY_DIR)/gate_case/dru_wr_issue.sv
+	@if cmp -s rtl/dru_wr_issue.sv $(LATENCY_DIR)/gate_case/dru_wr_issue.sv; then \
+	  echo "FAIL: $(LATENCY_GATE_CASE) no longer changes rtl/dru_wr_issue.sv"; exit 1; fi
+	@{ grep '^+incdir' tb/files.f; sed 's#^rtl/dru_wr_issue.sv$$#$(LATENCY_DIR)/gate_case/dru_wr_issue.sv#' rtl/files.f; \
+	  grep -v -e '^+incdir' -e '^-f' tb/files.f; } > $(LATENCY_DIR)/gate_case/files.f
+	@$(call sim_rtl,$(LATENCY_DIR)/gate_case/files.f,dru_tb,1,$(LATENCY_ARGS)) > $(LATENCY_DIR)/gate_case/least.log 2>&1; true
+	@if tail -1 $(LATENCY_DIR)/gate_case/least.log | grep -q '^BENCH PASS'; then \
+	  echo "FAIL: the least-latency run passed with the B capture gate opening one edge late"; exit 1; fi
+	@grep -m1 -E 'full load end: stream [0-9]+ status .* busy 1' $(LATENCY_DIR)/gate_case/least.log
+	@echo "PASS bench latency gate case: the run fails with the B capture gate opening one edge late"
 
 # Setup slack into the enable of every root and stage gate, listed for the record of each layout.
 gate-enables: $(LAYOUT_DB)

@@ -40,6 +40,12 @@ MACRO_PIN_SIDES = [
 
 CHAINS = 16
 FABRIC_CHAIN = 15
+CORE_CHAINS = range(15)
+BALANCE_FLOPS = 4
+RESET_PORTS = ("core_rst_n", "fabric_rst_n")
+PASS_CELLS = re.compile(r"(BUF|INV|HB)")
+LATCH = re.compile(r"(DLL|DHL)")
+CHECKS = ("outline", "utilization", "keepouts", "pins", "macros", "chains", "balance", "first-stages", "layers")
 
 
 class Library:
@@ -124,9 +130,11 @@ class Design:
                 continue
             placed = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", entry)
             layers = re.findall(r"\+ LAYER (\S+)", entry)
+            direction = re.search(r"\+ DIRECTION (\S+)", entry)
             self.pins[name] = {
                 "location": (int(placed.group(1)) / self.dbu, int(placed.group(2)) / self.dbu) if placed else None,
                 "layers": layers,
+                "direction": direction.group(1) if direction else None,
             }
         self.nets = {}
         self.wire_layers = set()
@@ -256,86 +264,235 @@ def check_macros(design, library, report):
         len(boxes), (": " + "; ".join(wrong)) if wrong else ", pins face standard cells"))
 
 
-def check_chains(design, library, report):
-    pins_of = {}
-    driver = {}
-    for net, connections in design.nets.items():
-        for inst, pin in connections:
-            pins_of.setdefault((inst, pin), net)
-            if inst == "PIN":
-                if pin in design.pins and not pin.startswith("scan_out"):
-                    driver[net] = ("PIN", pin)
-            elif inst in design.components and library.is_output(design.components[inst]["master"], pin):
-                driver[net] = (inst, pin)
+class ScanChains:
+    def __init__(self, design, library):
+        self.design = design
+        self.pins_of = {}
+        self.driver = {}
+        for net, connections in design.nets.items():
+            for inst, pin in connections:
+                self.pins_of.setdefault((inst, pin), net)
+                if inst == "PIN":
+                    port = design.pins.get(pin)
+                    if port and port["direction"] != "OUTPUT" and not pin.startswith("scan_out"):
+                        self.driver[net] = ("PIN", pin)
+                elif inst in design.components and library.is_output(design.components[inst]["master"], pin):
+                    self.driver[net] = (inst, pin)
+        self.flops = {name for name, item in design.components.items() if item["master"].startswith("SDFH")}
+        self.latches = {name for name, item in design.components.items() if LATCH.match(item["master"])}
+        self.problems = []
+        self.broken = set()
+        self.chains = []
+        seen = set()
+        for index in range(CHAINS):
+            self.trace(index, seen)
+        unchained = self.flops - seen
+        if unchained:
+            self.problems.append("%d scan flops in no chain, such as %s" % (len(unchained), sorted(unchained)[0]))
+        loose = self.latches - seen
+        if loose:
+            self.problems.append("%d latches in no chain, such as %s" % (len(loose), sorted(loose)[0]))
 
-    def master(inst):
-        return design.components[inst]["master"]
+    def master(self, inst):
+        return self.design.components[inst]["master"]
 
-    def passes(inst):
-        return re.match(r"(BUF|INV|HB)", master(inst)) is not None
+    def passes(self, inst):
+        return PASS_CELLS.match(self.master(inst)) is not None
 
-    def clock_of(inst):
-        net = pins_of.get((inst, "CLK"))
+    def clock_of(self, inst):
+        net = self.pins_of.get((inst, "CLK"))
         for _ in range(64):
-            source = driver.get(net)
+            source = self.driver.get(net)
             if source is None:
                 return None
             if source[0] == "PIN":
                 return source[1]
             cell = source[0]
-            net = pins_of.get((cell, "CLK" if master(cell).startswith("ICG") else "A"))
+            net = self.pins_of.get((cell, "CLK" if self.master(cell).startswith("ICG") else "A"))
         return None
 
-    def next_hops(net, depth=0):
+    # scan inputs, latch inputs and scan outputs reached from a net through buffers and inverters
+    def next_hops(self, net, depth=0):
         found = []
-        for inst, pin in design.nets.get(net, []):
-            if inst == "PIN" and pin.startswith("scan_out"):
-                found.append(("PIN", pin))
-            elif inst != "PIN" and pin == "SI":
+        for inst, pin in self.design.nets.get(net, []):
+            if inst == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append(("PIN", pin))
+            elif pin == "SI" or (pin == "D" and inst in self.latches):
                 found.append((inst, pin))
-            elif inst != "PIN" and depth < 8 and pin == "A" and passes(inst):
-                found.extend(next_hops(pins_of.get((inst, "Y")), depth + 1))
+            elif depth < 8 and pin == "A" and self.passes(inst):
+                found.extend(self.next_hops(self.pins_of.get((inst, "Y")), depth + 1))
         return found
 
-    scan_flops = {name for name, item in design.components.items() if item["master"].startswith("SDFH")}
-    seen = set()
-    problems = []
-    lengths = []
-    for index in range(CHAINS):
-        port = "scan_in[%d]" % index
-        net = pins_of.get(("PIN", port))
-        expected = "fabric_clk" if index == FABRIC_CHAIN else "core_clk"
-        length = 0
-        clocks = set()
+    # what drives a net, through buffers and inverters
+    def source_of(self, net):
+        for _ in range(64):
+            source = self.driver.get(net)
+            if source is None or source[0] == "PIN" or not self.passes(source[0]):
+                return source
+            net = self.pins_of.get((source[0], "A"))
+        return None
+
+    # flops whose D a net reaches through buffers, inverters and as many other gates as allowed
+    def data_loads(self, net, gates=0, depth=0):
+        found = set()
+        for inst, pin in self.design.nets.get(net, []):
+            if inst == "PIN" or depth >= 8:
+                continue
+            if pin == "D" and inst in self.flops:
+                found.add(inst)
+            elif pin == "A" and self.passes(inst):
+                found |= self.data_loads(self.pins_of.get((inst, "Y")), gates, depth + 1)
+            elif gates and (inst, "Y") in self.pins_of and inst not in self.latches:
+                found |= self.data_loads(self.pins_of.get((inst, "Y")), gates - 1, depth + 1)
+        return found
+
+    def gated(self, inst):
+        net = self.pins_of.get((inst, "CLK"))
+        for _ in range(64):
+            source = self.driver.get(net)
+            if source is None or source[0] == "PIN":
+                return False
+            if self.master(source[0]).startswith("ICG"):
+                return True
+            net = self.pins_of.get((source[0], "A"))
+        return False
+
+    def output_net(self, inst):
+        return self.pins_of.get((inst, "Q" if inst in self.latches else "QN"))
+
+    def flop_count(self, index):
+        return sum(1 for name in self.chains[index] if name not in self.latches)
+
+    def latch_count(self, index):
+        return sum(1 for name in self.chains[index] if name in self.latches)
+
+    def trace(self, index, seen):
+        net = self.pins_of.get(("PIN", "scan_in[%d]" % index))
+        order = []
         end = None
         while net is not None:
-            hops = next_hops(net)
-            flops = [hop for hop in hops if hop[0] != "PIN"]
+            hops = self.next_hops(net)
+            cells = [hop[0] for hop in hops if hop[0] != "PIN"]
             ports = [hop[1] for hop in hops if hop[0] == "PIN"]
-            if len(flops) + len(ports) != 1:
-                problems.append("chain %d breaks or forks after %d flops" % (index, length))
+            if len(cells) + len(ports) != 1:
+                self.problems.append("chain %d %s after %s" % (
+                    index, "breaks" if not hops else "forks", self.position(order, index)))
+                self.broken.add(index)
                 break
             if ports:
                 end = ports[0]
                 break
-            flop = flops[0][0]
-            if flop in seen:
-                problems.append("chain %d loops at %s" % (index, flop))
+            cell = cells[0]
+            if cell in seen:
+                self.problems.append("chain %d loops at %s" % (index, cell))
+                self.broken.add(index)
                 break
-            seen.add(flop)
-            clocks.add(clock_of(flop))
-            length += 1
-            net = pins_of.get((flop, "QN"))
-        if end != "scan_out[%d]" % index:
-            problems.append("chain %d ends at %s" % (index, end))
+            seen.add(cell)
+            order.append(cell)
+            net = self.output_net(cell)
+        if index not in self.broken and end != "scan_out[%d]" % index:
+            self.problems.append("chain %d ends at %s" % (index, end))
+            self.broken.add(index)
+        expected = "fabric_clk" if index == FABRIC_CHAIN else "core_clk"
+        clocks = {self.clock_of(name) for name in order}
         if clocks != {expected}:
-            problems.append("chain %d has clocks %s, expected %s" % (index, sorted(map(str, clocks)), expected))
-        lengths.append(length)
-    unchained = scan_flops - seen
-    if unchained:
-        problems.append("%d scan flops in no chain, such as %s" % (len(unchained), sorted(unchained)[0]))
-    report("scan chains", not problems, "lengths %s%s" % (
-        " ".join(map(str, lengths)), (": " + "; ".join(problems[:8])) if problems else ", one clock each"))
+            self.problems.append("chain %d has clocks %s, expected %s" % (index, sorted(map(str, clocks)), expected))
+        self.chains.append(order)
+
+    def position(self, order, index):
+        if not order:
+            return "scan_in[%d]" % index
+        flops = sum(1 for name in order if name not in self.latches)
+        if order[-1] in self.latches:
+            return "latch %s behind flop %d" % (order[-1], flops)
+        return "flop %d %s" % (flops, order[-1])
+
+
+def listing(problems):
+    if not problems:
+        return ""
+    more = " and %d more" % (len(problems) - 8) if len(problems) > 8 else ""
+    return ": " + "; ".join(problems[:8]) + more
+
+
+def check_chains(scan, report):
+    latches = [scan.latch_count(index) for index in range(CHAINS)]
+    report("scan chains", not scan.problems, "lengths %s, latches %s%s" % (
+        " ".join(str(scan.flop_count(index)) for index in range(CHAINS)), " ".join(map(str, latches)),
+        listing(scan.problems) or ", one clock each"))
+
+
+def check_balance(scan, report):
+    untraced = sorted(set(CORE_CHAINS) & scan.broken)
+    if untraced:
+        report("chain balance", False, "core chains %s could not be traced" % " ".join(map(str, untraced)))
+        return
+    lengths = [scan.flop_count(index) for index in CORE_CHAINS]
+    spread = max(lengths) - min(lengths)
+    report("chain balance", spread <= BALANCE_FLOPS, "core chains of %d to %d flops, %d apart, at most %d allowed" % (
+        min(lengths), max(lengths), spread, BALANCE_FLOPS))
+
+
+def read_first_stages(path):
+    names = []
+    listed = False
+    for line in open(path):
+        if line.startswith("synchronizer first stages"):
+            listed = True
+        elif listed and line.strip():
+            names.append(line.strip())
+    if not listed:
+        raise ValueError("%s has no list of synchronizer first stages" % path)
+    return names
+
+
+def check_first_stages(scan, report, listed):
+    found = set()
+    for flop in scan.flops:
+        source = scan.source_of(scan.pins_of.get((flop, "D")))
+        if source is None:
+            continue
+        if source[0] == "PIN":
+            if source[1] in RESET_PORTS:
+                found.add(flop)
+        elif source[0] in scan.flops:
+            clocks = (scan.clock_of(source[0]), scan.clock_of(flop))
+            if None not in clocks and clocks[0] != clocks[1]:
+                found.add(flop)
+    problems = []
+    unknown = sorted(set(listed) - scan.flops)
+    if unknown:
+        problems.append("%d listed first stages are no scan flops of the layout, such as %s" % (len(unknown), unknown[0]))
+    if scan.broken:
+        problems.append("chains %s could not be traced" % " ".join(map(str, sorted(scan.broken))))
+    stages = found | (set(listed) & scan.flops)
+
+    # A first stage on the ungated tree belongs to a synchronizer, whose second stage may sit behind the
+    # synchronizer's own reset gate, and the pair shares a leaf net. One behind a clock gate holds a word under a
+    # handshake: it has no second stage, and only a latch after it or a chain ending on it is wrong.
+    seconds = {name: scan.data_loads(scan.output_net(name), gates=1) for name in stages if not scan.gated(name)}
+    for index, order in enumerate(scan.chains):
+        for position, name in enumerate(order):
+            if name not in stages:
+                continue
+            second = seconds.get(name)
+            following = order[position + 1] if position + 1 < len(order) else None
+            if following is None:
+                problems.append("chain %d ends on first stage %s" % (index, name))
+            elif following in scan.latches:
+                problems.append("latch %s follows first stage %s in chain %d" % (following, name, index))
+            elif second and following not in second:
+                problems.append("%s follows first stage %s in chain %d, not its second stage %s" % (
+                    following, name, index, " or ".join(sorted(second))))
+            elif second and scan.pins_of.get((following, "CLK")) != scan.pins_of.get((name, "CLK")):
+                problems.append("%s follows first stage %s in chain %d on clock net %s, not %s" % (
+                    following, name, index, scan.pins_of.get((following, "CLK")), scan.pins_of.get((name, "CLK"))))
+    paired = sum(1 for name in seconds if seconds[name])
+    report("first stages", not problems,
+           "%d first stages, %d found in the layout and %d listed, %d of synchronizers, %d with a second stage%s" % (
+               len(stages), len(found), len(listed), len(seconds), paired, listing(problems)
+               or ", synchronizers followed on their clock net by their second stage, no latch after a first stage and no chain ending on one"))
 
 
 def check_layers(design, library, report, settings):
@@ -362,8 +519,27 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")))
-    parser.add_argument("--checks", default="outline,utilization,keepouts,pins,macros,chains,layers")
+    parser.add_argument("--checks", default="outline,utilization,keepouts,pins,macros,chains,layers",
+                        help="any of %s" % ",".join(CHECKS))
+    parser.add_argument("--first-stages", metavar="FILE",
+                        help="chain report whose list of synchronizer first stages adds to those found in the layout")
     args = parser.parse_args()
+
+    checks = args.checks.split(",")
+    unknown = [name for name in checks if name not in CHECKS]
+    if unknown:
+        print("FAIL: unknown checks %s, expected any of %s" % (" ".join(unknown), ",".join(CHECKS)))
+        return 1
+    listed = []
+    if args.first_stages and "first-stages" in checks:
+        try:
+            listed = read_first_stages(args.first_stages)
+        except OSError as error:
+            print("FAIL first stages: cannot read %s: %s" % (error.filename, error.strerror))
+            return 1
+        except ValueError as error:
+            print("FAIL first stages: %s" % error)
+            return 1
 
     lef_dir = os.path.join(args.platform, "lef")
     lefs = [os.path.join(lef_dir, "asap7sc7p5t_28_L_1x_220121a.lef"),
@@ -375,7 +551,11 @@ def main():
         print("FAIL: missing %s" % " ".join(missing))
         return 1
     library = Library(lefs)
-    design = Design(args.placed)
+    try:
+        design = Design(args.placed)
+    except OSError as error:
+        print("FAIL: cannot read %s: %s" % (error.filename, error.strerror))
+        return 1
 
     failures = []
 
@@ -384,7 +564,6 @@ def main():
         if not passed:
             failures.append(name)
 
-    checks = args.checks.split(",")
     if "outline" in checks:
         check_outline(design, library, report)
     if "utilization" in checks:
@@ -398,8 +577,13 @@ def main():
         check_pins(design, library, report)
     if "macros" in checks:
         check_macros(design, library, report)
+    scan = ScanChains(design, library) if {"chains", "balance", "first-stages"} & set(checks) else None
     if "chains" in checks:
-        check_chains(design, library, report)
+        check_chains(scan, report)
+    if "balance" in checks:
+        check_balance(scan, report)
+    if "first-stages" in checks:
+        check_first_stages(scan, report, listed)
     if "layers" in checks:
         check_layers(design, library, report, args.settings)
     return 1 if failures else 0

@@ -8,8 +8,9 @@ import sys
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|[^(){}]*?)\s*\)")
 HOLD_NAME = re.compile(r"^(hold|port_hold_)\d+$")
+LOCKUP_NAME = re.compile(r"^scan_lockup_")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out"}
-KINDS = ("port input", "SRAM input", "scan input", "register to register")
+KINDS = ("port input", "SRAM input", "scan input", "register to register", "no end")
 
 
 def parse(path):
@@ -18,6 +19,9 @@ def parse(path):
     inputs = set()
     for match in re.finditer(r"^\s*input\s+(?:\[[^\]]+\]\s*)?([^;]+);", text, re.M):
         inputs.update(name.strip() for name in match.group(1).split(","))
+    outputs = set()
+    for match in re.finditer(r"^\s*output\s+(?:\[[^\]]+\]\s*)?([^;]+);", text, re.M):
+        outputs.update(name.strip() for name in match.group(1).split(","))
     cells = {}
     drivers = {}
     loads = collections.defaultdict(list)
@@ -37,7 +41,7 @@ def parse(path):
                 else:
                     loads[net].append((name, pin))
         cells[name] = (master, connections)
-    return inputs, cells, drivers, loads
+    return inputs, outputs, cells, drivers, loads
 
 
 def is_hold(name):
@@ -56,7 +60,7 @@ def main():
     parser.add_argument("netlist")
     args = parser.parse_args()
     try:
-        inputs, cells, drivers, loads = parse(args.netlist)
+        inputs, outputs, cells, drivers, loads = parse(args.netlist)
     except (OSError, ValueError) as error:
         print(f"FAIL hold cells: cannot read {args.netlist}: {error}")
         return 1
@@ -67,6 +71,7 @@ def main():
 
     # each hold cell by what drives its chain and what the chain reaches
     counts = collections.Counter()
+    endless = []
     unread = 0
     for name in holds:
         master, connections = cells[name]
@@ -87,17 +92,22 @@ def main():
             if net in visited:
                 continue
             visited.add(net)
+            if net in outputs or net.split("[")[0] in outputs:
+                ends.append((net, "output port", None))
             for load, pin in loads.get(net, []):
                 load_master = cells[load][0]
                 if is_hold(load) or (load_master.startswith(("BUF", "HB")) and "Y" in cells[load][1]):
                     queue.append(cells[load][1]["Y"])
                 else:
-                    ends.append((load_master, pin))
-        if start in inputs or start.split("[")[0] in inputs:
+                    ends.append((load, load_master, pin))
+        if not ends:
+            kind = "no end"
+            endless.append(name)
+        elif start in inputs or start.split("[")[0] in inputs:
             kind = "port input"
-        elif any(master.startswith("fake") for master, _ in ends):
+        elif any(master.startswith("fake") for _, master, _ in ends):
             kind = "SRAM input"
-        elif any(pin == "SI" for _, pin in ends):
+        elif any(pin == "SI" or (pin == "D" and LOCKUP_NAME.match(load)) for load, _, pin in ends):
             kind = "scan input"
         else:
             kind = "register to register"
@@ -109,6 +119,10 @@ def main():
     for kind in KINDS:
         print(f"{kind:<24}{counts[kind]:>7}")
     print(f"{'total':<24}{sum(counts.values()):>7}")
+    if endless:
+        print(f"FAIL hold cells: {len(endless)} reach no end, such as {sorted(endless)[0]}")
+        return 1
+    print(f"PASS hold cells: {sum(counts.values())} hold cells, none without an end")
     return 0
 
 

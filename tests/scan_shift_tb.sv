@@ -132,8 +132,8 @@ module scan_shift_tb;
     end
   end
 
-  // Both clocks shift at the same period. The inputs change and the outputs are read half a period after
-  // the rising edge.
+  // Both clocks shift at the same period. The inputs change and the outputs are read a quarter period before
+  // each rising edge, since a lockup latch at the end of a chain passes its bit only while the clock is low.
   always #(PERIOD / 2) core_clk = ~core_clk;
   always #(PERIOD / 2) fabric_clk = ~fabric_clk;
 
@@ -143,7 +143,7 @@ module scan_shift_tb;
   int failed_chains;
 
   // After n shifts, the output of a chain of length L shows the bit shifted in at n - L, inverted once for
-  // each flop (QN) and inverter on the way.
+  // each flop (QN) and inverter on the way. Lockup latches add no shift and do not invert.
   initial begin
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -168,13 +168,13 @@ module scan_shift_tb;
         scan_in[chain] = shift < PATTERN_BITS ? pattern[chain][shift] : 1'b0;
       end
       @(posedge core_clk);
-      #(PERIOD / 2);
+      #(3 * PERIOD / 4);
     end
 
     failed_chains = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %2d: length %4d, %0d bits compared, %0d wrong", chain, CHAIN_LENGTH[chain],
-               compared[chain], mismatches[chain]);
+      $display("chain %2d: length %4d, latches %0d, %0d bits compared, %0d wrong", chain, CHAIN_LENGTH[chain],
+               CHAIN_LATCHES[chain], compared[chain], mismatches[chain]);
       if (mismatches[chain] != 0 || compared[chain] != PATTERN_BITS) failed_chains++;
     end
     if (failed_chains == 0) begin
