@@ -1,5 +1,6 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] extract_spef.tcl]
 read_db $flow_dir/11_route.odb
 read_modes
 load_wire_rc
@@ -77,10 +78,11 @@ if {$setup_worst < 0} {
 }
 
 # Input ports. Their budgets count from a register at the mean clock arrival, which this session, with both
-# corners loaded, places later than sign-off does, one corner at a time (the AXI4 read data read -7 ps at SS
-# there and at least 14 ps here). Each port end under 14 ps of hold here, or at either corner alone, gets a delay
-# cell before its register, where setup has over 300 ps to spare.
-set port_hold_margin 14
+# corners loaded, places later than sign-off does, one corner at a time (up to 13 ps more hold at FF and 20 ps at
+# SS here). Each port end under 4 ps of hold here, or in either mode at either corner alone on the routed layout,
+# gets a delay cell before its register. The 4 ps cover the 1.3 ps by which a port end moved from the routed
+# layout to this stage's, the layout tool's 1 ps at ports in the shift lists, and 1 ps more.
+set port_hold_margin 4
 set port_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] { get_name $port }] {^scan_|_rst_n$}]
 set port_ends {}
 foreach scene {slow fast} {
@@ -114,11 +116,10 @@ if {$index > 0} {
   repair_limits
 }
 
-
-# Sign-off, with its own extraction, has read hold up to 5.2 ps worse than this stage's timing at the same end
-# (a path from the translation port's chunk register into read issue at FF in release 1.1), so the ECO aims past
-# that.
-set hold_margin 7
+# On sign-off's parasitics this stage's timer reads hold at most 0.8 ps above sign-off at register, SRAM and scan
+# ends (run record "Hold correlation of the ECO stage with sign-off", section Aim), so the aim is that and 1 ps
+# more, rounded up to 2 ps.
+set hold_margin 2
 set hold_worst [tcl::mathfunc::min {*}[lmap scene {fast slow shift_fast shift_slow} { worst $scene min }]]
 puts [format "eco: worst hold slack %.1f ps" $hold_worst]
 if {$hold_worst < $hold_margin} {
@@ -189,8 +190,7 @@ write_db $flow_dir/12_eco.odb
 write_def $flow_dir/12_eco.def
 write_verilog $flow_dir/12_eco.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/12_eco.spef
+extract_spef $flow_dir/12_eco.def $flow_dir/12_eco.spef
 foreach scene [lmap scene [sta::scenes] { $scene name }] {
   read_spef -corner $scene $flow_dir/12_eco.spef
 }

@@ -1,5 +1,6 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] extract_spef.tcl]
 read_db $flow_dir/10_cts.odb
 read_modes
 load_wire_rc
@@ -63,8 +64,7 @@ write_def $flow_dir/11_route.def
 write_verilog $flow_dir/11_route.v
 
 # timing on extracted parasitics, one extraction model for both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/11_route.spef
+extract_spef $flow_dir/11_route.def $flow_dir/11_route.spef
 read_spef $flow_dir/11_route.spef
 set extracted [timing_summary]
 puts $extracted
