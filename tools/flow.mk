@@ -99,7 +99,7 @@ cts: $(FLOW_DIR)/10_cts.odb
 # Global and detailed route, fillers, the router's own check and the final netlist; the DEF is what the open tools
 # and sign-off read.
 export ROUTE_HOOK := tools/laypnr/route_aim.tcl
-$(eval $(call flow_stage,11_route,$(FLOW_DIR)/10_cts.sha,$(FLOW_DIR)/10_cts.odb,route,$(SHIFT_SDC) $(ROUTE_HOOK),$(HOLD_ARGS)))
+$(eval $(call flow_stage,11_route,$(FLOW_DIR)/10_cts.sha,$(FLOW_DIR)/10_cts.odb,route,$(SHIFT_SDC) $(ROUTE_HOOK) flow/extract_spef.tcl flow/handoff_extract.tcl,$(HOLD_ARGS)))
 
 route: $(FLOW_DIR)/11_route.odb
 	@sed -n '/^extracted/,/^router checker/p' $(FLOW_DIR)/reports/route.rpt
@@ -109,15 +109,21 @@ route: $(FLOW_DIR)/11_route.odb
 # cells of failing paths and moves no others.
 export ECO_ARGS := -skip_cell_moves -few_cells
 
-# input port ends near hold, each corner timed alone, for the ECO
-PORT_HOLD_MARGIN := 14
-export PORT_HOLD_FILES := $(FLOW_DIR)/port_hold_slow.txt $(FLOW_DIR)/port_hold_fast.txt
-$(FLOW_DIR)/port_hold_%.txt: $(FLOW_DIR)/11_route.odb flow/port_hold_ends.tcl flow/settings.tcl $(FUNC_SDC)
-	@PORT_CORNER=$* PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_HOLD_ENDS=$@.new openroad -no_init -exit flow/port_hold_ends.tcl \
+# Input port ends near hold, each mode and corner timed alone, for the ECO. The shift lists are timed by laypnr,
+# because with scan_en at 1 OpenROAD's timer loses the rising clock behind every clock gate of the kit.
+PORT_HOLD_MARGIN := 4
+export PORT_HOLD_FILES := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLOW_DIR)/port_hold_$(mode)_$(corner).txt))
+port_hold_tool_func := openroad -no_init -exit
+port_hold_tool_shift := $(LAYOUT_TOOL)
+port_hold_sdc_func := $(FUNC_SDC)
+port_hold_sdc_shift := $(SHIFT_SDC)
+$(FLOW_DIR)/port_hold_%.txt: $(FLOW_DIR)/11_route.odb flow/port_hold_ends.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@PORT_CORNER=$(word 2,$(subst _, ,$*)) SDC_FILE=$(port_hold_sdc_$(word 1,$(subst _, ,$*))) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
+	  PORT_HOLD_ENDS=$@.new $(port_hold_tool_$(word 1,$(subst _, ,$*))) flow/port_hold_ends.tcl \
 	  > $(FLOW_DIR)/port_hold_$*.log 2>&1 || { tail -5 $(FLOW_DIR)/port_hold_$*.log; exit 1; }
 	@mv $@.new $@; grep '^port hold ends' $(FLOW_DIR)/port_hold_$*.log
 
-$(eval $(call flow_stage,12_eco,$(FLOW_DIR)/11_route.sha,$(FLOW_DIR)/11_route.odb,eco,$(SHIFT_SDC) $(ROUTE_HOOK) $(PORT_HOLD_FILES),$(HOLD_ARGS) $(ECO_ARGS)))
+$(eval $(call flow_stage,12_eco,$(FLOW_DIR)/11_route.sha,$(FLOW_DIR)/11_route.odb,eco,$(SHIFT_SDC) $(ROUTE_HOOK) $(PORT_HOLD_FILES) flow/extract_spef.tcl flow/handoff_extract.tcl,$(HOLD_ARGS) $(ECO_ARGS)))
 
 eco: $(FLOW_DIR)/12_eco.odb
 	@sed -n '/^eco:/p;/^after the eco/,/^router checker/p' $(FLOW_DIR)/reports/eco.rpt
