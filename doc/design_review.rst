@@ -3,7 +3,7 @@ Archivolt-DRU design review
 
 The plan of Archivolt-DRU was reviewed before design work by working concrete cases through it, and again after it was changed.
 Each row gives a failing case that was shown, its severity, the change made to the specification, and the run that covers it.
-Rows R1 to R13 are from the first review, rows S1 to S5 from the second, rows T1 to T4 from the review of the first full sign-off, and rows U1 to U5 from the review of the stage clock gates that were added to meet the quarter-load power limit.
+Rows R1 to R13 are from the first review, rows S1 to S5 from the second, rows T1 to T4 from the review of the first full sign-off, rows U1 to U5 from the review of the stage clock gates that were added to meet the quarter-load power limit, and rows DR19 to DR23 from the review of the scan chains that follow the clock tree in release 1.2.
 The last column gives the result of the covering run on the design as it stands.
 
 .. csv-table::
@@ -38,3 +38,8 @@ The last column gives the result of the covering run on the design as it stands.
    U3 | Enables one edge late. A fault response taken at edge 1 sets the fault handler's input valid, and an enable register loaded from that valid opens the gate at edge 3, so the stop byte check is missed, no page request leaves and the faulted tag is never freed. A one-cycle status pulse and a RESUME taken under the root's enable are lost in the same way. | high | The gate of each data bank opens from the valid of the stage before its load, a flip-flop output, so it passes the edge at which the bank loads, and the held unit's gate opens at once on ``part_valid`` and ``flush_valid``. The fault handler and the stream table's control registers stay on the control root. Every ready between groups is ANDed with the enable of the receiving gate (``flush_ready`` with the held unit's). | ``+test=faults`` (fault path within five cycles), ``+test=registers``, ``+test=resets`` with commands in every cycle | passes on RTL and both netlists, fault path 4 cycles
    U4 | Level inputs not watched. A stream in STOPPING waits for ``wr_busy`` to fall, which no valid announces. With its gate closed the stream never pauses, CKPT_COUNT is not written and RESUME stays pending, and ABORTING never ends in the same way. | medium to high | Units that wait for a level run on clocks that stay open while the wait can end. The stream table's busy flag, which holds the control root open, is set while a stream has ``wr_busy`` set, a resume ready, or is in STOPPING or ABORTING. Write issue's registered ``wr_busy`` is on the write root, and a line in the held input queue waiting for older lines keeps the held unit's gate open. | ``+test=faults``, ``+test=errors``, ``+test=prq_backpressure`` | passes on RTL and both netlists
    U5 | Power estimate. An estimate that let every stage close three cycles in four gave a quarter-load ratio of about 33%. At quarter load R capture, B capture and the staging read stay open in most cycles (about 24 beats and 25 writes outstanding at the stated latencies, four edges per staging line), about a quarter of the flip-flops, and the recomputed ratio is about 37%. | low | The estimate counts every register bank by the edges that its gate passes at quarter load, about 34% (Archivolt-DRU specification, section Power). Valid bits are split from the data banks, so that a bank's gate opens only when it can load, and the held unit, the largest unit, has its own gate. | ``make power`` on the final layout after each attempt, with the power attempt records in runs/ | passes, 33.4% after attempt 1 and 33.2% after attempt 2, the layout of release 1.1
+   DR19 | Latch after a first stage. The synchronizers hang on the ungated tree, so the link that leaves their group steps between trees, and a lockup latch there would take its D from a first stage such as ``u_core_reset_sync.stage1``. ``scan_en`` hides SI but not a latch's D, so the first stage would feed its second stage and a latch, and sign-off's crossing rule (every stage but the last feeds the next flip-flop only) fails. | high | A synchronizer's stages stay adjacent in their chain, first before second, on one leaf net. No latch follows any register at the end of a crossing, no chain ends on one, and the stitching stops with an error where a latch would follow a first stage. | ``signoff run --only crossings,structure`` on the restitched layout, ``make scan-stitch-case`` (the tree stage with a hold aim that no link meets stops before a latch follows a first stage), the chain check's first-stage rule on the final layout and its cases | passes: crossings 8 of 8 and structure with 129 listed latches in ``record-4``; the stitching stops on its case; six synchronizer pairs adjacent on one leaf in the final layout
+   DR20 | Restitch after the tree's hold repair. The tree stage repairs hold twice before it saves its database, and in release 1.0 it made 2,329 of 3,282 hold cells, most on scan links. A restitch after it leaves those cells on QN nets with no load, still counted, and the hold cell count files them as register paths. | medium | The order is made inside the tree stage after the tree and its SRAM clock buffers and before any hold repair. | ``make hold-cells`` on the tree stage and the final layout, with a kind for cells that reach no end, which fails unless it is zero, and its case with a dangling delay cell | passes: 1,249 hold cells at the tree stage and 1,567 on the final layout, none without an end; 14 on scan links
+   DR21 | Aim over every end. At the AXI4 read data ends the ECO read at least 14 ps where sign-off read -6.6 ps, a 21 ps gap from the port budgets' mean-arrival reference, so an aim taken over every end would be about 22 ps and pad every scan link. Elsewhere the gap moved from 4.05 to 5.2 ps between layouts, so the worst plus 1 ps from one layout fails on the next, and 1 ps is below the few picoseconds that the integration notes give the top. | medium-high | The gap is measured at register, SRAM and scan ends near the aim, each corner timed alone, on two layouts, and its cause is fixed: the layout tool's own extraction read 6 to 17% more capacitance net by net, and the routed and final parasitics are now extracted as sign-off extracts them. The aim is the worst remaining gap plus at least 1 ps, never below 2 ps. Input port ends keep their own lists, each mode and corner alone, and their own aim. | table of slack per end, flow against sign-off, on two layouts (run record "Hold correlation of the ECO stage with sign-off"), ``signoff run --only slack`` | passes: worst difference 0.80 ps on four layouts of two routings, aim 2 ps; sign-off hold +1.8 ps at FF and +4.8 ps at SS
+   DR22 | Order by early arrival. Hold takes the capture clock late and the launch early, and with 5% on the unshared tree two root trees of equal early arrival still cost a link about 17 ps, stage gates 7 to 12 ps and leaves of one stage gate 3 to 4 ps, against about 15 ps that a link covers. An order judged on early arrivals leaves root boundaries failing and many leaf links under the aim, nearer 1,000 scan-link cells. | medium | The order prices each step between leaves by its estimated hold with the late capture and the pessimism removed at the last common tree cell, each link is then judged by the timer's hold slack at ``shift`` FF and SS, and latches take the links that still miss. | count of scan inputs under the latch aim after the restitch, split into links within a leaf, between leaves and between gates, in the tree stage's log and the run records | passes: after the restitch 0 links within a leaf, 58 between leaves and 71 between gates under 6 ps, each given a latch; 14 scan-link hold cells on the final layout
+   DR23 | Chain checks and latches. The floorplan check in CI and the netlist scan check followed a link only through buffers and inverters, so a latch read as a broken or forked chain, and with latches added after the tree CI checked chains that the flow later replaces while the final order was checked only outside CI. | low | Both checks pass a latch from D to Q without counting it as a bit. The chain check with balance and the first-stage rule runs on the tree stage and the final layout in ``make signoff``, and its hand-written cases run in CI. | ``make check-chain-cases`` (chains cut just after a latch), ``make check-scan-latch-case`` (the final netlist with the first latch's output left open), ``make check-chains check-scan`` on the final layout | passes: each case fails as it must, and the final layout's 16 chains with 129 latches pass the chain check and shift

@@ -471,9 +471,42 @@ Scan shift
 ~~~~~~~~~~
 
 In ``shift`` both clocks run at 10 ns from their ports, ``scan_en`` is 1 and every clock gate's test enable follows it.
-Chains never mix clocks: 15 chains of about 1,600 flip-flops are on ``core_clk`` and one is on ``fabric_clk``.
-Scan ports are declared in the RTL with outputs tied low, and the chains are stitched by location after the first global placement.
-No chain ends on the first stage of a synchronizer.
+Chains never mix clocks: 15 chains on ``core_clk`` and one on ``fabric_clk``, each starting and ending at its scan pins on the south edge.
+Scan ports are declared in the RTL with outputs tied low.
+The chains are first stitched by location after the first global placement, for the placement's checks and repair, and then stitched again by the clock tree inside the tree stage, once the tree and its SRAM clock buffers stand and before any hold repair.
+Only then are the clock arrivals known, and no delay cell yet hangs on a scan input that a new order would leave without a load.
+
+A scan link (one flip-flop's QN to the next one's SI) has no logic, and the SI hold check of the kit's scan flip-flop is timed in both modes.
+A link covers the launching flop's clock-to-QN less the SI hold time and the 8 ps of hold uncertainty, a median of 17.5 ps at FF on this layout.
+Against that it is charged the late capture clock less the early launch clock, and with the 5% derate the unshared part of two clock paths costs about 17 ps between root gates, 7 to 12 ps between stage gates and 3 to 4 ps between two leaves of one stage gate.
+Flops of one leaf net share the whole tree, so a link inside a leaf always holds.
+
+The order is built as follows.
+
+#. Flops are grouped by the net on their clock pin (a leaf, about seven flops below one inferred gate). A leaf is visited in one run.
+#. Core leaves are sorted west to east by their centroid and cut into 15 stripes of equal flop count. A leaf at a cut is split, so the core chains differ by at most one flop.
+#. In each stripe an open path over the leaves runs from the chain's scan-in pin to its scan-out pin. It is priced by the wire between leaves and by 5 um for every picosecond that the estimated hold slack of a step between two leaves falls under 6 ps, and improved by moving runs of one to three leaves. Leaves of one stage gate therefore follow one another wherever a step out of their tree would cost more than the wire it saves.
+#. The estimate takes each flop's early arrival at FF, its late arrival and the cover of its link from the timed chains of the placement, and credits a step with the common path pessimism of the last shared tree cell (0.153 times that cell's early arrival, fitted on the same links).
+#. After restitching, each link is judged by the timer's hold slack at ``shift`` FF and SS, with the derates and with clock reconvergence pessimism removed.
+
+A link still under 6 ps takes a lockup latch.
+The latch is a ``DLLx1`` of the kit, transparent while its clock is low, clocked from the launching flop's leaf net and placed beside that flop, with D on the flop's QN and Q on the next SI.
+The next flop then samples the bit half a shift cycle after the latch closed, and the latch adds no bit to the chain.
+In ``func`` a latch drives only scan inputs.
+Latches are named ``scan_lockup_<chain>_<n>`` and are listed for sign-off's structure check.
+
+Synchronizers keep their two stages adjacent in their chain, first stage before second.
+A second stage that the tree put on another leaf net than its first is moved to the first's leaf net, which is one buffered net of the same ungated clock, so no tree step follows a first stage.
+No latch follows any register at the end of a clock-domain crossing or of a reset input (53 registers, six synchronizer first stages among them), and no chain ends on one, since its output would otherwise reach ``scan_out`` in every mode.
+The stitching stops with an error where a latch would follow a synchronizer's first stage.
+
+The fifteen core chains are equal in length within one flop, since the longest sets the shift time, and the fabric chain stays alone.
+The chain check of the placement runs in CI, and the same check with balance (at most 4 flops between core chains) and the first-stage rule runs on the tree stage and the final layout in ``make signoff``, where ``make check-scan`` also shifts every chain, latches included, on the final netlist.
+
+The ECO's hold aim comes from the correlation of the flow's timing with sign-off's.
+With the routed and final parasitics extracted as sign-off extracts them (OpenROAD's extraction with the kit's via resistances), the ECO's timer reads hold at most 0.8 ps above sign-off at register, SRAM and scan ends near the aim, on two layouts, each corner timed alone.
+The aim is that difference plus 1 ps, rounded up to 2 ps over the uncertainty, and the integration notes give the top that margin.
+Input port ends keep their own lists, each mode and corner timed alone, and their own aim of 4 ps, because their difference comes from the port budgets' mean-arrival reference (13 ps at FF and 20 ps at SS in the ECO's session with both corners loaded) and they moved by up to 1.3 ps from the routed to the final layout.
 
 Sizes and margins
 -----------------
