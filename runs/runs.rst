@@ -208,3 +208,23 @@ Each run has a record of the same name beside this table.
      - 0
      - 79,939
      - 13,951 (cells)
+   * - ``scan-12-1``, scan attempt 1, sign-off timing, structure, crossings, equivalence
+     - 514de01
+     - routed, ECO; chains restitched by the tree, 129 lockup latches; 1,952 hold cells (84 scan)
+     - +35.4
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 76,696
+     - 25,182
+   * - ``scan-12-2``, scan attempt 2, sign-off timing, structure, crossings
+     - 4b0733b
+     - routed, ECO on OpenROAD's extraction at a 2 ps aim; 1,567 hold cells (14 scan)
+     - +36.3
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 76,311
+     - 25,160
