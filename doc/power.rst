@@ -23,40 +23,42 @@ The check fails when a workload's testbench run fails, when less than 95% of pin
 Results
 -------
 
-The figures below are from the final layout of release 1.1 (stage ``12_eco`` of the flow of commit c4391a2, ``make power LAYOUT_STAGE=12_eco``), in mW.
+The figures below are from the final layout of release 1.2 (stage ``12_eco`` of the flow of commit 4b0733b, ``make power LAYOUT_STAGE=12_eco``), in mW.
 
 .. csv-table::
    :header: "Workload", "Window (ns)", "Registers", "Logic", "Clock buffers", "Clock gates", "Clock nets", "Clock tree", "Standard cells"
    :delim: |
 
-   full load | 869 to 5,648 | 13.27 | 13.32 | 3.24 | 2.36 | 7.50 | 13.10 | 39.68
-   quarter load | 1,281 to 9,248 | 3.90 | 4.06 | 1.48 | 0.95 | 2.77 | 5.19 | 13.16
+   full load | 869 to 5,648 | 13.34 | 12.74 | 3.24 | 2.36 | 7.36 | 12.95 | 39.04
+   quarter load | 1,281 to 9,248 | 3.94 | 3.90 | 1.48 | 0.95 | 2.72 | 5.15 | 12.99
    idle | 135 to 6,159 | 0.17 | 0.08 | 0.22 | 0.08 | 0.30 | 0.60 | 0.85
 
-In every workload 98.4% of the pins have simulated activity, and every net has a record.
+In every workload 98.3% of the pins have simulated activity, and every net has a record.
 
 .. csv-table::
    :header: "Ratio of standard-cell power", "Measured", "Limit", "Result", "Release 1.0"
    :delim: |
 
-   idle to full load | 2.1% | at most 15% | met | 2.6%
-   quarter load to full load | 33.2% | at most 40% | met | 48.2%
+   idle to full load | 2.2% | at most 15% | met | 2.6%
+   quarter load to full load | 33.3% | at most 40% | met | 48.2%
 
 Release 1.0 missed the quarter-load ratio because its three root gates passed every edge at quarter load, and the tree below them with the clock pins of the inferred gates switched at the full rate, 10.68 of 18.62 mW.
-The stage gates stop most of that tree, and the clock tree at quarter load fell from 10.68 to 5.19 mW.
+The stage gates of release 1.1 stop most of that tree, and the clock tree at quarter load fell from 10.68 to 5.19 mW, and to 5.15 mW in release 1.2.
+Release 1.2 has 3,747 fewer delay cells, most of them on scan links, and 129 lockup latches, which switch with their flip-flops in every workload.
+Full-load power fell from 39.68 to 39.04 mW.
 Each cell of the tree is counted below under the nearest gate above it.
 The power of a cell includes the switching of the net that it drives.
 
-.. csv-table:: Clock tree by level, release 1.1
+.. csv-table:: Clock tree by level, release 1.2
    :header: "Level", "Cells", "Full load", "Quarter load", "Idle"
    :delim: |
 
    buffers above the root gates | 57 | 0.39 | 0.39 | 0.39
    root gates | 3 | 0.01 | 0.01 | 0.00
-   buffers below the root gates | 303 | 2.52 | 2.52 | 0.12
+   buffers below the root gates | 303 | 2.49 | 2.49 | 0.12
    stage gates | 12 | 0.08 | 0.03 | 0.00
-   buffers below the stage gates | 578 | 5.75 | 0.84 | 0.00
-   inferred gates | 3,026 | 4.04 | 1.33 | 0.08
+   buffers below the stage gates | 578 | 5.70 | 0.83 | 0.00
+   inferred gates | 3,026 | 3.98 | 1.32 | 0.08
    buffers below the inferred gates | 102 | 0.31 | 0.08 | 0.00
 
 At quarter load the roots stay open while any read, write or translation is outstanding, so the 303 buffers below them switch on every edge and are the largest part left.
@@ -75,8 +77,8 @@ The totals take the second.
    :header: "Workload", "Standard cells", "SRAM, typical views (estimate)", "SRAM, per-macro figures (estimate)", "Total (estimate)"
    :delim: |
 
-   full load | 39.68 | 44.27 | 16.62 | 56.29
-   quarter load | 13.16 | 33.26 | 4.11 | 17.27
+   full load | 39.04 | 44.27 | 16.62 | 55.65
+   quarter load | 12.99 | 33.26 | 4.11 | 17.10
    idle | 0.85 | 5.89 | 0.00 | 0.85
 
 .. csv-table::

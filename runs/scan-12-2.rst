@@ -105,7 +105,28 @@ Of the 390 cells filed as register to register, some sit behind an input port's 
 The worst hold end at FF is an SRAM write data input of ``u_held_data_lo`` (``wd_in[151]``), 0.15 ps under the ECO's own reading of it, and at SS an input port end (``axi_rdata[39]``).
 Hold is met in both modes at SS and FF with the 8 ps uncertainty, and setup at SS keeps the 28 ps uncertainty with 36.3 ps to spare.
 
-@POWER@
+.. list-table:: Standard-cell power at TT (mW, ``make power`` on the layout of the record run)
+   :header-rows: 1
+
+   * - Workload
+     - Release 1.1
+     - Attempt 1
+     - Attempt 2
+   * - full load
+     - 39.68
+     - 39.71
+     - 39.04
+   * - quarter load
+     - 13.16 (33.2%)
+     - 13.18 (33.2%)
+     - 12.99 (33.3%)
+   * - idle
+     - 0.85 (2.1%)
+     - 0.85 (2.2%)
+     - 0.85 (2.2%)
+
+The clock tree at quarter load is 5.15 mW, and full-load power falls by 0.7 mW from attempt 1 with 385 fewer delay cells.
+Clock gating is 99.8% of the 20,617 flip-flops and SLVT 3.7% of the cells.
 
 Next
 ----

@@ -104,13 +104,13 @@ The chain order then took 145 lockup latches (129 in attempt 2), with 67 links b
      - Attempt 2
      - Attempt 3
    * - full load
-     - 39.71 (attempt 1)
+     - 39.04
      - 39.07
    * - quarter load
-     - 13.18, 33.2% (attempt 1)
+     - 12.99, 33.3%
      - 12.99, 33.2%
    * - idle
-     - 0.85, 2.2% (attempt 1)
+     - 0.85, 2.2%
      - 0.85, 2.2%
    * - clock gating
      - 99.8%
@@ -126,7 +126,7 @@ The chain order then took 145 lockup latches (129 in attempt 2), with 67 links b
      - 2.1 ps
 
 ``slack``, ``parasitics``, ``electrical`` and ``corners`` passed in ``att7-a``; its ``clocks`` check had not ended when this record was written, and power, gating and the Vt mix are the project's own checks.
-Full-load power falls by 0.6 mW with 685 fewer delay cells.
+Power is that of attempt 2 within 0.03 mW: the 685 fewer delay cells are offset by the 28 clock buffers and 16 latches.
 
 Next
 ----

@@ -6,16 +6,16 @@ dru,bench_idle_start_ns,135
 dru,bench_page_cycles,66
 dru,bench_quarter_load_end_ns,9248
 dru,bench_quarter_load_start_ns,1281
-dru,cell_area_um2,13951.2
+dru,cell_area_um2,13710
 dru,core_area_um2,44957
 dru,die_area_um2,45891
 dru,excepted_endpoints,4958
 dru,exceptions,22
-dru,hold_slack_ns,0.004283
+dru,hold_slack_ns,0.001844
 dru,max_delays_ns,12.943
 dru,period_ns,0.943
-dru,power_mw,118.684
-dru,setup_slack_ns,0.03513
+dru,power_mw,118.67
+dru,setup_slack_ns,0.036251
 dru,synth_cells,67307
-dru,timed_endpoints,94136
-dru,wire_length_um,913930
+dru,timed_endpoints,94394
+dru,wire_length_um,930691
