@@ -65,5 +65,5 @@ The worst path of each mode, corner and check, from the run's timing reports (ps
      - 118.67 mW
 
 The worst hold at FF, 1.8 ps, is over the 8 ps uncertainty and equals the ECO's aim of 2 ps less the 0.15 ps by which the ECO's timer reads that SRAM input high (run record "Hold correlation of the ECO stage with sign-off").
-The 258 more timed endpoints are the D inputs of the lockup latches and the ends of the delay cells' new nets less those removed.
+The timed endpoints grew by 258; the 129 lockup latches each add a D input.
 Mutants 7, 11 and 13 of the full draw and 102 and 108 of the control draw survive, as in release 1.1.

@@ -125,11 +125,12 @@ The chain order then took 145 lockup latches (129 in attempt 2), with 67 links b
      - 7.1 ps (attempt 1)
      - 2.1 ps
 
-``slack``, ``parasitics``, ``electrical`` and ``corners`` passed in ``att7-a``; its ``clocks`` check had not ended when this record was written, and power, gating and the Vt mix are the project's own checks.
+Every check of sign-off's timing group passed in ``att7-a``: ``slack``, ``parasitics``, ``electrical``, ``corners``, ``clocks`` (16 of 16, port skew 11.7 ps against 47.2 ps at SS, worst clock-pin slew 40.3 ps at a lockup latch), ``sdc``, ``constrained`` and ``exceptions``.
+Power, gating, the Vt mix and the chain report are the project's own checks.
 Power is that of attempt 2 within 0.03 mW: the 685 fewer delay cells are offset by the 28 clock buffers and 16 latches.
 
 Next
 ----
 
 The SRAM hold cells fall from 720 to 67 and the register cells from 390 to 320, while the port cells rise by 30, which was not traced.
-The change belongs in the next release, after a whole sign-off run of this layout, including ``clocks`` with its port skew, power and the scan shift through its 145 latches.
+The change belongs in the next release, after a whole sign-off run of this layout (bench and gate-level simulation on its netlist, equivalence, crossings, DRC, LVS and IR) and the scan shift through its 145 latches, none of which were run here.
