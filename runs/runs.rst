@@ -228,3 +228,23 @@ Each run has a record of the same name beside this table.
      - 0
      - 76,311
      - 25,160
+   * - ``scan-12-3``, scan attempt 3, sign-off timing group
+     - 7aeb6a5 with ``runs/scan-12-3-tree.diff``
+     - routed, ECO; SRAM buffers a level up, 28 launching gates delayed; 882 hold cells, 145 latches; not released
+     - +36.2
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 75,679
+     - n/a
+   * - ``record-4``, whole sign-off with ``--record``
+     - 825d44b
+     - layout of release 1.2 (flow of 4b0733b), GDS, views; SIGNOFF PASS
+     - +36.3
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 76,311
+     - 13,710 (cells)

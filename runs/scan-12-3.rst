@@ -8,7 +8,7 @@ This attempt changes the tree stage, before the chain order and any repair, in t
 * the buffer of each SRAM whose inputs miss hold at FF is fed from one buffer level higher in its gate's tree, which brings its clock pin 15 to 20 ps earlier at FF, unless that leaves more than 30 ps of setup for the repair to mend (the staging macros stay, since one of them shares a branch with the R capture registers);
 * an inferred gate of 16 flip-flops or fewer whose flip-flops launch a hold miss gets a ``BUFx4`` in its clock path (about 14 ps at FF), where the data inputs of those flip-flops keep 16 ps of hold and their paths 32 ps of setup.
 
-The change was built in a separate worktree from commit 7aeb6a5 with the tree stage of ``/var/cache/dru-build/h-trees/proposal/cts.diff`` (build folder ``/var/cache/dru-build/att7``) and judged by ``signoff run --only timing`` (run ``att7-a``).
+The change was built in a separate worktree from commit 7aeb6a5 with the tree stage patched by ``runs/scan-12-3-tree.diff`` (``git apply`` on ``flow/cts.tcl``), from an empty build folder, and judged by ``signoff run --only timing`` (run ``att7-a``).
 It is not released: release 1.2 is the layout of attempt 2, whose whole sign-off run had started when this layout was judged.
 
 Results
