@@ -204,7 +204,7 @@ The align output gate's tree still reads 5.9 ps late, and the trees of the align
 Changes to the tree stage
 -------------------------
 
-Two changes are proposed to ``flow/cts.tcl``, both after the tree and its SRAM buffers stand and before the chain order and any repair:
+Two changes are proposed to ``flow/cts.tcl``, both after the tree and its SRAM buffers stand and before the chain order and any repair (``runs/scan-12-3-tree.diff``, routed as scan attempt 3 and not released):
 
 1. SRAM buffer a level up. The buffer of each macro whose inputs miss hold at FF is fed from the net one buffer level higher in its gate's tree, which brings its pin 15 to 20 ps ahead at FF and 29 to 38 ps at SS. The setup repair mends what that costs at the held-line data macros (-14 and -16 ps at SS before it), and a move that leaves more than 30 ps to mend is taken back. The staging macros stay: ``u_stage_0`` shares a branch with the R capture registers, and a move there delays them and their port ends.
 2. Clock delay at the launching gates. An inferred gate of 16 flip-flops or fewer whose flip-flops launch a path that misses hold at FF gets a BUFx4 in its clock path (about 14 ps at FF), where the data inputs of those flip-flops keep 16 ps of hold at FF and their paths 32 ps of setup at SS. Scan inputs are left to the chain order, which follows.

@@ -5,7 +5,7 @@ Release 1.1 held 5,314 hold cells, 3,386 of them on scan links, because its chai
 This attempt makes the order inside the tree stage, after the tree and its SRAM clock buffers and before any hold repair (``flow/scan_restitch.tcl`` and ``scripts/scan_order.py``, commit 514de01).
 The order runs over the leaf nets, each stripe's chain as one open path from its scan-in pin to its scan-out pin, priced by wire and by the estimated hold of each step between leaves, and every link still under 6 ps of hold at ``shift`` gets a ``DLLx1`` lockup latch beside its launching flop.
 The ECO kept release 1.1's aim of 7 ps and its port lists at 14 ps, and delays a listed port end only where it keeps 40 ps of setup.
-The layout was built from an empty build folder (``/var/cache/dru-build/att5``) and judged by ``signoff run --only timing,structure,crossings,equiv`` (run ``att5-a``) and ``make power``.
+The layout was built from an empty build folder and judged by ``signoff run --only timing,structure,crossings,equiv`` (run ``att5-a``) and ``make power``.
 
 Results
 -------
