@@ -248,3 +248,13 @@ Each run has a record of the same name beside this table.
      - 0
      - 76,311
      - 13,710 (cells)
+   * - ``release-3``, ``make signoff SIGNOFF_FLAGS="--release -j 8"``
+     - cccac66
+     - release 1.2: routed, ECO, GDS, views; SIGNOFF PASS with the release bars, record 22 of 22
+     - +36.3
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 76,311
+     - 13,710 (cells)

@@ -7,47 +7,81 @@ The block is flat, in ASAP7, with a 1.06 GHz core clock and a 500 MHz AHB-Lite c
 
 <img src="doc/layout_routed.png" width="360" alt="routed layout: M1 of the cells in grey, the eleven macros black, the 2 um M9 supply straps drawn hollow over them">
 
-The picture is the final layout of release 1.1 after the ECO stage, drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
+The picture is the final layout of release 1.2 after the ECO stage, drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
 `doc/ir_map.png` is the IR map at 1.25 times full load and `doc/congestion.png` the global route congestion of the placement.
 
 ## Status
 
-Release 1.1 gives **SIGNOFF PASS**: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout rebuilt the block from synthesis to GDS and the hand-off views, and `signoff run signoff/dru.toml --release` passed all 30 checks that apply, with the record of the whole `--record` run of the same layout 22 of 22 within its band (`runs/release-2.rst`, `runs/record-3.rst`).
-Quarter-load power, which release 1.0 missed, is now 33.2% of full load against at most 40%.
-Three items stay open in `signoff/pending`, none judged by the sign-off command: the cell count, the least-latency run kept outside the sign-off bench (which takes twelve runs at most) and weak against early-closing capture gates, and surviving control mutant 102.
+Release 1.2 gives **SIGNOFF PASS**: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of the release commit rebuilt the block from synthesis to GDS and the hand-off views, and `signoff run signoff/dru.toml --release` passed all 30 checks that apply, with the record of the whole `--record` run of the same layout 22 of 22 within its band (`runs/release-3.rst`, `runs/record-4.rst`).
+Release 1.2 recovers the hold cells that release 1.1 had put on scan links: 1,567 hold cells against 5,314 (14 on scan links against 3,386), and 76,311 cells against 79,939.
+Three items stay open in `signoff/pending`, none judged by the sign-off command: the cell count, the least-latency runs (kept outside the sign-off bench, which takes twelve runs at most, and impossible at quarter load with the locked testbench), and surviving control mutant 102.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func, SS, routed and extracted | WNS >= 0 | +35.1 ps | `release-2`, f6ae9ab |
-| Hold, func, SS and FF | >= 0 | +10.1 ps at SS, +4.3 ps at FF | `release-2`, f6ae9ab |
-| Setup / hold, shift, SS / FF | >= 0 | +492 / +4.3 ps | `release-2`, f6ae9ab |
-| Clock skew, port skew, clock-pin slew | port skew 47 ps, slew 60 ps | passes (`clocks`, 16 of 16) | `release-2`, f6ae9ab |
+| Setup, func, SS, routed and extracted | WNS >= 0 | +36.3 ps | `release-3`, cccac66 |
+| Hold, func, SS and FF | >= 0 | +4.8 ps at SS, +1.8 ps at FF | `release-3`, cccac66 |
+| Setup / hold, shift, SS / FF | >= 0 | +493 / +1.8 ps | `release-3`, cccac66 |
+| Clock skew, port skew, clock-pin slew | port skew 47 ps, slew 60 ps | passes (`clocks`, 16 of 16) | `release-3`, cccac66 |
 | Gate enables, setup at SS | >= 0 | +190 ps at least, 15 root and stage gates | `make gate-enables`, ed55506 |
-| Router violations, DRC, LVS | 0 | 0, pass, pass | `release-2`, f6ae9ab |
-| Static IR drop at full load (3% at 1.25 times) | 2.4% per rail | 1.80% VDD, 1.83% VSS (2.25% and 2.29% at 1.25 times) | `release-2` and `make ir-map`, f6ae9ab |
-| Die area | at most 45,900 um2 | 45,891 um2 (181.008 by 253.53 um, frozen) | `release-2`, f6ae9ab |
-| Cells | about 50,000 | **67,307 synthesized, 79,939 routed, open** | `release-2`, f6ae9ab |
-| SLVT share of cells | at most 32% | 3.3% routed (2,610 of 79,939) | `make check-vt`, f6ae9ab |
-| Flip-flops behind clock gates | at least 90% | 99.8% of 20,617 | `make check-gating`, f6ae9ab |
+| Router violations, DRC, LVS | 0 | 0, pass, pass | `release-3`, cccac66 |
+| Static IR drop at full load (3% at 1.25 times) | 2.4% per rail | 1.80% VDD, 1.83% VSS (2.25% and 2.29% at 1.25 times) | `release-3` and `make ir-map`, cccac66 |
+| Die area | at most 45,900 um2 | 45,891 um2 (181.008 by 253.53 um, frozen) | `release-3`, cccac66 |
+| Cells | about 50,000 | **67,318 synthesized, 76,311 routed, open** | `release-3`, cccac66 |
+| Hold cells, all / on scan links (release 1.2 targets) | at most 2,500 / 700 | 1,567 / 14, none that reaches no end | `make hold-cells`, cccac66 |
+| Lockup latches, core chain lengths | listed; within a few flops | 129, listed in `signoff/dru.toml`; 1,367 to 1,368 | `make check-chains`, cccac66 |
+| SLVT share of cells | at most 32% | 3.7% routed | `make check-vt`, cccac66 |
+| Flip-flops behind clock gates | at least 90% | 99.8% of 20,617 | `make check-gating`, cccac66 |
 | Utilization at floorplan | 50% | 50.0% | `make check-floorplan`, CI of 33a3115 |
-| Cycles per 4 KB page at full load | at most 66 | 66 | bench `+test=full_load`, `release-2`, f6ae9ab |
+| Cycles per 4 KB page at full load | at most 66 | 66 | bench `+test=full_load`, `release-3`, cccac66 |
 | Fault response to page request | 5 cycles | 4 | bench `+test=faults`, e4bdc11 |
-| Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `release-2`, f6ae9ab |
-| Least-latency run, RTL and netlists | passes | passes on all three | `make bench-latency`, f6ae9ab |
-| Line and branch coverage | 90% | 99.6%, 99.5% | `release-2`, f6ae9ab |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | `release-2`, f6ae9ab |
-| Macro enables in idle | none | 0 on all eleven macros | bench `+test=idle`, `release-2` |
-| Full-load power | none | 118.7 mW, of which about 87 mW SRAM (estimate) | `release-2`, f6ae9ab |
-| Idle standard-cell power | at most 15% of full load | 2.1% (0.85 of 39.7 mW) | `make power`, f6ae9ab |
-| Quarter-load standard-cell power | at most 40% of full load | 33.2% (13.2 of 39.7 mW) | `make power`, f6ae9ab |
-| No control output unknown after reset | none | none | `make check-reset-x`, f6ae9ab |
-| Scan shift through all 16 chains | all | all | `make check-scan`, f6ae9ab |
-| Timing models against the flat block | 2 ps | within 0.7 ps at every arc and corner (prq_ready input setup within 0.1 ps) | `make handoff`, f6ae9ab |
+| Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `release-3`, cccac66 |
+| Least-latency run, RTL and netlists | passes | passes on all three (full load) | `make bench-latency`, cccac66 |
+| Line and branch coverage | 90% | 99.6%, 99.5% | `release-3`, cccac66 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | `release-3`, cccac66 |
+| Macro enables in idle | none | 0 on all eleven macros | bench `+test=idle`, `release-3` |
+| Full-load power | none | 118.7 mW, of which about 87 mW SRAM (estimate) | `release-3`, cccac66 |
+| Idle standard-cell power | at most 15% of full load | 2.2% (0.85 of 39.0 mW) | `make power`, cccac66 |
+| Quarter-load standard-cell power | at most 40% of full load | 33.3% (13.0 of 39.0 mW) | `make power`, cccac66 |
+| No control output unknown after reset | none | none | `make check-reset-x`, cccac66 |
+| Scan shift through all 16 chains, latches included | all | all | `make check-scan`, cccac66 |
+| Timing models against the flat block | 2 ps | within 0.7 ps at every arc and corner | `make handoff`, cccac66 |
 
 The workload power is measured at TT on the final netlist with extracted parasitics and the clock tree (doc/power.rst).
 Sign-off's power and IR drop add each macro's locked figure (4 mW single-port, 5 mW two-port) to its Liberty view's own power, so they count about 87 mW of SRAM against the 48 mW of the figures alone; that is left as it is, and every SRAM-based figure is an estimate, since the macros have typical-only views.
 The block is flat, so flat timing across a hierarchy does not apply.
 RTL freeze was declared at commit 2bce457, and each later RTL change is listed with its reason in `runs/rtl-freeze.rst`.
+
+## Release 1.2
+
+Release 1.2 recovers the hold cells of the scan chains.
+The RTL, the function, the interface, the outline, pins, macros, grid, clocks and constraints are those of release 1.1, and every target that release 1.1 meets is held.
+
+What changed:
+- The chains are stitched again inside the tree stage, once the tree and its SRAM clock buffers stand and before any hold repair, in an order that follows the tree: flops of one leaf net in one run, each chain an open path from its scan-in pin to its scan-out pin priced by wire and by the estimated hold of each step between leaves (doc/plan.rst, section Scan shift). Each link is then judged by the timer at `shift` FF and SS, and the 129 links still under 6 ps take a lockup latch beside their launching flop. Synchronizer pairs stay adjacent on one leaf net, and the stitching stops where a latch would follow a first stage.
+- The route and ECO stages take their parasitics from the same extraction as sign-off. The layout tool's own extraction had read hold up to 7.1 ps above sign-off, and the ECO's aim falls from 7 to 2 ps, the worst remaining difference (0.80 ps on four layouts) plus 1 ps (`runs/hold-correlation.rst`). Input port ends are listed in both modes at both corners alone, scan inputs included, and delayed under 4 ps where their setup allows.
+- The chain checks pass a latch from D to Q, and on the tree stage and the final layout they add the chain balance and the first-stage rule; hold cells are counted by kind with a kind for cells that reach no end (`make check-chains`, `make hold-cells`, `make scan-report`).
+
+| Figure | Release 1.1 (f6ae9ab) | Release 1.2 (cccac66) |
+|---|---|---|
+| hold cells: port, SRAM, scan, register | 447, 791, 3,386, 690 | 443, 720, 14, 390 |
+| hold cells in all | 5,314 | 1,567 |
+| lockup latches | 0 | 129 |
+| cells | 79,939 | 76,311 |
+| routed wire | 912.5 mm | 930.4 mm |
+| hold at FF, sign-off | +4.3 ps | +1.8 ps |
+| full-load standard-cell power | 39.68 mW | 39.04 mW |
+| quarter load | 13.16 mW (33.2%) | 12.99 mW (33.3%) |
+| idle | 0.85 mW (2.1%) | 0.85 mW (2.2%) |
+
+The attempts are recorded in `runs/scan-12-1.rst` (aim 7 ps, 1,952 hold cells) and `runs/scan-12-2.rst` (the release).
+A third, which balances the trees at the SRAM clocks and at small launching gates, took a trial layout to 882 hold cells and 75,679 cells with sign-off timing met, but its whole sign-off run was not made, so it is not in this release (`runs/scan-12-3.rst`, `runs/hold-ends-1.1.rst`).
+The quarter-load run at the least peer latencies that the release asked for cannot be made, since the locked testbench's quarter-load test takes no latency plusargs, and a capture gate opened one edge late is caught by the full-load least-latency run instead (`make bench-latency-gate-case`).
+
+Still open, in `signoff/pending`: the cell count, 67,318 synthesized and 76,311 routed against about 50,000 at the lowest accepted stream count.
+Mutant 102 of the control draw survives, a weakness of the locked testbench described in `runs/mutants.rst`.
+SRAM power and the timing of SRAM paths rest on typical-only views and are estimates.
+
+Release 1.1 stays buildable from its commit: `git checkout f6ae9ab` and `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS on a clean checkout (`runs/release-2.rst`), and so does release 1.0 from 7320a6f (`runs/release-1.rst`).
 
 ## Release 1.1
 
@@ -83,11 +117,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesis through placement and timing repair with the flow's own checks in both modes, equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed design, and the project's own checks (floorplan and scan targets, clock gating, Vt mix, four-state reset, scan shift, the least-latency run, SRAM enables, power table, IR map and views), each with the bad input it must reject.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesis through placement and timing repair with the flow's own checks in both modes, equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed design, and the project's own checks (floorplan and scan targets, the chain checks with lockup latches, clock gating, Vt mix, four-state reset, scan shift, hold cells by kind, the least-latency run, SRAM enables, power table, IR map and views), each with the bad input it must reject, and the tree stage's stitching with a hold aim that no link meets, which must stop before a latch follows a first stage.
 `.ci/run` on a clean checkout of commit afe059e with an empty HOME took 54 minutes, 15 of them for mutants, on a machine that was running a sign-off run at the same time.
 
 `make signoff` rebuilds everything from synthesis to GDS and the hand-off views, runs every check of the sign-off command (`SIGNOFF_FLAGS=--release` for the release bars, `--record` in a run of its own), and then the own checks on the final layout.
-On a clean clone with an empty build folder it took 8 minutes for synthesis, layout and GDS, and then 106 minutes for the views, the sign-off command (81 minutes at `-j 6`) and the own checks; the machine's memory in use peaked at 25.6 GB, with a CI run sharing the machine for the first 13 minutes.
+On a clean clone of release 1.2 with an empty build folder it took 25 minutes for synthesis, layout, GDS and views, and then 108 minutes for the sign-off command at `-j 8`, before the own checks; the machine's memory in use peaked at 26.3 GB (`runs/release-3.rst`).
 `make place`, `make groute`, `make route`, `make eco` and `make gds` stop at their stage, `make handoff` builds the views, `make power` and `make ir-map` the workload power and IR map, `make model` the protocol models, and `make picture-routed` the picture above.
 
 The project needs the `signoff` command, OpenROAD, Yosys, Verilator and KLayout, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions and steps.
