@@ -58,5 +58,21 @@ The worst path of each mode, corner and check, from the run's timing reports (ps
    shift  FF  setup    686.9  core_rst_n -> u_core_reset_sync.stage1$_DFF_P_/D
    shift  FF  hold       1.8  u_held.merge_data[151]$_DFFE_PP_/QN -> u_held.u_held_data_lo.g_64x256.u_macro/wd_in[151]
 
-The own checks that ``make signoff`` runs after the sign-off command (hand-off models, chain checks, scan shift with the latch case, hold cells, least-latency run, power, IR map and views) were still running when this record was committed.
-On the same layout in the record run they all passed: models within 0.69 ps, 16 chains shifted with 129 latches, 1,567 hold cells with none that reaches no end, quarter load 33.3%, idle 2.2%, IR 2.25% and 2.29% at 1.25 times full load (``record-4``).
+Own checks that ``make signoff`` runs after the sign-off command, as far as they had run when this record was committed (the last line is the latch-cut case, which must fail)::
+
+   PASS model against flat at SS: 0 faults, tolerance 2.0 ps
+   PASS model against flat at TT: 0 faults, tolerance 2.0 ps
+   PASS model against flat at FF: 0 faults, tolerance 2.0 ps
+   PASS views: 0 of the checks failed
+   PASS clock gating: 99.8% of 20617 flip-flops gated, limit 90%
+   PASS vt mix: SLVT 3.7% of 76311 cells, limit 32%
+   PASS reset x: every control output low in reset and known for 64 fabric cycles after it
+   PASS scan shift: 16 chains shift 64-bit patterns end to end
+   PASS bench latency: RTL, synthesized and 12_eco netlists
+   PASS hold cells: 1567 hold cells, none without an end
+   PASS chain balance: core chains of 1367 to 1368 flops, 1 apart, at most 4 allowed
+   PASS first stages: 53 first stages, 19 found in the layout and 53 listed, 6 of synchronizers, 6 with a second stage
+   FAIL scan shift: 1 of 16 chains broken, mis-ordered or of the wrong length
+
+Workload power and the IR map at 1.25 times full load were still running at that point.
+On the same layout in the record run they passed: quarter load 33.3%, idle 2.2%, IR 2.25% and 2.29% at 1.25 times full load (``record-4``).
