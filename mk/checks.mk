@@ -24,7 +24,7 @@ checks: check-gating check-vt check-reset-x check-scan bench-latency hold-cells 
   $(if $(TREE_LAYOUT),check-chains check-scan-latch-case)
 
 check-cases: check-gating-case check-vt-case check-reset-x-case check-scan-case sram-enable-case bench-latency-case \
-  bench-latency-gate-case hold-cells-case scan-stitch-case
+  bench-latency-gate-case hold-cells-case hold-cells-port-case scan-stitch-case cell-account-case
 
 # clock gating coverage of the flip-flops
 
@@ -38,7 +38,7 @@ check-gating-case:
 	  > $(CHECKS_DIR)/ungated_flops.txt; then \
 	  cat $(CHECKS_DIR)/ungated_flops.txt; echo "FAIL: check_gating.py passed a layout with half its flops ungated"; exit 1; fi
 	@grep -A1 '^ungated' $(CHECKS_DIR)/ungated_flops.txt | grep -q 'u_stage .* 2 .*port core_clk'
-	@grep 'FAIL clock gating: 50.0% of 4' $(CHECKS_DIR)/ungated_flops.txt
+	@grep -q 'FAIL clock gating: 50.0% of 4' $(CHECKS_DIR)/ungated_flops.txt && echo "PASS $@: the expected failure is reported (clock gating: 50.0% of 4)"
 
 # share of SLVT cells
 
@@ -51,7 +51,7 @@ check-vt-case:
 	@if python3 scripts/check_vt.py --def tests/cases/slvt_over_limit_def.txt --platform $(PLATFORM_DIR) \
 	  > $(CHECKS_DIR)/slvt_over_limit.txt; then \
 	  cat $(CHECKS_DIR)/slvt_over_limit.txt; echo "FAIL: check_vt.py passed 50% SLVT"; exit 1; fi
-	@grep 'FAIL vt mix: SLVT 50.0% of 4 cells' $(CHECKS_DIR)/slvt_over_limit.txt
+	@grep -q 'FAIL vt mix: SLVT 50.0% of 4 cells' $(CHECKS_DIR)/slvt_over_limit.txt && echo "PASS $@: the expected failure is reported (vt mix: SLVT 50.0% of 4 cells)"
 
 # Four-state reset of the RTL from an unknown start: both resets held for their minimum length, then
 # released with idle inputs.
@@ -71,7 +71,7 @@ check-reset-x-case:
 	@if $(call sim_rtl,tests/reset_x.f,reset_x_tb,1,+core_reset_cycles=1) > $(RESET_X_DIR)/short_reset.log 2>&1; then \
 	  grep -E 'PASS|FAIL' $(RESET_X_DIR)/short_reset.log; echo "FAIL: the reset check passed a one-cycle core reset"; exit 1; fi
 	@grep -q 'desc_ready is x after reset' $(RESET_X_DIR)/short_reset.log
-	@grep 'FAIL reset x' $(RESET_X_DIR)/short_reset.log
+	@grep -q 'FAIL reset x' $(RESET_X_DIR)/short_reset.log && echo "PASS $@: the expected failure is reported (reset x)"
 
 # Scan shift through all 16 chains of the layout's netlist, with the kit's cell models.
 
@@ -106,14 +106,14 @@ check-scan-case: $(LAYOUT_NETLIST)
 	@if $(call sim_netlist,$(SCAN_CUT_DIR)/files.f,scan_shift_tb,1) > $(SCAN_CUT_DIR)/run.log 2>&1; then \
 	  grep -E 'PASS|FAIL' $(SCAN_CUT_DIR)/run.log; echo "FAIL: the scan check passed a cut chain"; exit 1; fi
 	@grep -E '^chain +5: length' $(SCAN_CUT_DIR)/run.log
-	@grep 'FAIL scan shift: 1 of 16 chains' $(SCAN_CUT_DIR)/run.log
+	@grep -q 'FAIL scan shift: 1 of 16 chains' $(SCAN_CUT_DIR)/run.log && echo "PASS $@: the expected failure is reported (scan shift: 1 of 16 chains)"
 
 # The output of the first lockup latch left open, on SCAN_LATCH_CHAIN or else the first chain with a latch: that
 # chain's output turns unknown. A netlist without a latch fails here.
 SCAN_LATCH_DIR = $(CHECKS_DIR)/scan_latch_cut
 SCAN_LATCH_CHAIN ?=
 
-.PHONY: check-chains check-scan-latch-case scan-report hold-cells hold-cells-case
+.PHONY: check-chains check-scan-latch-case scan-report hold-cells hold-cells-case hold-cells-port-case
 
 check-scan-latch-case: $(LAYOUT_NETLIST)
 	$(call scan_prepare,$(SCAN_LATCH_DIR),--cut-after-latch $(SCAN_LATCH_CHAIN))
@@ -121,7 +121,8 @@ check-scan-latch-case: $(LAYOUT_NETLIST)
 	@if $(call sim_netlist,$(SCAN_LATCH_DIR)/files.f,scan_shift_tb,1) > $(SCAN_LATCH_DIR)/run.log 2>&1; then \
 	  grep -E 'PASS|FAIL' $(SCAN_LATCH_DIR)/run.log; echo "FAIL: the scan check passed a chain cut after its lockup latch"; exit 1; fi
 	@chain=$$(sed -n 's/^cut: .* of chain \([0-9]*\), left open$$/\1/p' $(SCAN_LATCH_DIR)/prepare.log); \
-	  grep -E "^chain +$$chain: length" $(SCAN_LATCH_DIR)/run.log && grep 'FAIL scan shift: 1 of 16 chains' $(SCAN_LATCH_DIR)/run.log
+	  grep -E "^chain +$$chain: length" $(SCAN_LATCH_DIR)/run.log && grep -q 'FAIL scan shift: 1 of 16 chains' $(SCAN_LATCH_DIR)/run.log && \
+	  echo "PASS $@: the shift fails on chain $$chain only, as expected (1 of 16 chains broken)"
 
 # The stitching of the tree stage with a hold aim that no link meets: a latch would then follow a synchronizer's
 # first stage, and the stage must stop with an error before it writes anything. It runs in a folder of its own
@@ -172,7 +173,20 @@ hold-cells-case:
 	@if python3 scripts/hold_cells.py tests/cases/hold_no_end.v > $(CHECKS_DIR)/hold_no_end.txt; then \
 	  cat $(CHECKS_DIR)/hold_no_end.txt; echo "FAIL: hold_cells.py passed a delay cell that reaches no end"; exit 1; fi
 	@grep -E '^no end +1$$' $(CHECKS_DIR)/hold_no_end.txt
-	@grep 'FAIL hold cells: 1 reach no end, such as hold5' $(CHECKS_DIR)/hold_no_end.txt
+	@grep -q 'FAIL hold cells: 1 reach no end, such as hold5' $(CHECKS_DIR)/hold_no_end.txt && echo "PASS $@: the expected failure is reported (hold cells: 1 reach no end, such as hold5)"
+
+# A hold cell behind an input port's buffer is a port cell. The count of release 1.2, which walked back through
+# hold cells only, filed it as a register path; the case shows both.
+hold-cells-port-case:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/hold_cells.py tests/cases/hold_behind_port_buffer.v > $(CHECKS_DIR)/hold_port_buffer.txt
+	@python3 scripts/hold_cells.py --hold-cells-only tests/cases/hold_behind_port_buffer.v > $(CHECKS_DIR)/hold_port_buffer_old.txt
+	@if ! grep -q -E '^port input +1$$' $(CHECKS_DIR)/hold_port_buffer.txt || \
+	  ! grep -q -E '^register to register +1$$' $(CHECKS_DIR)/hold_port_buffer.txt; then \
+	  cat $(CHECKS_DIR)/hold_port_buffer.txt; echo "FAIL: hold_cells.py files a cell behind a port buffer as a register path"; exit 1; fi
+	@if ! grep -q -E '^register to register +2$$' $(CHECKS_DIR)/hold_port_buffer_old.txt; then \
+	  cat $(CHECKS_DIR)/hold_port_buffer_old.txt; echo "FAIL: the walk through hold cells only no longer shows the misfiled cell"; exit 1; fi
+	@echo "PASS $@: port_hold_1 behind input1 is a port cell (walked through hold cells only it was a register cell)"
 
 # Macro enables. With u_stage_0 enabled in every cycle, the testbench's idle run must fail on that macro's count.
 
@@ -239,7 +253,7 @@ bench-latency-case:
 	@$(call sim_rtl,$(LATENCY_DIR)/case/files.f,dru_tb,1,$(LATENCY_ARGS)) > $(LATENCY_DIR)/case/least.log 2>&1; true
 	@if tail -1 $(LATENCY_DIR)/case/least.log | grep -q '^BENCH PASS'; then \
 	  echo "FAIL: the least-latency run passed lines written with an empty strobe"; exit 1; fi
-	@grep -m1 -E 'BENCH FAIL|rror' $(LATENCY_DIR)/case/least.log
+	@grep -q -m1 -E 'BENCH FAIL|rror' $(LATENCY_DIR)/case/least.log
 	@echo "PASS bench latency case: the run fails on the broken strobe"
 
 # B capture behind a gate opened by a register of the outstanding count. A response in the cycle after its write

@@ -122,6 +122,6 @@ check-views-case:
 	@sed -f tests/cases/bad_views_lib.sed views/dru_ss.lib > $(VIEW_CASE_DIR)/dru_ss.lib
 	@if $(VIEW_CHECK) --lef $(VIEW_CASE_DIR)/dru.lef --liberty $(VIEW_CASE_DIR)/dru_ss.lib > $(VIEW_CASE_DIR)/check.txt; then \
 	  cat $(VIEW_CASE_DIR)/check.txt; echo "FAIL: check_views.py passed views with faults"; exit 1; fi
-	@grep 'FAIL lef sides: axi_rvalid on north, expected west' $(VIEW_CASE_DIR)/check.txt
-	@grep 'FAIL lef bus widths: xlat_rsp_tag has bits 0 to 2, expected 4 bits' $(VIEW_CASE_DIR)/check.txt
-	@grep 'FAIL dru_ss.lib directions: desc_ready is input, expected output' $(VIEW_CASE_DIR)/check.txt
+	@grep -q 'FAIL lef sides: axi_rvalid on north, expected west' $(VIEW_CASE_DIR)/check.txt && echo "PASS $@: the expected failure is reported (lef sides: axi_rvalid on north, expected west)"
+	@grep -q 'FAIL lef bus widths: xlat_rsp_tag has bits 0 to 2, expected 4 bits' $(VIEW_CASE_DIR)/check.txt && echo "PASS $@: the expected failure is reported (lef bus widths: xlat_rsp_tag has bits 0 to 2, expected 4 bits)"
+	@grep -q 'FAIL dru_ss.lib directions: desc_ready is input, expected output' $(VIEW_CASE_DIR)/check.txt && echo "PASS $@: the expected failure is reported (dru_ss.lib directions: desc_ready is input, expected output)"

@@ -69,9 +69,9 @@ power-case:
 	  $(foreach workload,$(POWER_WORKLOADS),--workload $(workload) $(POWER_CASE)/$(workload)_bench.txt $(POWER_CASE)/$(workload).txt) \
 	  > $(POWER_DIR)/power_idle_over.txt; then \
 	  cat $(POWER_DIR)/power_idle_over.txt; echo "FAIL: power_table.py passed idle at a fifth of full load"; exit 1; fi
-	@grep 'FAIL power idle/full_load standard cells: 20.0% (at most 15%)' $(POWER_DIR)/power_idle_over.txt
-	@grep 'FAIL power: quarter_load: .* has no Total row of the power report' $(POWER_DIR)/power_idle_over.txt
-	@grep 'FAIL power: idle: clock tree parts add up to 0.400 mW, the Clock row 0.500 mW' $(POWER_DIR)/power_idle_over.txt
+	@grep -q 'FAIL power idle/full_load standard cells: 20.0% (at most 15%)' $(POWER_DIR)/power_idle_over.txt && echo "PASS $@: the expected failure is reported (power idle/full_load standard cells: 20.0% (at most 15%)"
+	@grep -q 'FAIL power: quarter_load: .* has no Total row of the power report' $(POWER_DIR)/power_idle_over.txt && echo "PASS $@: the expected failure is reported (power: quarter_load: ... has no Total row of the power report)"
+	@grep -q 'FAIL power: idle: clock tree parts add up to 0.400 mW, the Clock row 0.500 mW' $(POWER_DIR)/power_idle_over.txt && echo "PASS $@: the expected failure is reported (power: idle: clock tree parts add up to 0.400 mW, the Clock row 0.500 mW)"
 
 # IR map at 1.25 times full-load power, from the drop files of a sign-off run with the ir check. Static drop is
 # linear in current, so its figures are scaled. The bump lattice and pad size are those of the [power] sources,
@@ -104,8 +104,8 @@ ir-map-case:
 	@if python3 scripts/ir_report.py --rail VDD=$(IR_CASE)/VDD.voltage.csv --rail VSS=$(IR_CASE)/VSS.voltage.csv \
 	  --supply 0.7 --limits $(POWER_LIMITS) --source $(IR_CASE) > $(IR_DIR)/ir_over.txt; then \
 	  cat $(IR_DIR)/ir_over.txt; echo "FAIL: ir_report.py passed a drop over the limit"; exit 1; fi
-	@grep 'FAIL ir VDD: 3.57% at 1.25 times full load (at most 3.00%' $(IR_DIR)/ir_over.txt
-	@grep 'FAIL ir: VSS: .*No such file' $(IR_DIR)/ir_over.txt
+	@grep -q 'FAIL ir VDD: 3.57% at 1.25 times full load (at most 3.00%' $(IR_DIR)/ir_over.txt && echo "PASS $@: the expected failure is reported (ir VDD: 3.57% at 1.25 times full load (at most 3.00%)"
+	@grep -q 'FAIL ir: VSS: .*No such file' $(IR_DIR)/ir_over.txt && echo "PASS $@: the expected failure is reported (ir: VSS: ...No such file)"
 	@if $(MAKE) --no-print-directory ir-map SIGNOFF_RUN=$(IR_CASE) > $(IR_DIR)/ir_no_run.txt 2>&1; then \
 	  cat $(IR_DIR)/ir_no_run.txt; echo "FAIL: ir-map passed without the sign-off run's drop files"; exit 1; fi
-	@grep 'FAIL ir-map: no $(IR_CASE)/ir/VDD.voltage.csv' $(IR_DIR)/ir_no_run.txt
+	@grep -q 'FAIL ir-map: no $(IR_CASE)/ir/VDD.voltage.csv' $(IR_DIR)/ir_no_run.txt && echo "PASS $@: the expected failure is reported (ir-map: no IR_CASE/ir/VDD.voltage.csv)"

@@ -48,6 +48,10 @@ def is_hold(name):
     return HOLD_NAME.match(name) is not None
 
 
+def is_buffer(master, connections):
+    return master.startswith(("BUF", "HB")) and "A" in connections and "Y" in connections
+
+
 def output_net(connections):
     for pin in ("Y",):
         if pin in connections:
@@ -55,35 +59,24 @@ def output_net(connections):
     return None
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    args = parser.parse_args()
-    try:
-        inputs, outputs, cells, drivers, loads = parse(args.netlist)
-    except (OSError, ValueError) as error:
-        print(f"FAIL hold cells: cannot read {args.netlist}: {error}")
-        return 1
-    holds = [name for name in cells if is_hold(name)]
-    if not cells:
-        print(f"FAIL hold cells: no cells in {args.netlist}")
-        return 1
-
-    # each hold cell by what drives its chain and what the chain reaches
-    counts = collections.Counter()
-    endless = []
-    unread = 0
-    for name in holds:
+def classify(inputs, outputs, cells, drivers, loads, hold_cells_only=False):
+    """Kind of end of each hold cell, by what launches its chain and what the chain reaches; None where unread."""
+    kinds = {}
+    for name in (name for name in cells if is_hold(name)):
         master, connections = cells[name]
         net_in = connections.get("A")
         if net_in is None or output_net(connections) is None:
-            unread += 1
+            kinds[name] = None
             continue
         start = net_in
         seen = set()
-        while start in drivers and is_hold(drivers[start][0]) and start not in seen:
+        # back through hold cells, and through buffers such as an input port's, to what launches the chain
+        while start in drivers and start not in seen:
+            driver = drivers[start][0]
+            if not (is_hold(driver) or (not hold_cells_only and is_buffer(*cells[driver]))):
+                break
             seen.add(start)
-            start = cells[drivers[start][0]][1].get("A")
+            start = cells[driver][1].get("A")
         ends = []
         queue = [output_net(connections)]
         visited = set()
@@ -101,26 +94,46 @@ def main():
                 else:
                     ends.append((load, load_master, pin))
         if not ends:
-            kind = "no end"
-            endless.append(name)
+            kinds[name] = "no end"
         elif start in inputs or start.split("[")[0] in inputs:
-            kind = "port input"
+            kinds[name] = "port input"
         elif any(master.startswith("fake") for _, master, _ in ends):
-            kind = "SRAM input"
+            kinds[name] = "SRAM input"
         elif any(pin == "SI" or (pin == "D" and LOCKUP_NAME.match(load)) for load, _, pin in ends):
-            kind = "scan input"
+            kinds[name] = "scan input"
         else:
-            kind = "register to register"
-        counts[kind] += 1
+            kinds[name] = "register to register"
+    return kinds
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--hold-cells-only", action="store_true",
+                        help="walk back through hold cells only, as the count of release 1.2 did")
+    args = parser.parse_args()
+    try:
+        inputs, outputs, cells, drivers, loads = parse(args.netlist)
+    except (OSError, ValueError) as error:
+        print(f"FAIL hold cells: cannot read {args.netlist}: {error}")
+        return 1
+    if not cells:
+        print(f"FAIL hold cells: no cells in {args.netlist}")
+        return 1
+    kinds = classify(inputs, outputs, cells, drivers, loads, args.hold_cells_only)
+    unread = sum(1 for kind in kinds.values() if kind is None)
     if unread:
         print(f"FAIL hold cells: {unread} hold cells without an A input or a Y output")
         return 1
-    print(f"hold cells of {args.netlist}")
+    counts = collections.Counter(kinds.values())
+    endless = sorted(name for name, kind in kinds.items() if kind == "no end")
+    walk = "hold cells only" if args.hold_cells_only else "hold cells and buffers"
+    print(f"hold cells of {args.netlist}, walked back through {walk}")
     for kind in KINDS:
         print(f"{kind:<24}{counts[kind]:>7}")
     print(f"{'total':<24}{sum(counts.values()):>7}")
     if endless:
-        print(f"FAIL hold cells: {len(endless)} reach no end, such as {sorted(endless)[0]}")
+        print(f"FAIL hold cells: {len(endless)} reach no end, such as {endless[0]}")
         return 1
     print(f"PASS hold cells: {sum(counts.values())} hold cells, none without an end")
     return 0
