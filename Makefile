@@ -2,6 +2,7 @@
 
 include tools/flow.mk
 include mk/checks.mk
+include mk/account.mk
 include mk/power.mk
 include mk/model.mk
 include mk/handoff.mk
@@ -37,8 +38,8 @@ check-floorplan-case: check-chain-cases
 	@mkdir -p $(BUILD)
 	@if python3 scripts/check_floorplan.py --def tests/cases/pin_on_wrong_edge_def.txt --checks outline,pins > $(BUILD)/pin_on_wrong_edge.txt; then \
 	  cat $(BUILD)/pin_on_wrong_edge.txt; echo "FAIL: check_floorplan.py passed a pin on the wrong edge"; exit 1; fi
-	@grep 'FAIL pin sides: .*axi_rvalid on north, expected west' $(BUILD)/pin_on_wrong_edge.txt
-	@grep 'FAIL frozen outline: die 168.912 x 236.520 um' $(BUILD)/pin_on_wrong_edge.txt
+	@grep -q 'FAIL pin sides: .*axi_rvalid on north, expected west' $(BUILD)/pin_on_wrong_edge.txt && echo "PASS $@: the expected failure is reported (pin sides: ...axi_rvalid on north, expected west)"
+	@grep -q 'FAIL frozen outline: die 168.912 x 236.520 um' $(BUILD)/pin_on_wrong_edge.txt && echo "PASS $@: the expected failure is reported (frozen outline: die 168.912 x 236.520 um)"
 
 # Sixteen short chains with a lockup latch between two leaves, a reset synchronizer and a held word pass every chain
 # check. The same chains cut just after the latch, with a latch after the synchronizer's first stage, with its second
@@ -73,12 +74,14 @@ check-chain-cases:
 	  $(CHAIN_CASES_DIR)/sync_leaf_step.txt
 
 # Every check of the sign-off command on the final layout, its GDS and the hand-off views, then the own checks.
-# SIGNOFF_FLAGS takes --record, or --release once the record is committed; sign-off refuses both in one run.
+# SIGNOFF_FLAGS takes --record, or --release once the record is committed; sign-off refuses both in one run. The
+# record and release runs of a release use the same job count, 8, within the machine's memory.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 
 signoff: $(GDS) $(HANDOFF_VIEWS)
-	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; verdict=$$?; \
-	  $(MAKE) -k handoff checks power ir-map check-views LAYOUT_STAGE=$(FINAL_STAGE) && exit $$verdict
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; verdict=$$?; \
+	  $(MAKE) -k handoff checks cell-account power ir-map check-views LAYOUT_STAGE=$(FINAL_STAGE) && exit $$verdict
 
 # routed layout with its supply straps, for the README, outside CI
 FINAL_STAGE ?= 12_eco
