@@ -91,7 +91,7 @@ export CTS_ARGS := -max_slew 55 -max_skew 30
 # laypnr pads ends that meet hold narrowly against crosstalk, which sign-off does not time. Every hold repair of
 # the flow turns that padding off.
 export HOLD_ARGS := -hold_missed_only
-$(eval $(call flow_stage,10_cts,$(FLOW_DIR)/8_repair.sha,$(FLOW_DIR)/8_repair.odb,cts,$(SHIFT_SDC) flow/clock_gates.tcl flow/scan_restitch.tcl scripts/scan_order.py,$(CTS_ARGS) $(HOLD_ARGS)))
+$(eval $(call flow_stage,10_cts,$(FLOW_DIR)/8_repair.sha,$(FLOW_DIR)/8_repair.odb,cts,$(SHIFT_SDC) flow/clock_gates.tcl flow/tree_report.tcl flow/scan_restitch.tcl scripts/scan_order.py,$(CTS_ARGS) $(HOLD_ARGS)))
 
 cts: $(FLOW_DIR)/10_cts.odb
 	@sed -n '/^after repair/,/^vt mix/p' $(FLOW_DIR)/reports/cts.rpt
@@ -123,7 +123,7 @@ $(FLOW_DIR)/port_hold_%.txt: $(FLOW_DIR)/11_route.odb flow/port_hold_ends.tcl fl
 	  > $(FLOW_DIR)/port_hold_$*.log 2>&1 || { tail -5 $(FLOW_DIR)/port_hold_$*.log; exit 1; }
 	@mv $@.new $@; grep '^port hold ends' $(FLOW_DIR)/port_hold_$*.log
 
-$(eval $(call flow_stage,12_eco,$(FLOW_DIR)/11_route.sha,$(FLOW_DIR)/11_route.odb,eco,$(SHIFT_SDC) $(ROUTE_HOOK) $(PORT_HOLD_FILES) flow/extract_spef.tcl flow/handoff_extract.tcl,$(HOLD_ARGS) $(ECO_ARGS)))
+$(eval $(call flow_stage,12_eco,$(FLOW_DIR)/11_route.sha,$(FLOW_DIR)/11_route.odb,eco,$(SHIFT_SDC) $(ROUTE_HOOK) $(PORT_HOLD_FILES) flow/tree_report.tcl flow/extract_spef.tcl flow/handoff_extract.tcl,$(HOLD_ARGS) $(ECO_ARGS)))
 
 eco: $(FLOW_DIR)/12_eco.odb
 	@sed -n '/^eco:/p;/^after the eco/,/^router checker/p' $(FLOW_DIR)/reports/eco.rpt
