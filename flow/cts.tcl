@@ -138,6 +138,23 @@ proc tree_nets {root_net} {
   return $found
 }
 
+# every net of a gate's tree, through its buffers
+proc tree_all_nets {root_net} {
+  set found {}
+  set queue [list $root_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+  return $found
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -189,6 +206,202 @@ dict for {name iterms} $srams {
 read_modes
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] tree_report.tcl]
+
+proc worst_slack {paths} {
+  set worst 1.0
+  foreach path $paths {
+    set worst [expr {min($worst, [$path slack])}]
+  }
+  return $worst
+}
+
+proc sram_inputs {name} {
+  get_pins -of_objects [get_cells $name] -filter "direction == input && is_register_clock == 0"
+}
+
+# Registers of the input ports, by group. Their clocks set the port budgets, so the steps below neither delay them
+# nor load the nets above them.
+set port_registers {}
+foreach {group patterns} $tree_port_groups {
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend nets [$bterm getNet] }
+    }
+  }
+  foreach inst [tree_cone $nets forward] { dict set port_registers [$inst getName] $group }
+}
+
+# the port register groups that a clock net reaches, through buffers and clock gates
+proc port_groups_below {net} {
+  global port_registers
+  set groups {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $port_registers [$inst getName]]} {
+        dict set groups [dict get $port_registers [$inst getName]] 1
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getMTerm] getName] in {Y GCLK}} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  dict keys $groups
+}
+
+proc early_arrival {iterm} {
+  get_property [sta::db_to_sta_pin $iterm] arrival_min_rise
+}
+
+# SRAM clocks. A macro's buffer at the leaf level brings its clock pin with its drivers' clocks or after them, and
+# its inputs ask 50 ps of hold. Each macro whose inputs miss hold at FF has its buffer fed from one level higher
+# in its gate's tree, both pins of a two-port macro with it. The staging macros stay at the leaf level: one shares
+# a branch with the R capture registers, which hold the port's budget. Where the net one level up also clocks port
+# registers, the buffer's load would delay them, so the buffer is fed from the nearest net of the same tree that
+# arrives within 3 ps of it at FF and clocks no port register.
+set tap_window 3e-12
+set steps {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match u_stage.* [$inst getName]]} continue
+  if {[worst_slack [find_timing_paths -to [sram_inputs [$inst getName]] -path_delay min -scenes fast]] >= 0} continue
+  set feeds {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set buffer [[driver_of [$iterm getNet]] getInst]
+    set input [$buffer findITerm A]
+    if {[lsearch -index 0 $feeds $input] >= 0} continue
+    set above [driver_of [$input getNet]]
+    if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} continue
+    set tap [[[$above getInst] findITerm A] getNet]
+    set groups [port_groups_below $tap]
+    if {[llength $groups]} {
+      set aim [early_arrival [driver_of $tap]]
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set best NULL
+      set best_distance 1e30
+      foreach net [tree_all_nets [$block findNet [dict get $sram_root [$inst getName]]]] {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || abs([early_arrival $driver] - $aim) > $tap_window} continue
+        if {[llength [port_groups_below $net]]} continue
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      if {$best eq "NULL"} {
+        puts "clock tree: [$inst getName] left at the leaf level: the net above clocks [join $groups {, }] registers"
+        continue
+      }
+      puts [format "clock tree: %s fed from %s, %.1f um away: the net above clocks %s registers" [$inst getName] \
+        [$best getName] [expr {$best_distance / double($dbu)}] [join $groups {, }]]
+      set tap $best
+    }
+    lappend feeds [list $input [$input getNet]]
+    $input disconnect
+    $input connect $tap
+  }
+  if {[llength $feeds]} { lappend steps [list sram [$inst getName] $feeds] }
+}
+
+# Launch delays. An inferred gate of 16 flip-flops or fewer whose registers launch a register or SRAM hold miss at
+# FF gets a buffer in its clock, where the registers' own data inputs keep 16 ps of hold at FF (the delay would
+# move the miss to them otherwise). Gates that clock port registers are never delayed.
+set delay_room 16
+set candidates {}
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_property $path startpoint]
+  set end [$path pin]
+  if {[$start is_top_level_port] || [$end is_top_level_port] || [get_property $end lib_pin_name] in {SI SE}} continue
+  set launch [sta::sta_to_db_inst [$start instance]]
+  if {[[$launch getMaster] isBlock]} continue
+  set clock_net [[$launch findITerm CLK] getNet]
+  set gate [[driver_of $clock_net] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match *_gate.u_icg [$gate getName]]} continue
+  if {[llength [$clock_net getITerms]] > 17} continue
+  dict set candidates [$gate getName] $clock_net
+}
+foreach name [dict keys $candidates] {
+  set clock_net [dict get $candidates $name]
+  set registers {}
+  set port_group {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set register [[$iterm getInst] getName]
+    lappend registers [get_cells $register]
+    if {[dict exists $port_registers $register]} { set port_group [dict get $port_registers $register] }
+  }
+  if {$port_group ne {}} {
+    puts "clock tree: $name not delayed, it clocks $port_group registers"
+    continue
+  }
+  set data_pins [get_pins -of_objects $registers \
+    -filter "direction == input && is_register_clock == 0 && lib_pin_name != SI && lib_pin_name != SE"]
+  if {[worst_slack [find_timing_paths -to $data_pins -path_delay min -scenes {fast shift_fast}]] < 1e-12 * $delay_room} continue
+  set label clock_delay_[llength $steps]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $name/CLK] -buffer_name $label -net_name $label
+  lappend steps [list delay $name $label $registers]
+}
+estimate_parasitics -placement
+
+# Every step is judged once all are made and setup is repaired, against the setup that the routed layout must keep
+# at SS in func: the 30 ps floor and 5 ps for drift to routing. The step whose paths keep the least is taken back
+# first, until the paths of every step left keep the floor.
+repair_design
+repair_timing -setup
+set setup_floor 35
+while {1} {
+  set worst_step -1
+  set worst_setup 1.0
+  foreach step $steps {
+    lassign $step kind name
+    if {$kind eq "sram"} {
+      set setup [worst_slack [find_timing_paths -to [sram_inputs $name] -path_delay max -scenes slow]]
+    } else {
+      set setup [worst_slack [find_timing_paths -from [lindex $step 3] -path_delay max -scenes {slow shift_slow}]]
+    }
+    if {$setup < $worst_setup} {
+      set worst_setup $setup
+      set worst_step [lsearch -exact $steps $step]
+    }
+  }
+  if {$worst_step < 0 || $worst_setup >= 1e-12 * $setup_floor} break
+  set step [lindex $steps $worst_step]
+  set steps [lreplace $steps $worst_step $worst_step]
+  lassign $step kind name
+  puts [format "clock tree: %s %s taken back, its paths keep %.1f ps of setup at SS" $kind $name [expr {1e12 * $worst_setup}]]
+  if {$kind eq "sram"} {
+    foreach feed [lindex $step 2] {
+      lassign $feed input net
+      $input disconnect
+      $input connect $net
+    }
+  } else {
+    set buffer [$block findInst [lindex $step 2]]
+    set feed [[$buffer findITerm A] getNet]
+    set delayed_net [[$buffer findITerm Y] getNet]
+    set gate_clock [[$block findInst $name] findITerm CLK]
+    $gate_clock disconnect
+    $gate_clock connect $feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed_net
+  }
+  estimate_parasitics -placement
+}
+set moved [lmap step [lsearch -all -inline -index 0 $steps sram] { lindex $step 1 }]
+set delayed [lmap step [lsearch -all -inline -index 0 $steps delay] { lindex $step 1 }]
+puts "clock tree: SRAM buffers fed a level up for [llength $moved] macros: $moved"
+puts "clock tree: [llength $delayed] inferred gates delayed: $delayed"
+
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
 set before [timing_summary]
@@ -231,6 +444,8 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $report_dir/cts.rpt
 
 source [file join [file dirname [info script]] clock_gates.tcl]
+set tree_report_file $report_dir/tree_10_cts.rpt
+tree_report 10_cts
 
 write_db $flow_dir/10_cts.odb
 write_def $flow_dir/10_cts.def

@@ -196,6 +196,9 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
 }
 set after [timing_summary]
 puts $after
+source [file join [file dirname [info script]] tree_report.tcl]
+set tree_report_file $report_dir/tree_12_eco.rpt
+tree_report 12_eco
 lassign [vt_mix] slvt total
 set mix [format "cells %d\nvt mix: %d of %d cells SLVT, %.1f%%" $total $slvt $total [expr {100.0 * $slvt / $total}]]
 with_output_to_variable area { report_design_area }
