@@ -220,6 +220,24 @@ proc sram_inputs {name} {
   get_pins -of_objects [get_cells $name] -filter "direction == input && is_register_clock == 0"
 }
 
+# The setup that a macro's inputs keep once their hold is repaired: each input's setup slack at SS less twice its
+# hold miss at FF, since the delay cells that mend it take about twice as long at SS as at FF.
+proc sram_setup_after_hold {name} {
+  set inputs [sram_inputs $name]
+  set setup {}
+  foreach path [find_timing_paths -to $inputs -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
+    dict set setup [get_full_name [$path pin]] [$path slack]
+  }
+  set worst [tcl::mathfunc::min 1.0 {*}[dict values $setup]]
+  foreach path [find_timing_paths -to $inputs -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_full_name [$path pin]]
+    if {![dict exists $setup $pin] || [$path slack] >= 0} continue
+    set worst [expr {min($worst, [dict get $setup $pin] + 2 * [$path slack])}]
+  }
+  return $worst
+}
+
+
 # Registers of the input ports, by group. Their clocks set the port budgets, so the steps below neither delay them
 # nor load the nets above them.
 set port_registers {}
@@ -261,17 +279,76 @@ proc early_arrival {iterm} {
   get_property [sta::db_to_sta_pin $iterm] arrival_min_rise
 }
 
+# clock buffer masters from "from" to "to" sizes away from a master, in order of drive
+set clock_size_order {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc clock_sizes {master from to} {
+  global clock_size_order
+  set index [lsearch -exact $clock_size_order $master]
+  if {$index < 0} { return [list $master] }
+  set found {}
+  for {set step $from} {$step <= $to} {incr step} {
+    set other [lindex $clock_size_order [expr {$index + $step}]]
+    if {$other ne "" && $index + $step >= 0} { lappend found $other }
+  }
+  return $found
+}
+
+# mean arrival of each port register group and of the core flip-flops, late at SS and early at FF
+proc group_means {} {
+  global port_registers
+  set sums {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set keys block
+    if {[dict exists $port_registers [$inst getName]]} { lappend keys [dict get $port_registers [$inst getName]] }
+    foreach key $keys {
+      if {![dict exists $sums $key]} { dict set sums $key {0 0 0} }
+      lassign [dict get $sums $key] count late_sum early_sum
+      dict set sums $key [list [incr count] [expr {$late_sum + $late}] [expr {$early_sum + $early}]]
+    }
+  }
+  set means {}
+  dict for {key sum} $sums {
+    lassign $sum count late_sum early_sum
+    dict set means $key [list [expr {$late_sum / $count}] [expr {$early_sum / $count}]]
+  }
+  return $means
+}
+
+# the largest move of a port group's mean, late at SS or early at FF, between two sets of means (ps)
+proc group_shift {before after} {
+  set worst 0
+  set worst_group {}
+  dict for {group means} $before {
+    if {$group eq "block"} continue
+    foreach old $means new [dict get $after $group] {
+      if {abs($new - $old) > $worst} {
+        set worst [expr {abs($new - $old)}]
+        set worst_group $group
+      }
+    }
+  }
+  list $worst $worst_group
+}
+
 # SRAM clocks. A macro's buffer at the leaf level brings its clock pin with its drivers' clocks or after them, and
 # its inputs ask 50 ps of hold. Each macro whose inputs miss hold at FF has its buffer fed from one level higher
-# in its gate's tree, both pins of a two-port macro with it. The staging macros stay at the leaf level: one shares
-# a branch with the R capture registers, which hold the port's budget. Where the net one level up also clocks port
-# registers, the buffer's load would delay them, so the buffer is fed from the nearest net of the same tree that
-# arrives within 3 ps of it at FF and clocks no port register.
-set tap_window 3e-12
+# in its gate's tree, both pins of a two-port macro with it. The buffer stays beside the macro, so that the long
+# wire is the tree's own net (placed beside the feed's driver in attempt 3, two macros' pins came 21 to 26 ps after
+# their drivers once routed). The feed's new load moves the registers on its other branches, and the old feed's
+# lost load moves those on its own: where a port register group's mean moves by more than 0.5 ps, the two drivers
+# are resized, up to two sizes up and one down, and the move is taken back if no sizes bring it within 0.5 ps. The
+# staging macros stay at the leaf level: one shares a branch with the R capture registers.
+set group_window 0.5
 set steps {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [string match u_stage.* [$inst getName]]} continue
   if {[worst_slack [find_timing_paths -to [sram_inputs [$inst getName]] -path_delay min -scenes fast]] >= 0} continue
+  set before [group_means]
   set feeds {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
@@ -280,43 +357,65 @@ foreach inst [$block getInsts] {
     if {[lsearch -index 0 $feeds $input] >= 0} continue
     set above [driver_of [$input getNet]]
     if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} continue
-    set tap [[[$above getInst] findITerm A] getNet]
-    set groups [port_groups_below $tap]
-    if {[llength $groups]} {
-      set aim [early_arrival [driver_of $tap]]
-      lassign [$buffer getLocation] buffer_x buffer_y
-      set best NULL
-      set best_distance 1e30
-      foreach net [tree_all_nets [$block findNet [dict get $sram_root [$inst getName]]]] {
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || abs([early_arrival $driver] - $aim) > $tap_window} continue
-        if {[llength [port_groups_below $net]]} continue
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-        if {$distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-      if {$best eq "NULL"} {
-        puts "clock tree: [$inst getName] left at the leaf level: the net above clocks [join $groups {, }] registers"
-        continue
-      }
-      puts [format "clock tree: %s fed from %s, %.1f um away: the net above clocks %s registers" [$inst getName] \
-        [$best getName] [expr {$best_distance / double($dbu)}] [join $groups {, }]]
-      set tap $best
-    }
-    lappend feeds [list $input [$input getNet]]
+    lappend feeds [list $input [$input getNet] [$buffer getLocation]]
     $input disconnect
-    $input connect $tap
+    $input connect [[[$above getInst] findITerm A] getNet]
   }
-  if {[llength $feeds]} { lappend steps [list sram [$inst getName] $feeds] }
+  if {![llength $feeds]} continue
+  estimate_parasitics -placement
+  lassign [group_shift $before [group_means]] shift group
+  # The new feed's driver takes the macro's wire and the old feed's driver loses it: a size up for the first and
+  # a size down for the second can give the registers on their other branches their arrival back.
+  if {$shift > $group_window} {
+    set new_driver [[driver_of [[lindex [lindex $feeds 0] 0] getNet]] getInst]
+    set old_driver [[driver_of [lindex [lindex $feeds 0] 1]] getInst]
+    set new_master [[$new_driver getMaster] getName]
+    set old_master [[$old_driver getMaster] getName]
+    set best [list $shift $new_master $old_master]
+    foreach up [clock_sizes $new_master 0 2] {
+      foreach down [clock_sizes $old_master -1 0] {
+        replace_cell [$new_driver getName] $up
+        replace_cell [$old_driver getName] $down
+        lassign [group_shift $before [group_means]] trial
+        if {$trial < [lindex $best 0]} { set best [list $trial $up $down] }
+      }
+    }
+    lassign $best shift up down
+    replace_cell [$new_driver getName] $up
+    replace_cell [$old_driver getName] $down
+    if {$up ne $new_master || $down ne $old_master} {
+      puts [format "clock tree: %s fed a level up with %s resized to %s and %s to %s, port groups within %.2f ps" \
+        [$inst getName] [$new_driver getName] $up [$old_driver getName] $down $shift]
+      lappend feeds [list resize [$new_driver getName] $new_master [$old_driver getName] $old_master]
+    }
+  }
+  if {$shift > $group_window} {
+    replace_cell [$new_driver getName] $new_master
+    replace_cell [$old_driver getName] $old_master
+    set feeds [lsearch -all -inline -not -index 0 $feeds resize]
+    puts [format "clock tree: %s left at the leaf level: the move shifts the %s registers by %.2f ps" [$inst getName] \
+      $group $shift]
+    foreach feed $feeds {
+      lassign $feed input net location
+      $input disconnect
+      $input connect $net
+      [$input getInst] setLocation {*}$location
+    }
+    estimate_parasitics -placement
+    continue
+  }
+  lappend steps [list sram [$inst getName] $feeds]
 }
 
 # Launch delays. An inferred gate of 16 flip-flops or fewer whose registers launch a register or SRAM hold miss at
 # FF gets a buffer in its clock, where the registers' own data inputs keep 16 ps of hold at FF (the delay would
-# move the miss to them otherwise). Gates that clock port registers are never delayed.
+# move the miss to them otherwise). Gates that clock port registers are never delayed. Each delay moves the block's
+# mean arrival, from which the port budgets count, so the gates are taken worst miss first while the delayed
+# flip-flops move the mean by at most 0.3 ps at SS (about 28 ps each).
 set delay_room 16
+set mean_budget 0.3
+set delay_at_ss 28.0
+set core_flops [llength [all_registers -clock core_clk -edge_triggered -clock_pins]]
 set candidates {}
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
   set start [get_property $path startpoint]
@@ -328,10 +427,17 @@ foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1
   set gate [[driver_of $clock_net] getInst]
   if {![string match ICG* [[$gate getMaster] getName]] || [string match *_gate.u_icg [$gate getName]]} continue
   if {[llength [$clock_net getITerms]] > 17} continue
-  dict set candidates [$gate getName] $clock_net
+  set slack [$path slack]
+  if {![dict exists $candidates [$gate getName]] || $slack < [lindex [dict get $candidates [$gate getName]] 1]} {
+    dict set candidates [$gate getName] [list $clock_net $slack]
+  }
 }
-foreach name [dict keys $candidates] {
-  set clock_net [dict get $candidates $name]
+set spent 0.0
+foreach name [lsort -command {apply {{a b} {
+    upvar candidates candidates
+    expr {[lindex [dict get $candidates $a] 1] < [lindex [dict get $candidates $b] 1] ? -1 : 1}
+  }}} [dict keys $candidates]] {
+  set clock_net [lindex [dict get $candidates $name] 0]
   set registers {}
   set port_group {}
   foreach iterm [$clock_net getITerms] {
@@ -344,20 +450,26 @@ foreach name [dict keys $candidates] {
     puts "clock tree: $name not delayed, it clocks $port_group registers"
     continue
   }
+  set cost [expr {$delay_at_ss * [llength $registers] / $core_flops}]
+  if {$spent + $cost > $mean_budget} continue
   set data_pins [get_pins -of_objects $registers \
     -filter "direction == input && is_register_clock == 0 && lib_pin_name != SI && lib_pin_name != SE"]
   if {[worst_slack [find_timing_paths -to $data_pins -path_delay min -scenes {fast shift_fast}]] < 1e-12 * $delay_room} continue
   set label clock_delay_[llength $steps]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $name/CLK] -buffer_name $label -net_name $label
   lappend steps [list delay $name $label $registers]
+  set spent [expr {$spent + $cost}]
 }
+puts [format "clock tree: launch delays move the mean arrival by about %.2f ps at SS" $spent]
 estimate_parasitics -placement
 
 # Every step is judged once all are made and setup is repaired, against the setup that the routed layout must keep
-# at SS in func: the 30 ps floor and 5 ps for drift to routing. The step whose paths keep the least is taken back
-# first, until the paths of every step left keep the floor.
+# at SS in func: the 30 ps floor and 5 ps for drift to routing. A macro's inputs are judged with the delay that their
+# remaining hold misses will take. The step whose paths keep the least is taken back first, until the paths of
+# every step left keep the floor. Setup is repaired to +40 ps at SS here and below: from the tree stage to the final
+# layout the worst setup fell by up to 9 ps in the attempts of release 1.3, and the floor is +30 ps.
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 40
 set setup_floor 35
 while {1} {
   set worst_step -1
@@ -365,7 +477,7 @@ while {1} {
   foreach step $steps {
     lassign $step kind name
     if {$kind eq "sram"} {
-      set setup [worst_slack [find_timing_paths -to [sram_inputs $name] -path_delay max -scenes slow]]
+      set setup [sram_setup_after_hold $name]
     } else {
       set setup [worst_slack [find_timing_paths -from [lindex $step 3] -path_delay max -scenes {slow shift_slow}]]
     }
@@ -381,9 +493,16 @@ while {1} {
   puts [format "clock tree: %s %s taken back, its paths keep %.1f ps of setup at SS" $kind $name [expr {1e12 * $worst_setup}]]
   if {$kind eq "sram"} {
     foreach feed [lindex $step 2] {
-      lassign $feed input net
+      if {[lindex $feed 0] eq "resize"} {
+        lassign $feed - new_name new_master old_name old_master
+        replace_cell $new_name $new_master
+        replace_cell $old_name $old_master
+        continue
+      }
+      lassign $feed input net location
       $input disconnect
       $input connect $net
+      [$input getInst] setLocation {*}$location
     }
   } else {
     set buffer [$block findInst [lindex $step 2]]
@@ -409,7 +528,7 @@ puts $before
 
 # setup at SS, then hold at both corners in both modes; the SRAMs ask 50 ps of hold
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 40
 
 # The kit's hold buffers (HB*xp67) fall under the bar on weak cells; they delay as much as three buffers. Where
 # one stands far from its load, the extracted wire breaks its 23 fF limit by up to a third over the estimate, so
