@@ -467,7 +467,7 @@ estimate_parasitics -placement
 # at SS in func: the 30 ps floor and 5 ps for drift to routing. A macro's inputs are judged with the delay that their
 # remaining hold misses will take. The step whose paths keep the least is taken back first, until the paths of
 # every step left keep the floor. Setup is repaired to +40 ps at SS here and below: from the tree stage to the final
-# layout the worst setup fell by up to 9 ps in the attempts of release 1.3, and the floor is +30 ps.
+# layout the worst setup fell by up to 6.9 ps in the attempts of release 1.3, and the floor is +30 ps.
 repair_design
 repair_timing -setup -setup_margin 40
 set setup_floor 35
