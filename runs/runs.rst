@@ -258,3 +258,63 @@ Each run has a record of the same name beside this table.
      - 0
      - 76,311
      - 13,710 (cells)
+   * - ``tree-13-1``, tree attempt 1, flow timing and ``signoff run --only slack``
+     - 2407c86 with ``runs/tree-13-1-cts.diff``
+     - routed, ECO: 1,363 hold cells (694 port, 367 SRAM, 11 scan, 291 register)
+     - +24.8
+     - 0
+     - +1.8 (FF)
+     - 5 tracks
+     - 0
+     - 76,230
+     - n/a
+   * - ``tree-13-2``, tree attempt 2, flow timing
+     - 2407c86 with ``runs/tree-13-2-cts.diff``
+     - routed, ECO: 1,007 hold cells (683, 237, 6, 81)
+     - +31.4 (flow)
+     - 0
+     - +2.0 (FF, flow)
+     - 2 tracks
+     - 0
+     - 75,847
+     - n/a
+   * - ``tree-13-3``, tree attempt 3, flow timing
+     - 2cdf35f with ``runs/tree-13-3-cts.diff``
+     - routed, ECO: 1,281 hold cells (688, 457, 3, 133)
+     - +47.6 (flow)
+     - 0
+     - +2.2 (FF, flow)
+     - 3 tracks
+     - 0
+     - 76,108
+     - n/a
+   * - ``tree-13-4``, tree attempt 4, flow timing
+     - 2cdf35f with ``runs/tree-13-4-cts.diff``
+     - routed, ECO: 1,000 hold cells (688, 188, 7, 117)
+     - +24.3 (flow)
+     - 0
+     - +1.8 (FF, flow)
+     - 3 tracks
+     - 0
+     - 75,799
+     - n/a
+   * - ``tree-13-5``, tree attempt 5, flow timing
+     - be4e062 with ``runs/tree-13-5-cts.diff``
+     - routed, ECO: 921 hold cells (684, 161, 4, 72)
+     - +31.9 (flow)
+     - 0
+     - +2.0 (FF, flow)
+     - 3 tracks
+     - 0
+     - 75,744
+     - n/a
+   * - ``tree-13-6``, tree attempt 6, flow timing
+     - be4e062 (``flow/cts.tcl`` of 6338ead but its comments)
+     - routed, ECO: 940 hold cells (678, 140, 6, 116); released as 1.3
+     - +74.2 (flow)
+     - 0
+     - +2.1 (FF, flow)
+     - 2 tracks
+     - 0
+     - 75,854
+     - n/a
