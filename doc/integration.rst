@@ -19,7 +19,7 @@ Clocks
 The two clocks are asynchronous, and the block assumes no phase or frequency relation between them.
 In ``shift`` each clock still enters at its own port.
 
-Insertion delay and skew below are the final layout's own measurement (the ECO stage's report of release 1.2, flow of commit 4b0733b) with extracted parasitics and 5% on-chip variation, from the clock port to the clock pins of the flip-flops (SRAMs and clock gates left out).
+Insertion delay and skew below are the final layout's own measurement (the ECO stage's report of release 1.3, flow of commit 6338ead) with extracted parasitics and 5% on-chip variation, from the clock port to the clock pins of the flip-flops (SRAMs and clock gates left out).
 The late figures are at SS and the early ones at FF.
 Every ``core_clk`` flip-flop but the enable registers and synchronizers is reached through a root gate beside the clock pin, and most of them through a stage gate and a gate inferred from its register enable as well, so the insertion delay holds three gate delays.
 
@@ -27,8 +27,11 @@ Every ``core_clk`` flip-flop but the enable registers and synchronizers is reach
    :header: "Clock", "Flip-flops", "Late insertion, mean (range)", "Late skew", "Early insertion, mean (range)", "Early skew", "Worst slew at a clock pin"
    :delim: |
 
-   ``core_clk`` | 20,510 | 375 ps (360 to 402) | 42 ps | 190 ps (179 to 210) | 31 ps | 60 ps
-   ``fabric_clk`` | 107 | 94 ps (93 to 95) | 2 ps | 46 ps (45 to 48) | 3 ps | 16 ps
+   ``core_clk`` | 20,510 | 376 ps (360 to 408) | 48 ps | 190 ps (179 to 211) | 32 ps | 59 ps
+   ``fabric_clk`` | 107 | 94 ps (94 to 95) | 2 ps | 46 ps (45 to 48) | 3 ps | 14 ps
+
+Release 1.3 keeps release 1.2's mean arrivals within 1.1 ps late and 0.6 ps early (375 and 190 ps); its late skew rose from 42 to 48 ps, from the 28 inferred gates whose clock passes an extra buffer (the launch delays, ``clock_delay_*``) and from the routing of the tree.
+The port budgets count from the mean, so they are unchanged, but the mean arrival of the registers behind each interface moved against the mean by up to 2.9 ps late at SS and 1.4 ps early at FF (the run record of release 1.3's tree attempt 6 lists each group); the input hold ends of the block absorb it with their own delay cells.
 
 The timing models carry the insertion delay of each corner as the clock pins' clock tree paths, without on-chip variation.
 Port budgets count from the mean arrival at the block's registers, so the top's registers on these paths are balanced to that arrival.
@@ -162,7 +165,7 @@ Views handed over
    Liberty | ``views/dru_ss.lib``, ``views/dru_tt.lib``, ``views/dru_ff.lib`` | timing model of ``func`` at SS (0.63 V, 100 C), TT and FF, each written alone
 
 Timing is closed at SS and FF with 5% on-chip variation and 10% on the SRAMs.
-Hold inside the block is repaired to 2 ps over the 8 ps uncertainty, the largest difference between the flow's timing and sign-off's plus 1 ps, so a top that times the block flat has about 2 ps of margin at the block's own ends (1.8 ps at FF in release 1.2).
+Hold inside the block is repaired to 2 ps over the 8 ps uncertainty, the largest difference between the flow's timing and sign-off's plus 1 ps, so a top that times the block flat has about 2 ps of margin at the block's own ends (2.1 ps at FF in the flow's timing of release 1.3).
 
 The timing models hold the interface arcs: setup and hold at every input, and the clock-to-output of every output, each with the clock tree inside the block.
 They carry no on-chip variation, so the top applies its own derate to the block's cell, as it does to any cell.
@@ -186,7 +189,7 @@ There are 16 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``.
 In ``shift`` ``scan_en`` is 1 and both clocks run at 100 MHz from their ports, with a tester budget of 2.0 ns on ``scan_in`` and ``scan_out``.
 In ``func`` ``scan_en`` must be held at 0.
 Chains never mix clocks and never end on a synchronizer's first stage.
-The chains follow the clock tree, and 129 lockup latches (``scan_lockup_*``, transparent while their clock is low) sit on the links between trees that would otherwise lack hold; a latch adds no bit, so a chain's length in shift cycles is its flip-flop count.
+The chains follow the clock tree, and 155 lockup latches (``scan_lockup_*``, transparent while their clock is low) sit on the links between trees that would otherwise lack hold; a latch adds no bit, so a chain's length in shift cycles is its flip-flop count.
 The scan flip-flop has only an inverted output, so a chain may invert its data, and the netlist shows the inversions.
 The RTL ties ``scan_out`` low, because the chains are stitched in the layout, so only the netlist shifts.
 

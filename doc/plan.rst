@@ -432,6 +432,55 @@ A gate's enable is a flip-flop output, or an OR of a few flip-flop outputs with 
 Its budget is given under Sizes and margins.
 Root and stage gates take ``scan_en`` as their test enable.
 
+Clock tree
+~~~~~~~~~~
+
+The tree stage builds one tree below the clock pin and each gate, hangs the SRAM clock pins on the trees of their own gates, and then sets the arrivals that hold depends on, before the chains are ordered and before any hold repair.
+Its report (``reports/tree_10_cts.rpt``, and ``reports/tree_12_eco.rpt`` on the final layout) gives the block's mean arrival, the port register groups' offsets from it, each gate tree's mean arrival, each SRAM clock pin against the flip-flops that drive the macro, the arrival at each level of the tree, and the register hold ends under 10 ps by the gate trees of launch and capture.
+
+Levels.
+Release 1.2's final layout gives these late arrivals at SS (5% derate), from the ``core_clk`` pin:
+
+.. csv-table::
+   :header: "Clock pins", "Count", "Late arrival at SS, mean (range)"
+   :delim: |
+
+   root gates | 3 | 53 ps (49 to 60)
+   stage gates | 12 | 215 ps (148 to 272)
+   inferred gates | 3,011 | 344 ps (268 to 372)
+   flip-flops | 20,510 | 375 ps (360 to 402)
+
+The plan's first estimate of about 300 ps of insertion is replaced by these levels, and the enable budgets under Sizes and margins are recomputed from them.
+No change in this release shortens the insertion.
+
+SRAM clocks.
+Each macro's clock buffer is first placed at the leaf level of its gate's tree, fed from the net above the nearest leaf buffer.
+Its pin then arrives with its drivers' clocks or after them, while the macros ask 50 ps of hold at every input and a flip-flop that drives a macro directly gives about 50 ps of data delay.
+A macro whose inputs miss hold at FF therefore has its buffer fed from one level higher in the same tree, which brings its pin 15 to 20 ps ahead at FF; the buffer stays beside the macro, so that the long wire is a net of the tree.
+A two-port macro's read and write pins hang on one buffer and move together, so reads and writes keep one edge.
+The move puts the buffer's wire on the net one level up and takes it off the net below, and both nets also clock other registers.
+Each move is therefore measured on the mean arrival of every port register group; where a group moves by more than 0.5 ps, the new feed's driver is tried one and two sizes up and the old feed's driver one size down, and the move is taken back if no pair brings every group within 0.5 ps.
+In release 1.3 the count checkpoint regfile moved with its drivers resized, and the descriptor cache stays at the leaf level, since its move delays the descriptor intake registers by 1.4 ps at best.
+The four staging macros stay at the leaf level, because one of them shares a branch with the R capture registers.
+The macros have a typical view only, which serves both corners with twice the standard derate, so their arrival targets and their hold at FF are estimates.
+
+Launch delays.
+Registers on the tree of one gate that launch into another gate's tree can miss hold by the skew between the two clock paths, most of it the derate on the part of the trees that they do not share.
+Where such registers sit behind an inferred gate of 16 flip-flops or fewer, that gate gets a ``BUFx4`` in its clock (about 14 ps at FF and 28 ps at SS), provided its registers' own data inputs keep 16 ps of hold at FF.
+A launch delay is never made on a gate that clocks input port registers (the R, B and W capture, the descriptor intake, the translation response and the page request registers), since the port budgets count from their arrival.
+Each delay moves the block's mean arrival, so the gates are taken worst miss first while the delayed flip-flops move the mean by at most 0.3 ps at SS; release 1.3 delays 28.
+Balancing the means of the gate trees is not a goal: equal means still leave about 15 ps between two leaves.
+
+Setup screen.
+Every SRAM tap and launch delay is judged once all of them are made and setup is repaired, against +35 ps of setup at SS in ``func``: the +30 ps that the final layout keeps and 5 ps for the drift from the tree stage to routing.
+A macro's inputs are judged with twice their remaining hold miss at FF taken off their setup, since the delay cells that mend it take about twice as long at SS; a launch delay is judged on the paths that its registers launch, with the buffer's SS delay in them.
+The step whose paths keep the least is taken back first, and again, until the paths of every step left keep +35 ps.
+The tree stage repairs setup to +40 ps at SS, since from the tree stage to the final layout the worst setup fell by up to 6.9 ps and rose by up to 36 ps in the attempts of release 1.3.
+
+Clock reference.
+The port budgets count from the mean arrival over the core flip-flops, and the top balances its registers to it, so the tree stage holds that mean within 3 ps of release 1.2's (375 ps late at SS, 190 ps early at FF) and each port register group within 1 ps of its release 1.2 offset from the mean.
+The port hold lists of the ECO are made after the tree stage, from the routed layout.
+
 Resets
 ~~~~~~
 
@@ -523,8 +572,8 @@ Timing budgets at SS, with 5% derate, assume a flip-flop setup of about 25 ps.
    AHB-Lite ports | 940 ps | 2000 - 1000 - 60
    SRAM read to merge or aligner register | about 650 ps (estimate) | 943 - 240 (218 ps read with 10% derate, typical-only view) - 28 - setup
    address match to write queue head and AW and W enables | about 500 ps (estimate) | candidate register, 71 comparators of 46 bits and an OR tree of four levels, which may use SLVT
-   root gate enable register to root gate | about 550 ps | 943 less an insertion delay of about 300 ps, clock-to-output and gate setup
-   stage gate enable, from its register to the stage gate | about 690 ps | 943 + 125 x 0.95 - 300 x 1.05 - 25 - 28, with the launching register at the mean insertion delay of about 300 ps, the stage gate at about 125 ps, about 25 ps of gate setup and 28 ps of uncertainty, left for clock-to-output, the OR and the wire
+   root gate enable register to root gate | about 570 ps | 943 + 48 - 368 - 25 - 28: the root gate's clock at 48 ps (53 ps late, early derate), the enable registers on the ungated tree at 368 ps late, about 25 ps of gate setup and 28 ps of uncertainty (levels under Clock tree)
+   stage gate enable, from its register to the stage gate | about 590 ps | 943 + 133 - 430 - 25 - 28: the earliest stage gate at 133 ps (148 ps late, early derate) against the latest register at up to 430 ps late once launch delays are made (402 ps in release 1.2), left for clock-to-output, the OR and the wire
 
 .. csv-table::
    :header: "Size", "Value", "Derivation"
