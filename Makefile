@@ -81,7 +81,7 @@ SIGNOFF_JOBS ?= 8
 
 signoff: $(GDS) $(HANDOFF_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; verdict=$$?; \
-	  $(MAKE) -k handoff checks cell-account power ir-map check-views LAYOUT_STAGE=$(FINAL_STAGE) && exit $$verdict
+	  $(MAKE) -k handoff checks hold-cells-tree cell-account power ir-map check-views LAYOUT_STAGE=$(FINAL_STAGE) && exit $$verdict
 
 # routed layout with its supply straps, for the README, outside CI
 FINAL_STAGE ?= 12_eco

@@ -113,7 +113,7 @@ check-scan-case: $(LAYOUT_NETLIST)
 SCAN_LATCH_DIR = $(CHECKS_DIR)/scan_latch_cut
 SCAN_LATCH_CHAIN ?=
 
-.PHONY: check-chains check-scan-latch-case scan-report hold-cells hold-cells-case hold-cells-port-case
+.PHONY: check-chains check-scan-latch-case scan-report hold-cells hold-cells-tree hold-cells-case hold-cells-port-case
 
 check-scan-latch-case: $(LAYOUT_NETLIST)
 	$(call scan_prepare,$(SCAN_LATCH_DIR),--cut-after-latch $(SCAN_LATCH_CHAIN))
@@ -166,6 +166,10 @@ HOLD_CELLS = $(CHECKS_DIR)/hold_cells_$(LAYOUT_STAGE).txt
 
 hold-cells: $(LAYOUT_NETLIST)
 	@python3 scripts/hold_cells.py $(LAYOUT_NETLIST) > $(HOLD_CELLS); status=$$?; cat $(HOLD_CELLS); exit $$status
+
+# the tree stage's hold cells, beside the final layout's in make signoff
+hold-cells-tree:
+	@$(MAKE) --no-print-directory hold-cells LAYOUT_STAGE=10_cts
 
 # one delay cell left on a flop's output with nothing to drive
 hold-cells-case:
