@@ -111,7 +111,9 @@ Other figures of the final layout
    scan wire, pin to pin between scan cells, at the tree stage | 51.9 mm
    routed wire | 928.1 mm
    global route, last overflow; router check | 5 tracks (release 1.2: 3); 0 violations
-   standard-cell power | not measured for this attempt
+   standard-cell power at TT, full load (``make power``) | 39.25 mW
+   quarter load | 13.05 mW, 33.2% of full load (at most 40%)
+   idle | 0.85 mW, 2.2% (at most 15%)
 
 Next
 ----

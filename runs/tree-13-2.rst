@@ -104,7 +104,9 @@ Other figures of the final layout
    scan wire, pin to pin between scan cells, at the tree stage | 52.0 mm
    routed wire | 927.8 mm
    global route, last overflow; router check | 2 tracks (release 1.2: 3); 0 violations
-   standard-cell power | not measured for this attempt
+   standard-cell power at TT, full load (``make power``) | 39.14 mW
+   quarter load | 13.00 mW, 33.2% of full load (at most 40%)
+   idle | 0.84 mW, 2.2% (at most 15%)
 
 Next
 ----

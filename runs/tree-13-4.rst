@@ -102,7 +102,9 @@ Other figures of the final layout
    scan wire, pin to pin between scan cells, at the tree stage | 51.9 mm
    routed wire | 926.3 mm
    global route, last overflow; router check | 3 tracks (release 1.2: 3); 0 violations
-   standard-cell power | not measured for this attempt
+   standard-cell power at TT, full load (``make power``) | 39.12 mW
+   quarter load | 13.01 mW, 33.2% of full load (at most 40%)
+   idle | 0.85 mW, 2.2% (at most 15%)
 
 Next
 ----

@@ -104,10 +104,12 @@ Other figures of the final layout
    scan wire, pin to pin between scan cells, at the tree stage | 51.9 mm
    routed wire | 927.3 mm
    global route, last overflow; router check | 3 tracks (release 1.2: 3); 0 violations
-   standard-cell power | not measured for this attempt
+   standard-cell power at TT, full load (``make power``) | 39.14 mW
+   quarter load | 13.02 mW, 33.3% of full load (at most 40%)
+   idle | 0.86 mW, 2.2% (at most 15%)
 
 Next
 ----
 
 The total fell to 921 hold cells with 161 at SRAM inputs, 99 of them at the descriptor cache, and setup kept +31.9 ps at SS from +28.7 ps at the tree stage.
-Attempt 6 repairs setup at the tree stage to +40 ps, since from the tree stage to the final layout the worst setup moved by -2.4 to +36 ps in the attempts and the floor is +30 ps.
+Attempt 6 repairs setup at the tree stage to +40 ps, since from the tree stage to the final layout the worst setup moved by -6.9 to +36 ps in the attempts and the floor is +30 ps.

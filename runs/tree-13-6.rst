@@ -103,7 +103,9 @@ Other figures of the final layout
    scan wire, pin to pin between scan cells, at the tree stage | 51.7 mm
    routed wire | 927.4 mm
    global route, last overflow; router check | 2 tracks (release 1.2: 3); 0 violations
-   standard-cell power | not measured for this attempt
+   standard-cell power at TT, full load (``make power``) | 39.13 mW
+   quarter load | 13.05 mW, 33.3% of full load (at most 40%)
+   idle | 0.88 mW, 2.2% (at most 15%)
 
 Next
 ----
