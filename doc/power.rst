@@ -23,15 +23,15 @@ The check fails when a workload's testbench run fails, when less than 95% of pin
 Results
 -------
 
-The figures below are from the final layout of release 1.2 (stage ``12_eco`` of the flow of commit 4b0733b, ``make power LAYOUT_STAGE=12_eco``), in mW.
+The figures below are from the final layout of release 1.3 (stage ``12_eco`` of the flow of commit 6338ead, ``make power LAYOUT_STAGE=12_eco``), in mW.
 
 .. csv-table::
    :header: "Workload", "Window (ns)", "Registers", "Logic", "Clock buffers", "Clock gates", "Clock nets", "Clock tree", "Standard cells"
    :delim: |
 
-   full load | 869 to 5,648 | 13.34 | 12.74 | 3.24 | 2.36 | 7.36 | 12.95 | 39.04
-   quarter load | 1,281 to 9,248 | 3.94 | 3.90 | 1.48 | 0.95 | 2.72 | 5.15 | 12.99
-   idle | 135 to 6,159 | 0.17 | 0.08 | 0.22 | 0.08 | 0.30 | 0.60 | 0.85
+   full load | 869 to 5,648 | 13.37 | 12.73 | 3.30 | 2.35 | 7.37 | 13.03 | 39.13
+   quarter load | 1,281 to 9,248 | 3.95 | 3.93 | 1.50 | 0.95 | 2.73 | 5.17 | 13.05
+   idle | 135 to 6,159 | 0.18 | 0.10 | 0.22 | 0.08 | 0.30 | 0.60 | 0.88
 
 In every workload 98.3% of the pins have simulated activity, and every net has a record.
 
@@ -44,24 +44,24 @@ In every workload 98.3% of the pins have simulated activity, and every net has a
 
 Release 1.0 missed the quarter-load ratio because its three root gates passed every edge at quarter load, and the tree below them with the clock pins of the inferred gates switched at the full rate, 10.68 of 18.62 mW.
 The stage gates of release 1.1 stop most of that tree, and the clock tree at quarter load fell from 10.68 to 5.19 mW, and to 5.15 mW in release 1.2.
-Release 1.2 has 3,747 fewer delay cells, most of them on scan links, and 129 lockup latches, which switch with their flip-flops in every workload.
-Full-load power fell from 39.68 to 39.04 mW.
+Release 1.2 has 3,747 fewer delay cells, most of them on scan links, and 129 lockup latches, which switch with their flip-flops in every workload; full-load power fell from 39.68 to 39.04 mW.
+Release 1.3 has 627 fewer delay cells than release 1.2, 26 more lockup latches, 28 launch delay buffers and resized SRAM clock feeds, and its full-load power is 39.13 mW (+0.09 mW); the quarter-load and idle ratios are unchanged at 33.3% and 2.2%.
 Each cell of the tree is counted below under the nearest gate above it.
 The power of a cell includes the switching of the net that it drives.
 
-.. csv-table:: Clock tree by level, release 1.2
+.. csv-table:: Clock tree by level, release 1.3
    :header: "Level", "Cells", "Full load", "Quarter load", "Idle"
    :delim: |
 
-   buffers above the root gates | 57 | 0.39 | 0.39 | 0.39
+   buffers above the root gates | 59 | 0.40 | 0.40 | 0.40
    root gates | 3 | 0.01 | 0.01 | 0.00
-   buffers below the root gates | 303 | 2.49 | 2.49 | 0.12
+   buffers below the root gates | 306 | 2.50 | 2.50 | 0.12
    stage gates | 12 | 0.08 | 0.03 | 0.00
-   buffers below the stage gates | 578 | 5.70 | 0.83 | 0.00
-   inferred gates | 3,026 | 3.98 | 1.32 | 0.08
+   buffers below the stage gates | 601 | 5.76 | 0.84 | 0.00
+   inferred gates | 3,026 | 3.98 | 1.31 | 0.08
    buffers below the inferred gates | 102 | 0.31 | 0.08 | 0.00
 
-At quarter load the roots stay open while any read, write or translation is outstanding, so the 303 buffers below them switch on every edge and are the largest part left.
+At quarter load the roots stay open while any read, write or translation is outstanding, so the 306 buffers below them switch on every edge and are the largest part left.
 The two attempts that led to these figures are recorded in the run records of power attempts 1 and 2.
 
 SRAM estimates
@@ -77,9 +77,9 @@ The totals take the second.
    :header: "Workload", "Standard cells", "SRAM, typical views (estimate)", "SRAM, per-macro figures (estimate)", "Total (estimate)"
    :delim: |
 
-   full load | 39.04 | 44.27 | 16.62 | 55.65
-   quarter load | 12.99 | 33.26 | 4.11 | 17.10
-   idle | 0.85 | 5.89 | 0.00 | 0.85
+   full load | 39.13 | 44.27 | 16.62 | 55.75
+   quarter load | 13.05 | 33.26 | 4.11 | 17.16
+   idle | 0.88 | 5.89 | 0.00 | 0.88
 
 .. csv-table::
    :header: "Macros", "Figure (mW)", "Enabled share, full load", "Quarter load", "Idle"
