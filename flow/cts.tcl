@@ -138,23 +138,6 @@ proc tree_nets {root_net} {
   return $found
 }
 
-# every net of a gate's tree, through its buffers
-proc tree_all_nets {root_net} {
-  set found {}
-  set queue [list $root_net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-    }
-  }
-  return $found
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -237,9 +220,8 @@ proc sram_setup_after_hold {name} {
   return $worst
 }
 
-
-# Registers of the input ports, by group. Their clocks set the port budgets, so the steps below neither delay them
-# nor load the nets above them.
+# Registers of the input ports, by group. Their clocks set the port budgets: the steps below never delay them, and
+# an SRAM move that shifts them is mended or taken back.
 set port_registers {}
 foreach {group patterns} $tree_port_groups {
   set nets {}
@@ -249,34 +231,6 @@ foreach {group patterns} $tree_port_groups {
     }
   }
   foreach inst [tree_cone $nets forward] { dict set port_registers [$inst getName] $group }
-}
-
-# the port register groups that a clock net reaches, through buffers and clock gates
-proc port_groups_below {net} {
-  global port_registers
-  set groups {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[dict exists $port_registers [$inst getName]]} {
-        dict set groups [dict get $port_registers [$inst getName]] 1
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getMTerm] getName] in {Y GCLK}} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  dict keys $groups
-}
-
-proc early_arrival {iterm} {
-  get_property [sta::db_to_sta_pin $iterm] arrival_min_rise
 }
 
 # clock buffer masters from "from" to "to" sizes away from a master, in order of drive
