@@ -309,7 +309,7 @@ Each run has a record of the same name beside this table.
      - 75,744
      - n/a
    * - ``tree-13-6``, tree attempt 6, flow timing
-     - be4e062 (``flow/cts.tcl`` of 6338ead but its comments)
+     - be4e062 (the tree stage of release 1.3 but for comments and unused procedures)
      - routed, ECO: 940 hold cells (678, 140, 6, 116); released as 1.3
      - +74.2 (flow)
      - 0

@@ -3,7 +3,7 @@ Release 1.3, tree attempt 6: setup repaired to +40 ps at the tree stage (release
 
 The sixth attempt is the fifth with the tree stage's setup repairs aimed at +40 ps, and is the layout of release 1.3 (``flow/cts.tcl`` as released).
 
-The attempt was built from an empty build folder in a separate worktree of commit be4e062 with ``flow/cts.tcl`` of release 1.3 (its comments aside), and judged with ``make hold-cells`` on the tree stage and the final layout, the tree report and ``make check-chains``.
+The attempt was built from an empty build folder in a separate worktree of commit be4e062 with the tree stage of release 1.3 (but for comments and two procedures that the release no longer has and the attempt did not call; the tree stage gives the same DEF byte for byte), and judged with ``make hold-cells`` on the tree stage and the final layout, the tree report and ``make check-chains``.
 
 As in attempt 5, the count checkpoint regfile was fed a level up with its drivers resized and the descriptor cache stayed at the leaf level; six macros were fed a level up and 28 inferred gates delayed; no step was taken back.
 The tree stage kept +50.5 ps of setup at SS with 111 more cells than attempt 5.
