@@ -471,6 +471,11 @@ A launch delay is never made on a gate that clocks input port registers (the R, 
 Each delay moves the block's mean arrival, so the gates are taken worst miss first while the delayed flip-flops move the mean by at most 0.3 ps at SS; release 1.3 delays 28.
 Balancing the means of the gate trees is not a goal: equal means still leave about 15 ps between two leaves.
 
+Crossings.
+The register hold ends that remain are read on the routed layouts, where the tree report lists them by the gate trees of launch and capture with the skew of the worst, and the run records give each gate tree's drift from the tree stage's estimate to routing (up to 7.7 ps earlier and 8.4 ps later on release 1.3's layout).
+The tree stage mends a crossing by a launch delay only where it misses at the tree stage; the crossings that miss only once routed, chiefly the aligner's output into the held-line queue, whose launching gates are larger than 16 flip-flops, keep their hold cells, within the register bar.
+Placing the two gates or their leaf buffers and assigning the capture flip-flops to other leaves were not used in release 1.3.
+
 Setup screen.
 Every SRAM tap and launch delay is judged once all of them are made and setup is repaired, against +35 ps of setup at SS in ``func``: the +30 ps that the final layout keeps and 5 ps for the drift from the tree stage to routing.
 A macro's inputs are judged with twice their remaining hold miss at FF taken off their setup, since the delay cells that mend it take about twice as long at SS; a launch delay is judged on the paths that its registers launch, with the buffer's SS delay in them.

@@ -37,6 +37,8 @@ Timing of the flow (its ECO report: extracted parasitics, SS and FF in one sessi
    ``shift`` SS | +482.8 | +3.4 | +474.5 | +13.9
    ``shift`` FF | +680.6 | +0.1 | +671.0 | +1.9
 
+The flow times SS and FF only; sign-off timed this attempt at SS, TT and FF (below).
+
 Sign-off timing (``signoff run --only slack``, this attempt only)
 -----------------------------------------------------------------
 

@@ -35,6 +35,8 @@ Timing of the flow (its ECO report: extracted parasitics, SS and FF in one sessi
    ``shift`` SS | +482.8 | +2.4 | +483.2 | +10.6
    ``shift`` FF | +680.6 | +0.7 | +681.8 | +2.0
 
+The flow times SS and FF only; this attempt was not timed at TT.
+
 Clock reference (tree report of the final layout; late at SS, early at FF, ps)
 ------------------------------------------------------------------------------
 

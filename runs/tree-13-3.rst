@@ -36,6 +36,8 @@ Timing of the flow (its ECO report: extracted parasitics, SS and FF in one sessi
    ``shift`` SS | +482.8 | +2.7 | +489.3 | +12.1
    ``shift`` FF | +680.6 | +0.6 | +683.9 | +2.2
 
+The flow times SS and FF only; this attempt was not timed at TT.
+
 Clock reference (tree report of the final layout; late at SS, early at FF, ps)
 ------------------------------------------------------------------------------
 

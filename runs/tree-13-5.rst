@@ -35,6 +35,8 @@ Timing of the flow (its ECO report: extracted parasitics, SS and FF in one sessi
    ``shift`` SS | +482.8 | +2.6 | +487.1 | +13.8
    ``shift`` FF | +680.6 | +0.7 | +683.9 | +2.0
 
+The flow times SS and FF only; this attempt was not timed at TT.
+
 Clock reference (tree report of the final layout; late at SS, early at FF, ps)
 ------------------------------------------------------------------------------
 

@@ -34,6 +34,8 @@ Timing of the flow (its ECO report: extracted parasitics, SS and FF in one sessi
    ``shift`` SS | +482.8 | +2.1 | +493.1 | +9.7
    ``shift`` FF | +680.6 | +0.7 | +686.2 | +2.1
 
+The flow times SS and FF only; sign-off times this layout at SS, TT and FF in the record and release runs of release 1.3 (run records "Record run 5" and "Release run of release 1.3").
+
 Clock reference (tree report of the final layout; late at SS, early at FF, ps)
 ------------------------------------------------------------------------------
 
