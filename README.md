@@ -7,14 +7,14 @@ The block is flat, in ASAP7, with a 1.06 GHz core clock and a 500 MHz AHB-Lite c
 
 <img src="doc/layout_routed.png" width="360" alt="routed layout: M1 of the cells in grey, the eleven macros black, the 2 um M9 supply straps drawn hollow over them">
 
-The picture is the final layout of release 1.2 after the ECO stage, drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
+The picture is the final layout of release 1.3's flow after the ECO stage (not yet signed off), drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
 `doc/ir_map.png` is the IR map at 1.25 times full load and `doc/congestion.png` the global route congestion of the placement.
 
 ## Status
 
-Release 1.2 gives **SIGNOFF PASS**: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of the release commit rebuilt the block from synthesis to GDS and the hand-off views, and `signoff run signoff/dru.toml --release` passed all 30 checks that apply, with the record of the whole `--record` run of the same layout 22 of 22 within its band (`runs/release-3.rst`, `runs/record-4.rst`).
-Release 1.2 recovers the hold cells that release 1.1 had put on scan links: 1,567 hold cells against 5,314 (14 on scan links against 3,386), and 76,311 cells against 79,939.
-Three items stay open in `signoff/pending`, none judged by the sign-off command: the cell count, the least-latency runs (kept outside the sign-off bench, which takes twelve runs at most, and impossible at quarter load with the locked testbench), and surviving control mutant 102.
+Release 1.2 (release commit cccac66) is the last release with **SIGNOFF PASS**: `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of its release commit rebuilt the block from synthesis to GDS and the hand-off views, and the sign-off command passed all 30 checks that apply, with the record of the whole `--record` run of the same layout 22 of 22 within its band (`runs/release-3.rst`, `runs/record-4.rst`). The table below is release 1.2's.
+The flow on main builds release 1.3's layout, which is **not signed off**: its `--record` run passed 25 checks and failed the four that read the timing audit of `func` at SS, because the audit's tool session did not finish within its 60-minute time-out (`runs/record-5.rst`); the record and release runs of release 1.3 are still to be made, with a longer time-out (section Release 1.3).
+Open in `signoff/pending`, none judged by the sign-off command: the cell count, three bars of release 1.3 (`tree-balance`), the least-latency runs (kept outside the sign-off bench, which takes twelve runs at most, and impossible at quarter load with the locked testbench), and surviving control mutant 102.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -50,6 +50,53 @@ The workload power is measured at TT on the final netlist with extracted parasit
 Sign-off's power and IR drop add each macro's locked figure (4 mW single-port, 5 mW two-port) to its Liberty view's own power, so they count about 87 mW of SRAM against the 48 mW of the figures alone; that is left as it is, and every SRAM-based figure is an estimate, since the macros have typical-only views.
 The block is flat, so flat timing across a hierarchy does not apply.
 RTL freeze was declared at commit 2bce457, and each later RTL change is listed with its reason in `runs/rtl-freeze.rst`.
+
+## Release 1.3 (not yet signed off)
+
+Release 1.3 recovers the hold cells that release 1.2 put at SRAM inputs and on register paths between gate trees, by a tree stage that feeds the SRAM clocks from higher in their trees and delays the clocks of small launching gates.
+The RTL, the function, the interface, the outline, pins, macros, grid, clocks, constraints, chain count and every limit of the requirements are those of release 1.2.
+
+What changed:
+- The hold cell count walks back through an input port's buffers as well as through hold cells, so a cell behind a port buffer is a port cell (`make hold-cells-port-case`). Release 1.2's final netlist recounts as 674 port, 720 SRAM, 2 scan and 171 register cells (it was filed as 443, 720, 14 and 390), and release 1.3's bars are on these kinds.
+- In the tree stage, before the chain order and any hold repair (doc/plan.rst, section Clock tree): each macro whose inputs miss hold at FF has its clock buffer fed one level higher in its gate's tree, both pins of a two-port macro together; a move that shifts a port register group's mean arrival by more than 0.5 ps has its two feed drivers resized or is taken back (the descriptor cache stays at the leaf level). 28 inferred gates of 16 flip-flops or fewer that launch hold misses get a `BUFx4` in their clock, never at a gate of port registers, and within 0.3 ps of the block's mean arrival. Each step is judged after setup repair against +35 ps at SS, a macro's inputs with their remaining hold misses, and setup is repaired to +40 ps.
+- The tree report (`reports/tree_10_cts.rpt`, `reports/tree_12_eco.rpt`) gives the block's mean arrival, the port register groups' offsets, each gate tree's mean, each SRAM clock pin against its drivers, the arrival at each level and the register hold ends by gate trees; `make cell-account` counts the final layout's cells by role (`runs/cell-account.rst`).
+- A passing `make signoff` prints no bare FAIL line: each case reports its expected failure as the case passing.
+
+| Figure | Release 1.2 (cccac66) | Release 1.3 (flow of 33e1fae, record run 5) | Bar |
+|---|---|---|---|
+| hold cells at input ports | 674 | 678 | at most 674 (**missed**) |
+| hold cells at SRAM inputs | 720 | 140 | at most 100 (**missed**) |
+| hold cells on scan links | 2 | 6 | at most 50 |
+| hold cells on register paths | 171 | 116 | at most 150 |
+| hold cells in all | 1,567 | 940 | at most 974 |
+| lockup latches | 129 | 155 | at most 200 |
+| cells | 76,311 | 75,854 | about 50,000 (open) |
+| worst setup, `func` SS, sign-off | +36.3 ps | +74.3 ps | at least +30 ps |
+| worst hold, `func` SS / FF, sign-off | +4.8 / +1.8 ps | +4.1 / +2.1 ps | at least 0 |
+| worst hold, `shift` SS / FF, sign-off | +10.8 / +1.8 ps | +9.7 / +2.1 ps | at least 0 |
+| mean core flip-flop arrival, late SS / early FF | 375.3 / 189.7 ps | 376.4 / 190.3 ps | within 3 ps |
+| port register groups' offsets against release 1.2's | - | up to 2.9 ps late, 1.4 ps early | within 1 ps (**missed**) |
+| late / early skew | 42 / 31 ps | 48 / 32 ps | - |
+| full-load standard-cell power | 39.04 mW | 39.13 mW | - |
+| quarter load | 12.99 mW (33.3%) | 13.05 mW (33.3%) | at most 40% |
+| idle | 0.85 mW (2.2%) | 0.88 mW (2.2%) | at most 15% |
+| static IR drop, sign-off | 1.80% VDD, 1.83% VSS | 1.80% VDD, 1.83% VSS | 2.4% |
+| SLVT share | 3.7% | 6.3% | at most 32% |
+| timing models against the flat block | within 0.7 ps | within 0.7 ps | 2 ps |
+
+Power moved by 0.09 mW at full load, within the plan's estimate of well under 0.1 mW, and the quarter-load and idle ratios are unchanged.
+The SLVT share rose from 3.7% to 6.3% of cells, from the tree stage's setup repair to +40 ps.
+
+Six attempts are recorded in `runs/tree-13-1.rst` to `runs/tree-13-6.rst`, each with what the next one changes; the sixth is the layout of release 1.3.
+Three bars are missed after them, and the `tree-balance` row of `signoff/pending` keeps them open: 140 SRAM-input cells, 93 of them at the descriptor cache, whose feed one level up delays the descriptor intake registers by 1.4 ps or more even with its drivers resized; 678 port cells against 674; and the port register groups' offsets, which move by up to 2.9 ps late and 1.4 ps early, although the tree stage moves none by more than 0.5 ps, because the gate trees' mean arrivals differ by 2 to 8 ps between routings of one tree.
+
+Not yet made: the record run of release 1.3 failed only on the time-out of the timing audit of `func` at SS (`runs/record-5.rst`), which on release 1.2's layout had taken 57 and 58 minutes against the same 60 minutes; `signoff/dru.toml` now sets `patience = 8`. The record run (`make signoff SIGNOFF_FLAGS="--record -j 8"`), its committed `runs/signoff.csv` and then `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of the release commit remain to be made, and release 1.3 is not released until both pass.
+
+Still open, in `signoff/pending`: the cell count, 67,318 synthesized and 75,854 routed against about 50,000 at the lowest accepted stream count, made up as `runs/cell-account.rst` shows.
+Mutant 102 of the control draw survives, a weakness of the locked testbench described in `runs/mutants.rst`.
+SRAM power and the timing of SRAM paths rest on typical-only views and are estimates.
+
+Release 1.2 stays buildable from its commit: `git checkout cccac66` and `make signoff SIGNOFF_FLAGS="--release -j 8"` gave SIGNOFF PASS on a clean checkout (`runs/release-3.rst`), its timing audit within 3 minutes of the 60-minute time-out that a checkout of cccac66 still has; so do release 1.1 from f6ae9ab (`runs/release-2.rst`) and release 1.0 from 7320a6f (`runs/release-1.rst`), with `make signoff SIGNOFF_FLAGS=--release`, the command of those releases.
 
 ## Release 1.2
 
