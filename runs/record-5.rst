@@ -8,7 +8,7 @@ The own checks of ``make signoff`` (``make handoff checks hold-cells-tree cell-a
 The run ends SIGNOFF FAIL: every check passed but the four that read the timing audit of ``func`` at SS (``clocks``, ``sdc``, ``constrained``, ``exceptions``), whose OpenROAD session had not finished after 60 minutes (patience 3, which triples a 20-minute time-out), with 51,423 rows written of the 103,591 that the audit writes on release 1.2's layout.
 The same audit took 57 and 58 minutes on release 1.2's layout in its record and release runs, so release 1.2 passed within 3 minutes of the time-out.
 The record's 16 figures that the run wrote are not committed, since the run failed; ``runs/signoff.csv`` keeps release 1.2's record.
-``patience = 8`` is set in ``signoff/dru.toml`` for the next runs, and the four checks were run again on this build and on release 1.2's with it (run record "Timing audit time of release 1.3").
+``patience = 8`` is set in ``signoff/dru.toml`` for the next runs, and the record run was made again with it (run record "Record run 6").
 
 The verdict is SIGNOFF FAIL dru (not signed off)::
 

@@ -90,7 +90,7 @@ The SLVT share rose from 3.7% to 6.3% of cells, from the tree stage's setup repa
 Six attempts are recorded in `runs/tree-13-1.rst` to `runs/tree-13-6.rst`, each with what the next one changes; the sixth is the layout of release 1.3.
 Three bars are missed after them, and the `tree-balance` row of `signoff/pending` keeps them open: 140 SRAM-input cells, 93 of them at the descriptor cache, whose feed one level up delays the descriptor intake registers by 1.4 ps or more even with its drivers resized; 678 port cells against 674; and the port register groups' offsets, which move by up to 2.9 ps late and 1.4 ps early, although the tree stage moves none by more than 0.5 ps, because the gate trees' mean arrivals differ by 2 to 8 ps between routings of one tree.
 
-Not yet made: the record run of release 1.3 failed only on the time-out of the timing audit of `func` at SS (`runs/record-5.rst`), which on release 1.2's layout had taken 57 and 58 minutes against the same 60 minutes; `signoff/dru.toml` now sets `patience = 8`. The record run (`make signoff SIGNOFF_FLAGS="--record -j 8"`), its committed `runs/signoff.csv` and then `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of the release commit remain to be made, and release 1.3 is not released until both pass.
+Not yet made: the record run of release 1.3 failed only on the time-out of the timing audit of `func` at SS (`runs/record-5.rst`), which on release 1.2's layout had taken 57 and 58 minutes against the same 60 minutes; `signoff/dru.toml` now sets `patience = 8`. The record run (`make signoff SIGNOFF_FLAGS="--record -j 8"`), its committed `runs/signoff.csv` and then `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of the release commit remain to be made, and release 1.3 is not released until both pass. The hand-off manifest (`doc/handoff.rst`) and the IR map (`doc/ir_map.png`) are still those of release 1.2's release run; the committed views, `doc/integration.rst`, `doc/power.rst` and the picture are at release 1.3's layout.
 
 Still open, in `signoff/pending`: the cell count, 67,318 synthesized and 75,854 routed against about 50,000 at the lowest accepted stream count, made up as `runs/cell-account.rst` shows.
 Mutant 102 of the control draw survives, a weakness of the locked testbench described in `runs/mutants.rst`.
