@@ -318,3 +318,23 @@ Each run has a record of the same name beside this table.
      - 0
      - 75,854
      - n/a
+   * - ``record-5``, ``signoff run --record -j 8``
+     - 6f4a89c
+     - release 1.3's layout: SIGNOFF FAIL, the timing audit of func at SS out of time at 60 minutes; 25 checks passed
+     - +74.3
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 75,854
+     - 13,674 (cells)
+   * - ``record-6``, ``signoff run --record -j 8``, patience 8
+     - 3d3bf32
+     - release 1.3's layout: stopped at the end of the session with 25 checks passed, the timing audit unfinished
+     - +74.3 (flow and run 5)
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 75,854
+     - 13,674 (cells)

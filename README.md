@@ -13,7 +13,7 @@ The picture is the final layout of release 1.3's flow after the ECO stage (not y
 ## Status
 
 Release 1.2 (release commit cccac66) is the last release with **SIGNOFF PASS**: `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of its release commit rebuilt the block from synthesis to GDS and the hand-off views, and the sign-off command passed all 30 checks that apply, with the record of the whole `--record` run of the same layout 22 of 22 within its band (`runs/release-3.rst`, `runs/record-4.rst`). The table below is release 1.2's.
-The flow on main builds release 1.3's layout, which is **not signed off**: its `--record` run passed 25 checks and failed the four that read the timing audit of `func` at SS, because the audit's tool session did not finish within its 60-minute time-out (`runs/record-5.rst`); the record and release runs of release 1.3 are still to be made, with a longer time-out (section Release 1.3).
+The flow on main builds release 1.3's layout, which is **not signed off**: its `--record` run passed 25 checks and failed the four that read the timing audit of `func` at SS, because the audit's tool session did not finish within its 60-minute time-out (`runs/record-5.rst`), and a second run with a longer time-out was stopped unfinished (`runs/record-6.rst`); the record and release runs of release 1.3 are still to be made (section Release 1.3).
 Open in `signoff/pending`, none judged by the sign-off command: the cell count, three bars of release 1.3 (`tree-balance`), the least-latency runs (kept outside the sign-off bench, which takes twelve runs at most, and impossible at quarter load with the locked testbench), and surviving control mutant 102.
 
 | Target | Limit | Measured | Run, commit |
@@ -90,7 +90,7 @@ The SLVT share rose from 3.7% to 6.3% of cells, from the tree stage's setup repa
 Six attempts are recorded in `runs/tree-13-1.rst` to `runs/tree-13-6.rst`, each with what the next one changes; the sixth is the layout of release 1.3.
 Three bars are missed after them, and the `tree-balance` row of `signoff/pending` keeps them open: 140 SRAM-input cells, 93 of them at the descriptor cache, whose feed one level up delays the descriptor intake registers by 1.4 ps or more even with its drivers resized; 678 port cells against 674; and the port register groups' offsets, which move by up to 2.9 ps late and 1.4 ps early, although the tree stage moves none by more than 0.5 ps, because the gate trees' mean arrivals differ by 2 to 8 ps between routings of one tree.
 
-Not yet made: the record run of release 1.3 failed only on the time-out of the timing audit of `func` at SS (`runs/record-5.rst`), which on release 1.2's layout had taken 57 and 58 minutes against the same 60 minutes; `signoff/dru.toml` now sets `patience = 8`. The record run (`make signoff SIGNOFF_FLAGS="--record -j 8"`), its committed `runs/signoff.csv` and then `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of the release commit remain to be made, and release 1.3 is not released until both pass. The hand-off manifest (`doc/handoff.rst`) and the IR map (`doc/ir_map.png`) are still those of release 1.2's release run; the committed views, `doc/integration.rst`, `doc/power.rst` and the picture are at release 1.3's layout.
+Not yet made: the record run of release 1.3 failed only on the time-out of the timing audit of `func` at SS (`runs/record-5.rst`), which on release 1.2's layout had taken 57 and 58 minutes against the same 60 minutes; `signoff/dru.toml` now sets `patience = 8`, and a second record run with it was stopped at the end of the session with 25 checks passed and its timing audit unfinished (`runs/record-6.rst`). The record run (`make signoff SIGNOFF_FLAGS="--record -j 8"`), its committed `runs/signoff.csv` and then `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of the release commit remain to be made, and release 1.3 is not released until both pass. The hand-off manifest (`doc/handoff.rst`) and the IR map (`doc/ir_map.png`) are still those of release 1.2's release run; the committed views, `doc/integration.rst`, `doc/power.rst` and the picture are at release 1.3's layout.
 
 Still open, in `signoff/pending`: the cell count, 67,318 synthesized and 75,854 routed against about 50,000 at the lowest accepted stream count, made up as `runs/cell-account.rst` shows.
 Mutant 102 of the control draw survives, a weakness of the locked testbench described in `runs/mutants.rst`.
