@@ -62,7 +62,7 @@ What changed:
 - The tree report (`reports/tree_10_cts.rpt`, `reports/tree_12_eco.rpt`) gives the block's mean arrival, the port register groups' offsets, each gate tree's mean, each SRAM clock pin against its drivers, the arrival at each level and the register hold ends by gate trees; `make cell-account` counts the final layout's cells by role (`runs/cell-account.rst`).
 - A passing `make signoff` prints no bare FAIL line: each case reports its expected failure as the case passing.
 
-| Figure | Release 1.2 (cccac66) | Release 1.3 (flow of 33e1fae, record run 5) | Bar |
+| Figure | Release 1.2 (cccac66) | Release 1.3 (tree attempt 6; sign-off figures from record run 5) | Bar |
 |---|---|---|---|
 | hold cells at input ports | 674 | 678 | at most 674 (**missed**) |
 | hold cells at SRAM inputs | 720 | 140 | at most 100 (**missed**) |
