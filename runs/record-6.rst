@@ -36,3 +36,18 @@ The checks that ended before the run was stopped::
    PASS  routing      6 of 6 items passed, 4876 s
    PASS  drc          3 of 3 items passed, 4905 s
    PASS  mutants      2 of 2 items passed, 5115 s
+
+The worst path of each mode, corner and check, from the run's timing reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``, ps); they equal record run 5's::
+
+   func   SS  setup      74.3  u_xlat.response_read$_DFFE_PP_ -> u_stream_table.queue_count[20]$_DFFE_PP_/D
+   func   SS  hold        4.1  axi_rdata[72] -> u_stage.r_data[72]$_DFFE_PP_/D
+   func   TT  setup     143.1  xlat_req_ready -> u_xlat.spare_valid$_DFF_P_/D
+   func   TT  hold        5.6  axi_rdata[72] -> u_stage.r_data[72]$_DFFE_PP_/D
+   func   FF  setup     167.1  xlat_rsp_valid -> control_enable$_SDFF_PP1_/D
+   func   FF  hold        2.1  u_held.merge_data[245]$_DFFE_PP_ -> u_held.u_held_data_lo.g_64x256.u_macro/wd_in[245]
+   shift  SS  setup     499.7  core_rst_n -> u_core_reset_sync.stage1$_DFF_P_/D
+   shift  SS  hold        9.7  u_align.carry_data[484]$_DFFE_PP_ -> u_align.out_line[306]$_DFFE_PP_/SI
+   shift  TT  setup     621.6  core_rst_n -> u_core_reset_sync.stage1$_DFF_P_/D
+   shift  TT  hold        6.3  u_align.carry_data[484]$_DFFE_PP_ -> u_align.out_line[306]$_DFFE_PP_/SI
+   shift  FF  setup     689.3  core_rst_n -> u_core_reset_sync.stage1$_DFF_P_/D
+   shift  FF  hold        2.1  u_held.merge_data[245]$_DFFE_PP_ -> u_held.u_held_data_lo.g_64x256.u_macro/wd_in[245]

@@ -14,7 +14,7 @@ The picture is the final layout of release 1.3's flow after the ECO stage (not y
 
 Release 1.2 (release commit cccac66) is the last release with **SIGNOFF PASS**: `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of its release commit rebuilt the block from synthesis to GDS and the hand-off views, and the sign-off command passed all 30 checks that apply, with the record of the whole `--record` run of the same layout 22 of 22 within its band (`runs/release-3.rst`, `runs/record-4.rst`). The table below is release 1.2's.
 The flow on main builds release 1.3's layout, which is **not signed off**: its `--record` run passed 25 checks and failed the four that read the timing audit of `func` at SS, because the audit's tool session did not finish within its 60-minute time-out (`runs/record-5.rst`), and a second run with a longer time-out was stopped unfinished (`runs/record-6.rst`); the record and release runs of release 1.3 are still to be made (section Release 1.3).
-Open in `signoff/pending`, none judged by the sign-off command: the cell count, three bars of release 1.3 (`tree-balance`), the least-latency runs (kept outside the sign-off bench, which takes twelve runs at most, and impossible at quarter load with the locked testbench), and surviving control mutant 102.
+Open in `signoff/pending`, none judged by the sign-off command: the cell count, three bars of release 1.3 (`tree-balance`), the record and release runs of release 1.3 (`release-1.3-runs`), the least-latency runs (kept outside the sign-off bench, which takes twelve runs at most, and impossible at quarter load with the locked testbench), and surviving control mutant 102.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
