@@ -166,6 +166,9 @@ Views handed over
 
 Timing is closed at SS and FF with 5% on-chip variation and 10% on the SRAMs.
 Hold inside the block is repaired to 2 ps over the 8 ps uncertainty, the largest difference between the flow's timing and sign-off's plus 1 ps, so a top that times the block flat has about 2 ps of margin at the block's own ends (2.1 ps at FF in the flow's timing of release 1.3).
+That margin is smaller than the difference that the sign-off command's notes on closing (ASAP7, at 20,000 cells and more) give for flat timing at a top: hold inside a block read 4 to 6 ps worse there than with the block timed alone.
+A top that times ``dru`` flat may therefore find hold misses of a few picoseconds at the block's own ends that the block's sign-off does not show; they can only be mended inside the block, by an ECO of its routed layout, so a top that times it flat reports them back as a block issue.
+This is an open weakness of the hand-off, not measured here: no top has been timed with the block.
 
 The timing models hold the interface arcs: setup and hold at every input, and the clock-to-output of every output, each with the clock tree inside the block.
 They carry no on-chip variation, so the top applies its own derate to the block's cell, as it does to any cell.
