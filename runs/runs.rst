@@ -338,3 +338,13 @@ Each run has a record of the same name beside this table.
      - 0
      - 75,854
      - 13,674 (cells)
+   * - ``record-7``, ``make signoff SIGNOFF_FLAGS=--record`` (``-j 8``), patience 8
+     - dae5fea
+     - release 1.3's layout (flow of 3d3bf32), GDS, views; SIGNOFF PASS, 29 checks; its figures are the record of release commit 258841d
+     - +74.3
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 75,854
+     - 13,674 (cells)
