@@ -348,3 +348,13 @@ Each run has a record of the same name beside this table.
      - 0
      - 75,854
      - 13,674 (cells)
+   * - ``release-4``, ``make signoff SIGNOFF_FLAGS="--release -j 8"``
+     - 258841d
+     - release 1.3: routed, ECO, GDS, views from an empty build folder; SIGNOFF PASS with the release bars, record 22 of 22
+     - +74.3
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 75,854
+     - 13,674 (cells)

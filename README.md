@@ -7,51 +7,51 @@ The block is flat, in ASAP7, with a 1.06 GHz core clock and a 500 MHz AHB-Lite c
 
 <img src="doc/layout_routed.png" width="360" alt="routed layout: M1 of the cells in grey, the eleven macros black, the 2 um M9 supply straps drawn hollow over them">
 
-The picture is the final layout of release 1.3's flow after the ECO stage (not yet signed off), drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
+The picture is the final layout of release 1.3 after the ECO stage, drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
 `doc/ir_map.png` is the IR map at 1.25 times full load and `doc/congestion.png` the global route congestion of the placement.
 
 ## Status
 
-Release 1.2 (release commit cccac66) is the last release with **SIGNOFF PASS**: `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of its release commit rebuilt the block from synthesis to GDS and the hand-off views, and the sign-off command passed all 30 checks that apply, with the record of the whole `--record` run of the same layout 22 of 22 within its band (`runs/release-3.rst`, `runs/record-4.rst`). The table below is release 1.2's.
-The flow on main builds release 1.3's layout, which is **not signed off**: its `--record` run passed 25 checks and failed the four that read the timing audit of `func` at SS, because the audit's tool session did not finish within its 60-minute time-out (`runs/record-5.rst`), and a second run with a longer time-out was stopped unfinished (`runs/record-6.rst`); the record and release runs of release 1.3 are still to be made (section Release 1.3).
-Open in `signoff/pending`, none judged by the sign-off command: the cell count, three bars of release 1.3 (`tree-balance`), the record and release runs of release 1.3 (`release-1.3-runs`), the least-latency runs (kept outside the sign-off bench, which takes twelve runs at most, and impossible at quarter load with the locked testbench), and surviving control mutant 102.
+Release 1.3 (release commit 258841d) is the last release with **SIGNOFF PASS**: `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of its release commit with an empty build folder rebuilt the block from synthesis to GDS and the hand-off views, and the sign-off command passed all 30 checks that apply, with the record of the whole `--record` run of the same layout (record run 7, which also ended SIGNOFF PASS) 22 of 22 items within its band (`runs/release-4.rst`, `runs/record-7.rst`). The table below is release 1.3's.
+Release 1.3 misses three of its own bars (section Release 1.3), kept open as `tree-balance`.
+Open in `signoff/pending`, none judged by the sign-off command: the cell count, the three bars of release 1.3 (`tree-balance`), the least-latency runs (kept outside the sign-off bench, which takes twelve runs at most, and impossible at quarter load with the locked testbench), and surviving control mutant 102.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func, SS, routed and extracted | WNS >= 0 | +36.3 ps | `release-3`, cccac66 |
-| Hold, func, SS and FF | >= 0 | +4.8 ps at SS, +1.8 ps at FF | `release-3`, cccac66 |
-| Setup / hold, shift, SS / FF | >= 0 | +493 / +1.8 ps | `release-3`, cccac66 |
-| Clock skew, port skew, clock-pin slew | port skew 47 ps, slew 60 ps | passes (`clocks`, 16 of 16) | `release-3`, cccac66 |
-| Gate enables, setup at SS | >= 0 | +190 ps at least, 15 root and stage gates | `make gate-enables`, ed55506 |
-| Router violations, DRC, LVS | 0 | 0, pass, pass | `release-3`, cccac66 |
-| Static IR drop at full load (3% at 1.25 times) | 2.4% per rail | 1.80% VDD, 1.83% VSS (2.25% and 2.29% at 1.25 times) | `release-3` and `make ir-map`, cccac66 |
-| Die area | at most 45,900 um2 | 45,891 um2 (181.008 by 253.53 um, frozen) | `release-3`, cccac66 |
-| Cells | about 50,000 | **67,318 synthesized, 76,311 routed, open** | `release-3`, cccac66 |
-| Hold cells, all / on scan links (release 1.2 targets) | at most 2,500 / 700 | 1,567 / 14, none that reaches no end | `make hold-cells`, cccac66 |
-| Lockup latches, core chain lengths | listed; within a few flops | 129, listed in `signoff/dru.toml`; 1,367 to 1,368 | `make check-chains`, cccac66 |
-| SLVT share of cells | at most 32% | 3.7% routed | `make check-vt`, cccac66 |
-| Flip-flops behind clock gates | at least 90% | 99.8% of 20,617 | `make check-gating`, cccac66 |
+| Setup, func, SS, routed and extracted | WNS >= 0 | +74.3 ps | `release-4`, 258841d |
+| Hold, func, SS and FF | >= 0 | +4.1 ps at SS, +2.1 ps at FF | `release-4`, 258841d |
+| Setup / hold, shift, SS / FF | >= 0 | +500 / +2.1 ps | `release-4`, 258841d |
+| Clock skew, port skew, clock-pin slew | port skew 47 ps, slew 60 ps | passes (`clocks`, 16 of 16): port skew 12.4 ps at SS, slew 40.2 ps | `release-4`, 258841d |
+| Gate enables, setup at SS | >= 0 | +215 ps at least, 15 root and stage gates | `make gate-enables` on the build of `record-7` (same layout) |
+| Router violations, DRC, LVS | 0 | 0, pass, pass | `release-4`, 258841d |
+| Static IR drop at full load (3% at 1.25 times) | 2.4% per rail | 1.80% VDD, 1.83% VSS (2.25% and 2.29% at 1.25 times) | `release-4`, 258841d and `make ir-map` |
+| Die area | at most 45,900 um2 | 45,891 um2 (181.008 by 253.53 um, frozen) | `release-4`, 258841d |
+| Cells | about 50,000 | **67,318 synthesized, 75,854 routed, open** | `release-4`, 258841d, `runs/cell-account.rst` |
+| Hold cells, all / port / SRAM / scan / register (release 1.3 bars) | 974 / 674 / 100 / 50 / 150 | 940 / **678** / **140** / 6 / 116, none that reaches no end | `make hold-cells`, `release-4`, 258841d |
+| Lockup latches, core chain lengths | listed, at most 200; within a few flops | 155, listed in `signoff/dru.toml`; 1,367 to 1,368 | `make check-chains`, `release-4`, 258841d |
+| SLVT share of cells | at most 32% | 6.3% routed | `make check-vt`, `release-4`, 258841d |
+| Flip-flops behind clock gates | at least 90% | 99.8% of 20,617 | `make check-gating`, `release-4`, 258841d |
 | Utilization at floorplan | 50% | 50.0% | `make check-floorplan`, CI of 33a3115 |
-| Cycles per 4 KB page at full load | at most 66 | 66 | bench `+test=full_load`, `release-3`, cccac66 |
+| Cycles per 4 KB page at full load | at most 66 | 66 | bench `+test=full_load`, `release-4`, 258841d |
 | Fault response to page request | 5 cycles | 4 | bench `+test=faults`, e4bdc11 |
-| Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `release-3`, cccac66 |
-| Least-latency run, RTL and netlists | passes | passes on all three (full load) | `make bench-latency`, cccac66 |
-| Line and branch coverage | 90% | 99.6%, 99.5% | `release-3`, cccac66 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | `release-3`, cccac66 |
-| Macro enables in idle | none | 0 on all eleven macros | bench `+test=idle`, `release-3` |
-| Full-load power | none | 118.7 mW, of which about 87 mW SRAM (estimate) | `release-3`, cccac66 |
-| Idle standard-cell power | at most 15% of full load | 2.2% (0.85 of 39.0 mW) | `make power`, cccac66 |
-| Quarter-load standard-cell power | at most 40% of full load | 33.3% (13.0 of 39.0 mW) | `make power`, cccac66 |
-| No control output unknown after reset | none | none | `make check-reset-x`, cccac66 |
-| Scan shift through all 16 chains, latches included | all | all | `make check-scan`, cccac66 |
-| Timing models against the flat block | 2 ps | within 0.7 ps at every arc and corner | `make handoff`, cccac66 |
+| Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `release-4`, 258841d |
+| Least-latency run, RTL and netlists | passes | passes on all three (full load) | `make bench-latency`, `release-4`, 258841d |
+| Line and branch coverage | 90% | 99.6%, 99.5% | `release-4`, 258841d |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | `release-4`, 258841d |
+| Macro enables in idle | none | 0 on all eleven macros | bench `+test=idle`, `release-4`, 258841d |
+| Full-load power | none | 118.8 mW, of which about 87 mW SRAM (estimate) | `release-4`, 258841d |
+| Idle standard-cell power | at most 15% of full load | 2.2% (0.88 of 39.13 mW) | `make power`, `release-4`, 258841d |
+| Quarter-load standard-cell power | at most 40% of full load | 33.3% (13.05 of 39.13 mW) | `make power`, `release-4`, 258841d |
+| No control output unknown after reset | none | none | `make check-reset-x`, `release-4`, 258841d |
+| Scan shift through all 16 chains, latches included | all | all | `make check-scan`, `release-4`, 258841d |
+| Timing models against the flat block | 2 ps | within 0.7 ps at every arc and corner | `make handoff`, `release-4`, 258841d |
 
 The workload power is measured at TT on the final netlist with extracted parasitics and the clock tree (doc/power.rst).
 Sign-off's power and IR drop add each macro's locked figure (4 mW single-port, 5 mW two-port) to its Liberty view's own power, so they count about 87 mW of SRAM against the 48 mW of the figures alone; that is left as it is, and every SRAM-based figure is an estimate, since the macros have typical-only views.
 The block is flat, so flat timing across a hierarchy does not apply.
 RTL freeze was declared at commit 2bce457, and each later RTL change is listed with its reason in `runs/rtl-freeze.rst`.
 
-## Release 1.3 (not yet signed off)
+## Release 1.3
 
 Release 1.3 recovers the hold cells that release 1.2 put at SRAM inputs and on register paths between gate trees, by a tree stage that feeds the SRAM clocks from higher in their trees and delays the clocks of small launching gates.
 The RTL, the function, the interface, the outline, pins, macros, grid, clocks, constraints, chain count and every limit of the requirements are those of release 1.2.
@@ -62,7 +62,7 @@ What changed:
 - The tree report (`reports/tree_10_cts.rpt`, `reports/tree_12_eco.rpt`) gives the block's mean arrival, the port register groups' offsets, each gate tree's mean, each SRAM clock pin against its drivers, the arrival at each level and the register hold ends by gate trees; `make cell-account` counts the final layout's cells by role (`runs/cell-account.rst`).
 - A passing `make signoff` prints no bare FAIL line: each case reports its expected failure as the case passing.
 
-| Figure | Release 1.2 (cccac66) | Release 1.3 (tree attempt 6; sign-off figures from record run 5) | Bar |
+| Figure | Release 1.2 (cccac66) | Release 1.3 (258841d, tree attempt 6; sign-off figures from `release-4`) | Bar |
 |---|---|---|---|
 | hold cells at input ports | 674 | 678 | at most 674 (**missed**) |
 | hold cells at SRAM inputs | 720 | 140 | at most 100 (**missed**) |
@@ -90,13 +90,15 @@ The SLVT share rose from 3.7% to 6.3% of cells, from the tree stage's setup repa
 Six attempts are recorded in `runs/tree-13-1.rst` to `runs/tree-13-6.rst`, each with what the next one changes; the sixth is the layout of release 1.3.
 Three bars are missed after them, and the `tree-balance` row of `signoff/pending` keeps them open: 140 SRAM-input cells, 93 of them at the descriptor cache, whose feed one level up delays the descriptor intake registers by 1.4 ps or more even with its drivers resized; 678 port cells against 674; and the port register groups' offsets, which move by up to 2.9 ps late and 1.4 ps early, although the tree stage moves none by more than 0.5 ps, because the gate trees' mean arrivals differ by 2 to 8 ps between routings of one tree.
 
-Not yet made: the record run of release 1.3 failed only on the time-out of the timing audit of `func` at SS (`runs/record-5.rst`), which on release 1.2's layout had taken 57 and 58 minutes against the same 60 minutes; `signoff/dru.toml` now sets `patience = 8`, and a second record run with it was stopped at the end of the session with 25 checks passed and its timing audit unfinished (`runs/record-6.rst`). The record run (`make signoff SIGNOFF_FLAGS="--record -j 8"`), its committed `runs/signoff.csv` and then `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of the release commit remain to be made, and release 1.3 is not released until both pass. The hand-off manifest (`doc/handoff.rst`) and the IR map (`doc/ir_map.png`) are still those of release 1.2's release run; the committed views, `doc/integration.rst`, `doc/power.rst` and the picture are at release 1.3's layout.
+The record run of release 1.3 first failed only on the time-out of the timing audit of `func` at SS (`runs/record-5.rst`), which on release 1.2's layout had taken 57 and 58 minutes against the same 60 minutes; `signoff/dru.toml` now sets `patience = 8` (160 minutes). With it, record run 7 (`runs/record-7.rst`) ended SIGNOFF PASS, the audit taking about 87 minutes, and its figures are the record of the release commit 258841d; the release run (`runs/release-4.rst`) is `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of that commit with an empty build folder.
+The hand-off manifest (`doc/handoff.rst`) and the IR map (`doc/ir_map.png`) were written by the release run; the committed views, `doc/integration.rst`, `doc/power.rst` and the picture are at release 1.3's layout.
+A top that times the block flat may read hold at the block's own ends a few picoseconds worse than the block's own margin of about 2 ps at FF (doc/integration.rst, section Views handed over); no top has been timed with it.
 
 Still open, in `signoff/pending`: the cell count, 67,318 synthesized and 75,854 routed against about 50,000 at the lowest accepted stream count, made up as `runs/cell-account.rst` shows.
 Mutant 102 of the control draw survives, a weakness of the locked testbench described in `runs/mutants.rst`.
 SRAM power and the timing of SRAM paths rest on typical-only views and are estimates.
 
-Release 1.2 stays buildable from its commit: `git checkout cccac66` and `make signoff SIGNOFF_FLAGS="--release -j 8"` gave SIGNOFF PASS on a clean checkout (`runs/release-3.rst`), its timing audit within 3 minutes of the 60-minute time-out that a checkout of cccac66 still has; so do release 1.1 from f6ae9ab (`runs/release-2.rst`) and release 1.0 from 7320a6f (`runs/release-1.rst`), with `make signoff SIGNOFF_FLAGS=--release`, the command of those releases.
+Release 1.2 stays buildable from its commit: `git checkout cccac66` and `make signoff SIGNOFF_FLAGS="--release -j 8"` gave SIGNOFF PASS on a clean checkout (`runs/release-3.rst`), its timing audit within 3 minutes of the 60-minute time-out that a checkout of cccac66 still has (not run again); so do release 1.1 from f6ae9ab (`runs/release-2.rst`) and release 1.0 from 7320a6f (`runs/release-1.rst`), with `make signoff SIGNOFF_FLAGS=--release`, the command of those releases.
 
 ## Release 1.2
 
@@ -168,7 +170,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutants checks,
 `.ci/run` on a clean checkout of commit afe059e with an empty HOME took 54 minutes, 15 of them for mutants, on a machine that was running a sign-off run at the same time.
 
 `make signoff` rebuilds everything from synthesis to GDS and the hand-off views, runs every check of the sign-off command (`SIGNOFF_FLAGS=--release` for the release bars, `--record` in a run of its own), and then the own checks on the final layout.
-On a clean clone of release 1.2 with an empty build folder it took 25 minutes for synthesis, layout, GDS and views, and then 108 minutes for the sign-off command at `-j 8`, before the own checks; the machine's memory in use peaked at 26.3 GB (`runs/release-3.rst`).
+On a clean clone of release 1.3 with an empty build folder it took 30 minutes for synthesis, layout, GDS and views (beside the end of another run), and then 140 minutes for the sign-off command at `-j 8`, of which its timing audit of `func` at SS took about 100, before the own checks; the machine's memory in use peaked at 25.4 GB (`runs/release-4.rst`). The audit's time depends on the layout, and `signoff/dru.toml` sets `patience = 8` for it.
 `make place`, `make groute`, `make route`, `make eco` and `make gds` stop at their stage, `make handoff` builds the views, `make power` and `make ir-map` the workload power and IR map, `make model` the protocol models, and `make picture-routed` the picture above.
 
 The project needs the `signoff` command, OpenROAD, Yosys, Verilator and KLayout, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions and steps.
