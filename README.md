@@ -14,7 +14,7 @@ The picture is the final layout of release 1.3 after the ECO stage, drawn from i
 
 Release 1.3 (release commit 258841d) is the last release with **SIGNOFF PASS**: `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of its release commit with an empty build folder rebuilt the block from synthesis to GDS and the hand-off views, and the sign-off command passed all 30 checks that apply, with the record of the whole `--record` run of the same layout (record run 7, which also ended SIGNOFF PASS) 22 of 22 items within its band (`runs/release-4.rst`, `runs/record-7.rst`). The table below is release 1.3's.
 Release 1.3 misses three of its own bars (section Release 1.3), kept open as `tree-balance`.
-Open in `signoff/pending`, none judged by the sign-off command: the cell count, the three bars of release 1.3 (`tree-balance`), the least-latency runs (kept outside the sign-off bench, which takes twelve runs at most, and impossible at quarter load with the locked testbench), and surviving control mutant 102.
+Open in `signoff/pending`, none judged by the sign-off command: the cell count, the three bars of release 1.3 (`tree-balance`), the register crossings that miss hold only once routed and keep their hold cells (`routed-crossings`), TT timing not run for tree attempts 2 to 5 (`attempt-tt`), the block's 2.1 ps hold margin against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`), the least-latency runs (kept outside the sign-off bench, which takes twelve runs at most, and impossible at quarter load with the locked testbench), and surviving control mutant 102.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
