@@ -78,7 +78,7 @@ Virtual addresses are 64 bits wide and are translated in 4 KB pages.
      - destination virtual byte address
    * - 159:128
      - ``length``
-     - bytes to move; 0 completes at once, moves nothing and leaves held lines as they are
+     - bytes to move (0 moves nothing and leaves held lines as they are, but the descriptor is queued and completes when it reaches the head of its stream's queue while the stream runs)
    * - 164:160
      - ``stream``
      - stream number
@@ -97,12 +97,15 @@ The link enters a two-entry skid buffer, and ``desc_ready`` is low while the buf
 The descriptor at the head of the buffer waits while its stream's queue is full, so that one full stream holds the link after at most two more descriptors.
 A descriptor whose stream number is ``NUM_STREAMS`` or more is consumed and dropped, and sets the sticky bit ``bad_desc`` of CORE_STATUS.
 A stream runs its queued descriptors only while it is enabled.
+A page must keep its translation while a descriptor that uses it is queued or running, and while a held line lies in it, because the block keeps the physical addresses of its chunks and held lines, and FLUSH writes such a line.
 
 Data movement
 -------------
 
 The block cuts each descriptor into chunks at every 4 KB boundary of the source and of the destination.
 Each chunk needs a source and a destination translation.
+Responses may return in any order, and ``xlat_rsp_tag`` names the request.
+A dropped chunk still sends the translation requests that it has not sent, and after an error or an ABORT their responses are ignored.
 Translations for a stream are requested at most one chunk ahead of the chunk that the stream is issuing, and only for its head descriptor.
 Reads are bursts of 1 to 16 beats (``arsize`` 6, ``arburst`` INCR) at line-aligned addresses that never cross a 4 KB boundary.
 Writes are single beats (``awlen`` 0, ``awsize`` 6, ``wlast`` 1) of one 64-byte line, with ``wstrb`` naming the bytes written.
@@ -129,7 +132,7 @@ Order of writes to one line
 
 Each line of a destination is written in the order of the descriptors that cover it, stream by stream, and within a stream in byte order.
 Where two streams write the same bytes, memory ends with the data of the stream whose line left the aligner later.
-The testbench may take that order as the order in which the two descriptors were accepted, as long as the second descriptor is accepted after the first descriptor's last chunk was issued (STREAM_STATUS shows its queue empty); with overlapping timing the order between streams is free, but each byte holds the data of one of them.
+The testbench may take that order as the order in which the two descriptors were accepted, as long as the second descriptor is accepted after the first descriptor's last chunk was issued (which is before that chunk's first read burst, and STREAM_STATUS then shows its queue empty); with overlapping timing the order between streams is free, but each byte holds the data of one of them.
 A write to a line never passes an earlier write to the same line, whether that earlier write is full, partial, held or merged.
 
 Faults
@@ -145,7 +148,7 @@ Once the stream has paused, taken an error or been aborted, such a fault raises 
 A fault of a stream that is IDLE, PAUSED, ERROR or ABORTING raises none either.
 The stream goes on issuing the chunks before its stop byte.
 Chunks at or after it are dropped.
-When every chunk before the stop byte has left the aligner, the stream writes its held lines with their strobes and, once all its writes have completed, it is paused and its checkpoint is written.
+When every chunk before the stop byte has been read and has left the aligner, the stream enters STOPPING and writes its held lines with their strobes, and once all its writes have completed it is paused and CKPT_COUNT is written.
 
 With no other page request waiting and ``prq_ready`` high, the page request is valid at the port in the fifth cycle after the faulting response's transfer at the latest, counting the transfer's cycle as cycle 0.
 
@@ -190,7 +193,7 @@ An R or B response other than OKAY stops the stream that the transfer belongs to
 The stream's state becomes ERROR, its error kind is recorded, and one page request of that kind is sent.
 Writes already in flight complete, and the stream's held lines stay held until firmware ends the error with ABORT, which writes them.
 The destination bytes of the stream from the failing line onwards are undefined.
-The ``desc_id`` of an error's page request is that of the stream's head descriptor when the request is sent.
+The ``desc_id`` of an error's page request is that of the stream's head descriptor when the request is sent, or, while the queue is empty, that of its last head descriptor.
 
 Resume
 ~~~~~~
@@ -203,11 +206,14 @@ A RESUME for a stream that has neither a stop byte nor a pending resume is dropp
 Control registers
 -----------------
 
-The AHB-Lite slave decodes ``ahb_haddr[7:0]`` and takes every access as a 32-bit word.
+The AHB-Lite slave decodes ``ahb_haddr[7:2]`` and ignores ``ahb_haddr[1:0]`` and ``ahb_hsize``, so every access is a 32-bit word and a narrow write writes the whole word.
+Fabric registers, reads of CMD, writes to read-only registers and accesses to unmapped offsets complete after exactly one wait state.
 Registers marked core are read from the core clock domain; the transfer waits with ``ahb_hreadyout`` low until the data returns.
 A CMD write also waits until the core has taken the command.
 If the core domain is in reset, a core register read or a CMD write ends with an ERROR response (two cycles, ``ahb_hresp`` 1).
-Unmapped addresses read as zero and ignore writes.
+Unmapped offsets read as zero and ignore writes, and read-only registers ignore writes.
+Bits that the table does not list read as zero, and a read of CMD returns zero.
+STREAM_STATUS and the checkpoint registers read zero while STREAM_SEL holds ``NUM_STREAMS`` or more.
 
 .. list-table::
    :header-rows: 1
@@ -261,11 +267,11 @@ Unmapped addresses read as zero and ignore writes.
      - CORE_STATUS
      - RO
      - core
-     - [0] busy, [1] ``bad_desc`` (sticky), [15:8] ``NUM_STREAMS``
+     - [0] busy (a stream has queued descriptors while enabled and in RUN, chunks in translation or in flight, writes outstanding or lines held, or is STOPPING or ABORTING), [1] ``bad_desc`` (sticky), [15:8] ``NUM_STREAMS``
 
 Stream states in STREAM_STATUS: 0 IDLE, 1 RUN, 2 STOPPING, 3 PAUSED, 4 ERROR, 5 ABORTING.
-A stream is IDLE after reset and after an ABORT, and RUN once it has started a descriptor.
-Between a fault and the pause it reads RUN while chunks before the stop byte are still issued, then STOPPING while they and its writes drain.
+A stream is IDLE after reset and after an ABORT, and RUN from the next ENABLE, whether or not it has a descriptor.
+After a fault it reads RUN with bit 11 set until every chunk before the stop byte has been read and has passed the aligner, and then STOPPING while its held lines and writes drain.
 The error kind uses the page request encoding (1 read, 2 write).
 The head ``desc_id`` reads zero while the stream's queue is empty.
 The queue slot counts descriptors accepted for the stream since reset, modulo 4.
@@ -275,11 +281,14 @@ CKPT_DPTR and CKPT_POFF are written when a fault sets or equals the stop byte, a
 Commands
 ~~~~~~~~
 
-ENABLE lets the scheduler run the stream's descriptors; DISABLE stops it from issuing further chunks, and chunks already issued complete.
+ENABLE lets the scheduler run the stream's descriptors.
+DISABLE stops the scheduler from picking the stream and changes only the enabled bit, and chunks already formed, at most two, are still issued and complete.
 FLUSH writes the stream's held lines with their strobes and leaves it running.
-ABORT discards the stream's queued descriptors, lets its issued chunks complete, writes its held lines, clears its stop byte, pending resume and error, disables it, and leaves it IDLE.
+ABORT discards the stream's queued descriptors, lets its issued chunks complete, writes its held lines, clears its stop byte, pending resume and error, and disables it.
 The stream reads ABORTING until all of this is done and its error page request, if it has one, has been transferred, and for as long as ``prq_valid`` offers a page request of the stream.
-Descriptors accepted after the ABORT took effect are kept and run after the next ENABLE.
+It is then IDLE, or RUN if ENABLE was written while it was ABORTING.
+Descriptors that enter the stream's queue after the ABORT took effect, those waiting in the skid buffer included, are kept.
+Fault page requests of the stream that wait in the fault queue behind another stream's request can still be sent after ABORTING has ended, and their ``desc_id`` identifies them.
 ABORT wins over a pending RESUME.
 A command that names a stream of ``NUM_STREAMS`` or more is ignored.
 An error response for a stream already in ERROR or ABORTING records nothing more and raises no page request.
@@ -294,6 +303,7 @@ Each domain also takes a synchronized copy of the other's reset, and either rese
 ``fabric_rst_n`` resets the control registers; the core keeps running.
 A command cut off by ``fabric_rst_n`` takes effect if the core had taken it before the reset reached the core side of the handshake, and is lost otherwise; a status read in progress is abandoned.
 Each reset must be held low for at least 16 cycles of ``core_clk`` and 16 cycles of ``fabric_clk``.
-From the fourth rising edge of its clock after a reset input falls until that domain's synchronized reset ends, every ready output of the domain is low and ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``xlat_req_valid`` and ``prq_valid`` are low.
+From the fourth rising edge of its clock after a reset input falls until that domain's synchronized reset ends, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``xlat_req_valid``, ``prq_valid`` and the domain's other ready outputs are low, and ``axi_rready``, ``axi_bready`` and ``xlat_rsp_ready`` are low from the fifth.
+Those three are registers behind a clock gate that is closed while their unit is idle, and its enable register takes the synchronized reset one edge before the gate passes it.
 A core register access that starts within four core and four fabric cycles after ``core_rst_n`` rises may end with OKAY or ERROR.
 An AHB transfer that starts in the first cycle after ``fabric_rst_n`` rises waits with ``ahb_hreadyout`` low and then completes.
