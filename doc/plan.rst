@@ -119,7 +119,8 @@ Descriptor intake
 
 ``desc_ready`` is high while the skid buffer has a free entry.
 The descriptor at the head of the buffer is decoded in the cycle after it arrives.
-A stream number of ``NUM_STREAMS`` or more drops it and sets ``bad_desc``, and a length of zero drops it without any other effect.
+A stream number of ``NUM_STREAMS`` or more drops it and sets ``bad_desc``.
+A descriptor of length zero is queued like any other, and the splitter completes it without forming a chunk when it reaches the head.
 Otherwise, once its stream has a free queue slot, its two rows are written into ``u_desc_cache`` at row {stream, slot, row} in two cycles, and the stream's tail pointer advances with the second.
 While the head names a stream that holds four descriptors it waits there, the second entry fills and ``desc_ready`` falls.
 The block therefore takes the descriptor for a full stream and at most one more before the link stops.
@@ -129,25 +130,26 @@ When the splitter and the intake need it in the same cycle, the one that was not
 Stream table and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each stream keeps its state, an enabled bit, queue head, tail and count, the issue offset (the byte of the head descriptor at which the next chunk starts), the stop byte with its valid bit, the error kind with a pending-error bit, a resume-pending bit, a checkpoint-valid bit and the count of its chunks that have issued and are not yet done.
+Each stream keeps its state, an enabled bit, queue head, tail and count, the issue offset (the byte of the head descriptor at which the next chunk starts), the stop byte with its valid bit, the error kind with a pending-error bit, a resume-pending bit and the count of its chunks that have issued and are not yet done.
 The registers of each stream are one clock-gated group.
 
 .. csv-table::
    :header: "State", "Meaning", "Next state"
    :delim: |
 
-   IDLE | disabled, no stop byte, no error | RUN on ENABLE, STOPPING on a fault of a chunk already formed
-   RUN | enabled, no stop byte, no error, so the scheduler may pick it | IDLE on DISABLE, STOPPING on a fault, ERROR on an error
-   STOPPING | stop byte set, chunks before it still finishing | PAUSED when the pause conditions hold, ERROR on an error
-   PAUSED | stopped at its stop byte with the checkpoint written | RUN (IDLE if disabled) when a RESUME takes effect
+   IDLE | disabled, no stop byte, no error, the state after reset and after an ABORT | RUN on ENABLE
+   RUN | the scheduler picks the stream only while it is enabled, without stop byte or error | STOPPING once a fault has set the stop byte and every chunk before that byte has passed the aligner, ERROR on an error
+   STOPPING | stop byte set, chunks before it done, held lines and writes draining | PAUSED when the pause conditions hold, ERROR on an error
+   PAUSED | stopped at its stop byte with ``u_ckpt_count`` written | RUN when a RESUME takes effect, ERROR on an error
    ERROR | an error was recorded and its page request raised | ABORTING on ABORT
-   ABORTING | ABORT taken, issued chunks and writes draining | IDLE when drained
+   ABORTING | ABORT taken, issued chunks and writes draining | IDLE when drained, or RUN if ENABLE was written meanwhile
 
-ABORT moves any state to ABORTING, and ENABLE and DISABLE in states other than IDLE and RUN change only the enabled bit.
+ABORT moves any state to ABORTING.
+ENABLE and DISABLE change only the enabled bit, except that ENABLE moves an IDLE stream to RUN.
 DISABLE stops the scheduler from picking the stream, and chunks already formed go on.
 
 Every cycle the scheduler looks at the streams in round-robin order from the one after its last choice.
-It picks the first stream that is in RUN, has bytes of its head descriptor not yet formed into chunks, and has fewer than two chunks in the chunk table, which keeps translation at most one chunk ahead.
+It picks the first stream that is enabled and in RUN without a stop byte, has bytes of its head descriptor not yet formed into chunks, and has fewer than two chunks in the chunk table, which keeps translation at most one chunk ahead.
 The choice is registered, and a new choice is made only when the splitter has started the previous one, at most every second cycle.
 
 Page splitter and translation port
@@ -170,12 +172,14 @@ An oldest entry whose chunk starts at or beyond its stream's stop byte, or whose
 A fault that arrives after its entry has been dropped still counts while the stream stays in RUN or STOPPING, where it can only equal the stop byte, so a fault on the chunk's other page that arrives before the pause is reported with the first.
 Once the stream has left RUN and STOPPING such a response only marks its tag as returned, because after a pause, ABORT or error a new chunk can start at that byte.
 An entry is freed once its chunk has issued or been dropped and neither of its tags is waiting for a response or holds a fault queue entry.
+The stream table counts a stream's chunks in the table only until they are issued or dropped, so an entry whose chunk was dropped may still wait for the response of its other page while its stream pauses, as Archivolt-DRU interface describes under Faults.
 
 Read issue and read staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Read issue takes one chunk at a time and reads every source line that the chunk touches.
-It cuts them into bursts that end at a 16-line boundary of the address or at the chunk's last source line, so that no burst crosses 4 KB.
+It cuts them into bursts of 16 lines from the chunk's first source line, and the last burst takes the 1 to 16 lines that remain.
+No burst crosses 4 KB, because no chunk crosses a source page.
 A burst is loaded into the AR register only when the free staging credit covers all its beats, and the credit is taken at that moment.
 One AR is issued per cycle at most, and the AR register holds until ``axi_arready``.
 Each chunk also enters the 16-entry chunk queue to the aligner with its rotation, its first and last destination bytes and its source line count, and read issue takes no new chunk while that queue is full.
@@ -271,13 +275,12 @@ Control registers
 ~~~~~~~~~~~~~~~~~
 
 The address phase is captured in registers without reset whenever ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high.
-Fabric registers complete with no wait state.
+Fabric registers complete with one wait state.
 A CMD write loads the command word, toggles the command request, and waits until the core's acknowledge toggle returns.
 On the core side the synchronized toggle gives ``cmd_valid`` with the held word, and the acknowledge toggles once ``cmd_ready`` has taken it.
 A core register read works the same way with the status request, ``stat_addr`` and the STREAM_SEL value, and the core holds ``stat_rsp_data`` until the fabric side has taken it.
 A status read waits about 12 fabric cycles.
 A command whose stream is ``NUM_STREAMS`` or more is taken and ignored.
-The checkpoint registers read zero for a stream whose checkpoint-valid bit is clear, which it is from reset until its first pause.
 
 Faults, checkpoints and resume
 ------------------------------
@@ -290,8 +293,8 @@ A fault response takes a fixed path, with no other request in its way, from the 
 
    0 | response with ``xlat_rsp_fault`` transferred at the port
    1 | response register, chunk table read by the tag gives stream, page, side, ``desc_id`` and chunk offset
-   2 | fault register, chunk offset compared with the stream's stop byte, stop byte lowered and state to STOPPING, page request word written into the tag's fault queue entry
-   3 | fault queue head selected by the output arbiter and loaded into the output register
+   2 | fault register, chunk offset compared with the stream's stop byte, stop byte lowered, page request word written into the tag's fault queue entry
+   3 | ``u_ckpt_dptr`` and ``u_ckpt_poff`` written, fault queue head selected by the output arbiter and loaded into the output register
    4 | ``prq_valid`` high from the output register
 
 A fault on a chunk that starts beyond the present stop byte, or of a stream in IDLE, PAUSED, ERROR or ABORTING, changes nothing and raises no page request.
@@ -299,8 +302,9 @@ The fault queue keeps the order in which faults arrived, and its entry and the t
 The output register takes the fault queue and the pending-error bits in turn when both wait, and pending errors go lowest stream first.
 
 A stream in STOPPING issues the chunks before its stop byte and drops the rest.
-When its count of chunks issued and not done is zero and the chunk table holds none of its chunks before the stop byte, the stream table sends a flush for it.
-Once ``wr_busy`` of the stream is low, the three checkpoint macros are written at the stream's address in one cycle, the checkpoint-valid bit is set, and the stream enters PAUSED.
+When its count of chunks issued and not done is zero and the chunk table holds none of its chunks that are not yet issued or dropped, the stream enters STOPPING and the stream table sends a flush for it.
+Once ``wr_busy`` of the stream is low, ``u_ckpt_count`` is written with the stop byte and the stream enters PAUSED.
+``u_ckpt_dptr`` and ``u_ckpt_poff`` are written by the fault path whenever a fault sets or equals the stop byte, and no bit records whether a stream's checkpoint has been written.
 
 .. csv-table::
    :header: "Macro", "Contents"
@@ -311,7 +315,7 @@ Once ``wr_busy`` of the stream is low, the three checkpoint macros are written a
    ``u_ckpt_poff`` | source and destination page offsets of the stop byte (12 bits each), source and destination faulted flags
 
 Unused bits are zero.
-A RESUME taken in PAUSED takes effect in the next cycle: the issue offset becomes the stop byte, the stop byte is cleared and the stream enters RUN, or IDLE if disabled.
+A RESUME taken in PAUSED takes effect in the next cycle: the issue offset becomes the stop byte, the stop byte is cleared and the stream enters RUN.
 A RESUME taken while the stop byte is set and the stream is not PAUSED sets resume-pending.
 From STOPPING it takes effect in the cycle after the pause, and in ERROR it stays pending until ABORT clears it.
 A RESUME for a stream with neither a stop byte nor a pending resume is dropped.
@@ -320,7 +324,7 @@ A fault that lowers the stop byte while a resume is pending leaves it pending, s
 Errors, flush and abort
 -----------------------
 
-An R or B error of a stream in IDLE, RUN or STOPPING sets its error kind and pending-error bit and moves it to ERROR, which the scheduler never picks.
+An R or B error of a stream in RUN, STOPPING or PAUSED sets its error kind and pending-error bit and moves it to ERROR, which the scheduler never picks.
 Errors of a stream in ERROR or ABORTING are ignored, so each stream raises one error request.
 The pending-error bit is cleared when its page request is transferred.
 Chunks already issued run on and their writes complete, and the held lines stay until ABORT.
@@ -338,13 +342,13 @@ Protocol rules from the models
 ------------------------------
 
 The protocol models (Archivolt-DRU protocol models) add these rules to the sections above.
-Each one has a model run that fails without it.
+Each one but rule 5 has a model run that fails without it.
 
 #. A translation response for a chunk that has been dropped changes nothing and raises no page request once its stream has paused, failed or been aborted. Before the pause it can only equal the stop byte, and it counts as a fault at that byte.
-#. A stream in STOPPING pauses only when the chunk table holds none of its chunks, so its chunks at or after the stop byte have been dropped first.
+#. A stream enters STOPPING, and so pauses, only when the chunk table holds none of its chunks that are not yet issued or dropped, so its chunks at or after the stop byte have been dropped first. An entry whose chunk was dropped may still wait for the response of its other page.
 #. A stream in ERROR has its chunks dropped without firmware acting.
 #. ABORTING ends only when the chunk table holds no undropped chunk of the stream and no page request of the stream waits at the output.
-#. The core end of each handshake keeps its value while the core domain is in reset and is cleared when the core reset ends; the fabric end is cleared by the fabric's copy of the core reset. The same holds the other way round for the fabric reset.
+#. Each end of a handshake is cleared while its own domain's reset or that domain's copy of the other reset is asserted. A domain takes a toggle that the other domain's reset has cleared later than its copy of that reset: the core takes the request one stage after its synchronizer, and the fabric takes the acknowledge two stages after its synchronizer and tests the core reset ahead of the acknowledge in its wait state. This guard needs the clock condition under Resets. The models check a different rule for the crossings, under which an end keeps its value through its own domain's reset, and they do not cover the guard.
 #. Each reset lasts until the other domain's copy of it has asserted, which the minimum length below covers.
 #. A partial line entering the held input queue waits for the older full lines at its address, counted once each, including one that leaves the candidate queue in the same cycle, and is left out of their match.
 #. Any line that enters the held unit, a full line that ends a descriptor included, first writes out another entry that holds its address.
@@ -491,7 +495,9 @@ Resets
 
 Each domain has two reset synchronizers of two stages, one for its own reset port and one for the other domain's.
 Each end of a crossing is reset by the OR of the two.
-Every ready output and ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``xlat_req_valid`` and ``prq_valid`` are ANDed with the inverse of their domain's synchronized reset, so they are low from the third clock edge after the reset port falls until the synchronizer releases.
+The ready and valid outputs are registers that the synchronized reset clears, with no gate after them.
+A synchronizer asserts within three edges of the port falling, so they are low from the fourth edge, and ``axi_rready``, ``axi_bready`` and ``xlat_rsp_ready`` at the fifth, because they sit behind root gates whose enable registers load the reset at the fourth edge while their groups are idle.
+A valid output is high only while its group's gate is open.
 
 .. csv-table::
    :header: "Reset", "Core domain", "Fabric domain"
@@ -520,6 +526,24 @@ With X cleared by 5T\ :sub:`X` after the fall and Y released no earlier than 2T\
 
 The required length is 3.5 times the worst condition in ``func`` and 4 times in ``shift``, and it also covers the same conditions for both resets together.
 The command and status words are held stable until the acknowledge returns and are bounded to one period of the receiving clock in the constraints, so no handshake needs more than its toggle to cross.
+
+A reset clears the toggle of its own domain one edge after the synchronized reset asserts, and from a toggle that was set the other domain would read that change as a request or an acknowledge.
+The other domain's copy of the reset must therefore act first.
+Both the toggle and the reset reach the other domain through paths bounded by the constraints' crossing bound, B\ :sub:`fc` from the fabric to the core and B\ :sub:`cf` from the core to the fabric, and either path can be as short as a wire, so the reset can arrive up to the bound less one period of the sending clock after the toggle.
+
+* Fabric reset. The core's copy acts at the second core edge after its first stage samples the reset, and the request toggle is taken at the third edge after its first stage samples it, one stage later. The copy wins if it is sampled no more than one core edge after the toggle, which needs B\ :sub:`fc` - T\ :sub:`fabric` < T\ :sub:`core`.
+* Core reset. The fabric's copy acts at the second fabric edge after its first stage samples the reset, and the acknowledge completes a transfer in the wait state at the fourth edge after its first stage samples it, two stages later, and only after the wait state has tested the copy. That needs B\ :sub:`cf` - T\ :sub:`core` < 2T\ :sub:`fabric`.
+
+Each condition also loses a few tens of picoseconds to the synchronizer flip-flops' sampling window and the skew between them.
+
+.. csv-table::
+   :header: "Reset", "Condition", "``func``", "``shift``"
+   :delim: |
+
+   ``fabric_rst_n`` | B\ :sub:`fc` < T\ :sub:`fabric` + T\ :sub:`core` | 943 ps < 2,943 ps | 10 ns < 20 ns
+   ``core_rst_n`` | B\ :sub:`cf` < T\ :sub:`core` + 2T\ :sub:`fabric` | 2.0 ns < 4,943 ps | 10 ns < 30 ns
+
+Each bound is one period of the receiving clock, so both conditions hold for any ratio of the two periods, with at least one fabric period to spare.
 
 Scan shift
 ~~~~~~~~~~
@@ -602,7 +626,8 @@ The eleven macros take 11,282 um\ :sup:`2`.
 Cells at 32 streams take about 12,100 um\ :sup:`2` (25,000 scan flip-flops at 0.36 um\ :sup:`2`, 34,000 other cells at about 0.08 um\ :sup:`2` and 1,000 clock gates).
 At 50% that gives a core of about 46,800 um\ :sup:`2`, 183 um wide and 256 um tall.
 The outline was computed in the same way from the first synthesis at 16 streams and frozen with the RTL at 181.008 by 253.53 um (45,891 um\ :sup:`2`, with a 1.08 um margin to the core), and later netlists are placed in it unchanged.
-Coordinates below are for the planned 183 by 256 um core, from its lower left corner, except the checkpoint macros, which are given in the frozen die, and the floorplan script derives them from the frozen outline.
+Regions below are given for the planned 183 by 256 um core, from its lower left corner.
+Macro positions are those that the floorplan script derives from the frozen outline, in the frozen die.
 
 .. csv-table::
    :header: "Region", "Place", "Contents"
@@ -620,26 +645,26 @@ Coordinates below are for the planned 183 by 256 um core, from its lower left co
    :header: "Instance", "Macro (um)", "Lower left (um)", "Orientation", "Pins face"
    :delim: |
 
-   ``u_stage_0`` to ``u_stage_3`` | 64x256, 33.25 x 46.8 | (149.75, 28.4 + 50.8 k) | R0 | west, the spine
-   ``u_held_data_lo``, ``u_held_data_hi`` | 64x256, 33.25 x 46.8 | (80.5, 130.0), (80.5, 180.8) | MY | east, the spine
-   ``u_held_mask`` | 64x64 two-port, 8.36 x 28.0 | (105.39, 97.0) | MY | east, the spine
-   ``u_desc_cache`` | 256x128, 16.72 x 84.0 | (50.0, 168.0) | R0 | west, the intake
+   ``u_stage_0`` to ``u_stage_3`` | 64x256, 33.25 x 46.8 | (146.68, 31.73 + 47.76 k) | R0 | west, the spine
+   ``u_held_data_lo``, ``u_held_data_hi`` | 64x256, 33.25 x 46.8 | (77.43, 142.85), (77.43, 190.61) | MY | east, the spine
+   ``u_held_mask`` | 64x64 two-port, 8.36 x 28.0 | (102.32, 113.81) | MY | east, the spine
+   ``u_desc_cache`` | 256x128, 16.72 x 84.0 | (25.08, 168.43) | R0 | west, the intake
    ``u_ckpt_count``, ``u_ckpt_dptr``, ``u_ckpt_poff`` | 32x46 two-port, 6.08 x 16.8 | (34.46, 1.10), (84.46, 1.10), (134.46, 1.10), each between a VDD and a VSS bump of the first row | R0 | west
 
 Every macro has its pins on one vertical edge on M4, faces a channel of standard cells, and obstructs M1 to M4.
-The staging macros stand 4 um apart, and the two-port macros keep 5 um clear around them for their local power grid.
+The stacked staging and held-line macros stand 0.96 um apart (a 47.76 um pitch), so that the router reaches the pins near their ends, and the two-port macros keep 5 um clear around them for their local power grid.
 Room for about five hold buffers per macro input is left along each pin edge.
 
 .. csv-table::
-   :header: "Edge", "Signals", "Pins", "Layers"
+   :header: "Edge", "Signals", "Pins", "Layer"
    :delim: |
 
-   west | from north to south ``desc_*``, ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``core_clk`` and ``core_rst_n`` at mid height, ``axi_ar*``, ``axi_r*`` | 1,524 | M4, M6
-   north | ``xlat_req_*``, ``xlat_rsp_*``, over x 0 to 80 | 106 | M5, M7
-   south | ``prq_*``, ``ahb_*`` with ``fabric_clk`` and ``fabric_rst_n`` beside them, ``scan_*`` | 278 | M5, M7
+   west | from north to south ``desc_*``, ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``core_clk`` and ``core_rst_n`` at mid height, ``axi_ar*``, ``axi_r*`` | 1,524 | M4
+   north | ``xlat_req_*``, ``xlat_rsp_*``, between the descriptor cache and the held-line column (x 44 to 75 in the frozen die) | 106 | M5
+   south | ``prq_*``, ``ahb_*`` with ``fabric_clk`` and ``fabric_rst_n`` beside them, ``scan_*`` | 278 | M5
    east | none | 0 | 
 
-The west edge carries 762 pins a layer over about 220 um, one every 0.29 um, which is six M4 tracks or four and a half M6 tracks.
+The west edge carries its 1,524 pins on M4 over about 249 um, about one every 0.164 um, which is 3.4 M4 tracks.
 
 Power
 -----
@@ -666,7 +691,8 @@ An SRAM is enabled only in a cycle in which it is read or written, and the testb
    ``u_stage_0`` to ``u_stage_3`` | a pair written on an even cycle, an entry read on an odd cycle
    ``u_held_data_lo``, ``u_held_data_hi``, ``u_held_mask`` | a merge read, a write-back, a new tail, a written-out entry
    ``u_desc_cache`` | a row written by the intake, a row read by the splitter
-   ``u_ckpt_count``, ``u_ckpt_dptr``, ``u_ckpt_poff`` | the write at a pause, the read for a checkpoint register
+   ``u_ckpt_count`` | the write at a pause, the read at a resume, the read for CKPT_COUNT
+   ``u_ckpt_dptr``, ``u_ckpt_poff`` | the write when a fault sets or equals the stop byte, the read for their checkpoint register
 
 Quarter-load estimate
 ~~~~~~~~~~~~~~~~~~~~~
