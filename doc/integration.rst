@@ -16,7 +16,9 @@ Clocks
    ``core_clk`` | 943 ps (1.06 GHz) | 10 ns (100 MHz) | 28 ps | 8 ps | middle of the west edge
    ``fabric_clk`` | 2.0 ns (500 MHz) | 10 ns (100 MHz) | 60 ps | 8 ps | south edge, beside the AHB pins
 
-The two clocks are asynchronous, and the block assumes no phase or frequency relation between them.
+The two clocks are asynchronous and may have any phase relation.
+The handshakes between them need B\ :sub:`fc` < T\ :sub:`fabric` + T\ :sub:`core` and B\ :sub:`cf` < T\ :sub:`core` + 2T\ :sub:`fabric`, each less a few tens of picoseconds, where B\ :sub:`fc` and B\ :sub:`cf` are the block's bounds on its crossings from the fabric to the core and back (943 ps and 2.0 ns in ``func``, 10 ns in ``shift``), as Archivolt-DRU specification derives under Resets.
+Both hold at the periods above, and at any other pair of periods for which each bound stays one period of its receiving clock.
 In ``shift`` each clock still enters at its own port.
 
 Insertion delay and skew below are the final layout's own measurement (the ECO stage's report of release 1.3, flow of commit 6338ead) with extracted parasitics and 5% on-chip variation, from the clock port to the clock pins of the flip-flops (SRAMs and clock gates left out).
@@ -50,7 +52,7 @@ A shorter pulse can leave a command or status handshake between the domains out 
    ``core_rst_n`` | the core domain: every stream, queue, held line, outstanding read, write and translation, and the core ends of the crossings | the peer ends of the descriptor link, the translation port, the page request link and both AXI4 channels, which must drop their outstanding transfers with it as ARESETn does
    ``fabric_rst_n`` | the control registers and the fabric ends of the crossings, while the core keeps running | nothing, but the AHB-Lite master should hold no transfer to the block across it, since a transfer in progress is abandoned
 
-While a domain is in reset its ready outputs are low and ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``xlat_req_valid`` and ``prq_valid`` are low.
+From the fourth rising edge of a domain's clock after its reset port falls until it leaves reset, its other ready outputs and ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``xlat_req_valid`` and ``prq_valid`` are low, and ``axi_rready``, ``axi_bready`` and ``xlat_rsp_ready`` from the fifth.
 A core register read or CMD write while the core is in reset ends with an AHB ERROR response.
 Inside the block each reset port reaches only its two-stage synchronizers, and the block bounds that wire to one core period.
 The top times the reset nets up to the block's pins as asynchronous, with an exception of its own, because the timing models give the reset pins a setup arc to the clock as for any input.
@@ -74,7 +76,7 @@ Every input is characterized with a ``BUFx2_ASAP7_75t_L`` driver and every outpu
    scan | ``scan_*`` | ``shift`` | 2.0 ns | 7.9 ns
 
 The translation port has registers at its pins and nothing else, because the shared translation cache spends most of the cycle on lookup and arbitration.
-Every output is driven from a register, and ready and valid outputs pass one AND gate with the reset and clock-gate enables.
+Every output is driven from a register.
 No path runs from an input to an output without a register.
 
 Pins
@@ -104,7 +106,7 @@ The block moves one 64-byte line per core cycle, and a 4 KB page takes at most 6
 
    AXI4 read | read latency, from the AR handshake to the first R beat, at most 96 core cycles, with ``axi_arready`` high
    AXI4 write | write latency, from the W handshake to B, at most 100 core cycles, with ``axi_awready`` and ``axi_wready`` high
-   translation cache | round trip from request to response at most about 150 core cycles at full load, with ``xlat_req_ready`` high
+   translation cache | translation latency, from the request handshake to the response, at most 64 core cycles, with ``xlat_req_ready`` high
    descriptor link | descriptors supplied ahead of the streams' need, at most one every two cycles
 
 Reads are bursts of 1 to 16 beats that never cross 4 KB, and writes are single beats with strobes.
