@@ -81,6 +81,8 @@ Left out
 * The chunk table order between streams. Each stream's chunks keep their order, and chunks of different streams pass each other, which includes every order that one table across streams allows.
 * Timing. The five-cycle fault path, the synchronizer latencies and the minimum reset lengths are orders of events, not cycles.
   Each synchronizer is one sampling register, and only one reset is asserted at a time.
+  The design's guard on the crossings, extra stages after the receiving synchronizers that hold under a clock condition, is therefore outside the model, which checks the crossings with rules 6 and 7 instead.
+* ABORT clears the pending-error bit at once in the model, which drops an error request not yet loaded into the output register, while the design sends that request and stays ABORTING until it has been transferred.
 * ENABLE, DISABLE, status reads and the checkpoint macros.
 
 Held-line model
@@ -112,12 +114,13 @@ Left out
 * Macro timing. The read and write cycles of a merge are one action, and the merge register leaves before the next line enters.
 * The AW and W registers in the age count. A line already in them is written before anything that the port loads later, so the count covers the candidate queue alone.
 * Write responses, completion counts, ABORT (which acts here as a flush), the starvation of the aligner by full flags, and the almost-full threshold, which is taken as full.
+* A first line that no tail holds is written at once in the model, even when it is also its chunk's last line and the descriptor continues, where the design holds it as the tail.
 
 Rules the models found
 ----------------------
 
 Rules 1 to 8 come from the fault model and 9 to 12 from the held-line model.
-Each rule is in the design and in the passing runs, and its variant run gives the counterexample below.
+Each rule but 6 and 7 is in the design, every rule is in the passing runs, and its variant run gives the counterexample below.
 The bench cases use 4 KB pages and 64-byte lines, and the test names are those of the testbench plan.
 
 .. csv-table::
@@ -130,8 +133,8 @@ The bench cases use 4 KB pages and 64-byte lines, and the test names are those o
    3 | A stream in ERROR has its chunks dropped without firmware acting. | confirms the plan
    4 | ABORTING ends only when the chunk table holds no undropped chunk of the stream. | new
    5 | ABORTING ends only when no page request of the stream waits in the output register. | new
-   6 | The core end of each handshake keeps its value while the core domain is in reset and is cleared when the core reset ends. The fabric end is cleared by the fabric's copy of the core reset. | changes the reset of the crossings
-   7 | The fabric end keeps its value while the fabric domain is in reset and is cleared when the fabric reset ends. The core end is cleared by the core's copy of the fabric reset. | changes the reset of the crossings
+   6 | The core end of each handshake keeps its value while the core domain is in reset and is cleared when the core reset ends. The fabric end is cleared by the fabric's copy of the core reset. | not in the design, whose guard the model does not cover
+   7 | The fabric end keeps its value while the fabric domain is in reset and is cleared when the fabric reset ends. The core end is cleared by the core's copy of the fabric reset. | not in the design, whose guard the model does not cover
    8 | Each reset lasts until the other domain's copy of it has asserted. | confirms the minimum length
    9 | A partial line entering the held input queue waits for the older full lines at its address and is left out of their match. | confirms the plan
    10 | The age count of a line entering the held input queue counts each older line once, including the line that leaves the candidate queue in the same cycle. | new
@@ -208,6 +211,10 @@ Firmware writes a second command before the fabric's copy of the core reset has 
 The fabric samples that value and completes the second transfer with OKAY, although the core, in reset, never took it.
 An end that holds its value through its own domain's reset, and is cleared by the other domain's copy of that reset, closes this window whatever the clock ratio.
 
+The design does not follow this rule.
+It clears each end at either reset, and the fabric takes the acknowledge two stages after its synchronizer and tests the core reset ahead of it in its wait state, so that its copy of the core reset acts before the cleared acknowledge can complete a transfer.
+That guard holds under the clock condition in Archivolt-DRU specification, Resets, and the fault model, whose synchronizers are one sampling register each, does not cover it.
+
 Bench case for ``+test=resets``: a CMD write, and a second CMD write started in the first fabric cycle after the first completes.
 ``core_rst_n`` is asserted for its minimum length at each core cycle from the first write's address phase to 10 fabric cycles after it completes, in ``func`` and with both clocks at 10 ns.
 Expected: a CMD write that has not been taken before the core reset ends with ERROR.
@@ -217,6 +224,10 @@ Rule 7. Fabric end cleared as the fabric reset asserts
 
 Counterexample: firmware writes RESUME and the core takes it.
 ``fabric_rst_n`` asserts and clears the fabric toggle, and the core samples the change before its copy of the fabric reset has asserted, so it takes a second command that firmware never wrote, a replay of the last command word or a cleared word.
+
+The design does not follow this rule either.
+It clears each end at either reset, and the core takes the request one stage after its synchronizer, so that its copy of the fabric reset acts before the cleared toggle can be taken.
+That guard holds under the same clock condition, and the fault model does not cover it.
 
 Bench case for ``+test=resets``: stream 0 paused at a page that stays unmapped.
 Firmware writes RESUME, and ``fabric_rst_n`` is asserted for its minimum length at each fabric cycle from the write's address phase to 10 cycles after it completes, with both clocks at 10 ns.
@@ -290,16 +301,17 @@ The passing runs also cover two review cases that need their own tests.
 Decisions the models settle
 ---------------------------
 
-These follow the plan where it speaks, and the models were written to them.
+These follow the plan where it speaks, and the models were written to them, except where their Left out lists say otherwise.
 
 * A fault raises a page request only when it sets or equals the stop byte of a chunk still in the table.
   A fault beyond the stop byte, of a stream in IDLE, PAUSED, ERROR or ABORTING, or of a dropped chunk whose stream has left RUN and STOPPING changes nothing.
 * The first error of a stream is reported, and errors in ERROR or ABORTING are ignored.
   A RESUME is pending while the stream has a stop byte and has not paused, takes effect at the pause, stays pending in ERROR until ABORT clears it, and is dropped otherwise.
-  ABORT clears the stop byte, the pending resume and the pending-error bit at once.
+  ABORT clears the stop byte and the pending resume at once.
+  An error page request already raised is still sent, and the stream stays ABORTING until it has been transferred.
 * A fault page request can reach firmware after its descriptor has ended, when firmware resumed the stream for another fault before taking it.
   Its ``desc_id`` identifies it, and a RESUME written for it is dropped unless the stream has a stop byte again.
 * The head entry holds a merge in progress.
   A merge that leaves the line incomplete and ends its chunk while the descriptor continues becomes the stream's tail.
-* A first line that no tail of its stream holds is written at once, even when it is also its chunk's last line and the descriptor continues.
+* A first line that no tail of its stream holds is written at once, unless it is also its chunk's last line and the descriptor continues or has ``chain``, in which case it is held as the stream's tail and merged with the next chunk.
 * A flush command lasts until the stream holds no line, and a line that is written out first blocks the head of the held input queue until it has gone.
