@@ -315,9 +315,9 @@ Once ``wr_busy`` of the stream is low, ``u_ckpt_count`` is written with the stop
    ``u_ckpt_poff`` | source and destination page offsets of the stop byte (12 bits each), source and destination faulted flags
 
 Unused bits are zero.
-A RESUME taken in PAUSED takes effect in the next cycle: the issue offset becomes the stop byte, the stop byte is cleared and the stream enters RUN.
-A RESUME taken while the stop byte is set and the stream is not PAUSED sets resume-pending.
-From STOPPING it takes effect in the cycle after the pause, and in ERROR it stays pending until ABORT clears it.
+A RESUME taken while the stop byte is set sets resume-pending.
+Once the stream is PAUSED and its writes have completed, the stream table reads the stop byte from ``u_ckpt_count`` and applies it two cycles later, or later while the splitter is allocating: the issue offset becomes the stop byte, the stop byte is cleared and the stream enters RUN.
+In ERROR the resume stays pending until ABORT clears it.
 A RESUME for a stream with neither a stop byte nor a pending resume is dropped.
 A fault that lowers the stop byte while a resume is pending leaves it pending, so the stream pauses at the lower byte, resumes at once and faults again if its page is still not mapped.
 
