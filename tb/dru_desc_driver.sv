@@ -30,13 +30,17 @@ module dru_desc_driver (
       current = null;
       desc_q.delete();
     end else begin
+      bit taken;
+      taken = 0;
       if (valid_q && desc_ready) begin
         model.accept(current, cyc);
         current = null;
         last_activity = cyc;
         valid_q <= 1'b0;
+        taken = 1;
       end
-      if (current == null && desc_q.size() > 0) begin
+      // a paced link leaves valid low for a cycle after each transfer
+      if (current == null && desc_q.size() > 0 && !(taken && desc_paced)) begin
         current = desc_q.pop_front();
         valid_q <= 1'b1;
         desc_data <= desc_pack(current.d);

@@ -72,6 +72,7 @@ package dru_tb_pkg;
   bit xlat_block;
   bit prq_block;
   bit bus_stall;
+  bit desc_paced;
 
   function automatic bit chance(int pct);
     if (pct >= 100) return 1;
@@ -217,6 +218,7 @@ package dru_tb_pkg;
     xlat_block = 0;
     prq_block = 0;
     bus_stall = 0;
+    desc_paced = 0;
     fault_page.delete();
     xlat_extra.delete();
     rd_err_line.delete();
