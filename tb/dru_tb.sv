@@ -103,7 +103,12 @@ module dru_tb;
   logic         ahb_hresp;
   logic [15:0]  scan_out;
 
+  // a build with another stream count, chosen on the simulator's command line
+`ifdef DRU_NUM_STREAMS
+  dru #(.NUM_STREAMS(`DRU_NUM_STREAMS)) dut (
+`else
   dru dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .fabric_clk     (fabric_clk),
@@ -334,6 +339,9 @@ module dru_tb;
       "reset_sweep": test_reset_sweep();
       "registers": test_registers();
       "mixed": test_mixed();
+      "abort_last_chunk": test_abort_last_chunk();
+      "full_load_misaligned": test_full_load_misaligned();
+      "abort_reflush": test_abort_reflush();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "idle" || test_name == "quarter_load") report_macro_enables(test_name == "idle");
@@ -349,6 +357,8 @@ module dru_tb;
       "reset_sweep": watchdog_ns = 150000.0;
       "registers": watchdog_ns = 100000.0;
       "mixed": watchdog_ns = 60000.0;
+      "abort_last_chunk": watchdog_ns = 600000.0;
+      "full_load_misaligned": watchdog_ns = 100000.0;
       default: watchdog_ns = 40000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -358,5 +368,8 @@ module dru_tb;
     $display("BENCH FAIL");
     $finish;
   end
+
+  // kept after the run selection, so that the processes above draw the same random numbers as before
+  `include "dru_tb_repairs.svh"
 
 endmodule

@@ -1,0 +1,347 @@
+  // translation requests seen at the port, kept while port_log_on is set
+
+  typedef struct {
+    longint unsigned vpn;
+    bit write;
+    longint cycle;
+  } port_xlat_t;
+
+  port_xlat_t port_xlats[$];
+  longint unsigned watch_vpn;
+  longint watch_cycle = -1;
+  longint last_bus_cycle;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && xlat_req_valid && xlat_req_ready) begin
+      if (port_log_on) port_xlats.push_back('{vpn: longint'(xlat_req_vpn), write: xlat_req_write, cycle: cyc});
+      if (!xlat_req_write && longint'(xlat_req_vpn) == watch_vpn && watch_cycle < 0) watch_cycle = cyc;
+    end
+    if (axi_arvalid || axi_rvalid || axi_awvalid || axi_wvalid || axi_bvalid || xlat_req_valid || xlat_rsp_valid) begin
+      last_bus_cycle = cyc;
+    end
+  end
+
+  function automatic bit covers_page(longint unsigned va, int unsigned length, longint unsigned vpn);
+    if (length == 0) return 0;
+    return vpn >= (va >> 12) && vpn <= ((va + length - 1) >> 12);
+  endfunction
+
+  function automatic bit covers_line(longint unsigned va, int unsigned length, longint unsigned line);
+    for (longint unsigned at = va & ~64'h3F; at < va + length; at += LINE) begin
+      if (line_of(at) == line) return 1;
+    end
+    return 0;
+  endfunction
+
+  // ABORT against the issue of the head descriptor's last chunk
+
+  // Descriptor A's last chunk starts at byte 0x2000 and waits 60 cycles for its source page. The ABORT is written
+  // delay cycles after that request, then the stream must be empty, and after ENABLE only C may run.
+  task automatic abort_last_chunk_point(int stream, int point, int delay, output bit failed);
+    desc_t first;
+    desc_t second;
+    desc_t next;
+    desc_rec r;
+    status_t s;
+    longint unsigned src;
+    longint unsigned dst;
+    longint start;
+    int errors_before;
+    int xlat_mark;
+    int read_mark;
+    int write_mark;
+    int stray;
+    errors_before = errors;
+    src = src_at(40, stream) + longint'(point) * 'h8000;
+    dst = dst_at(40, stream) + longint'(point) * 'h8000;
+    first = make_desc(stream, src, dst, 9000);
+    second = make_desc(stream, src + 'h4000, dst + 'h4000, 3000);
+    next = make_desc(stream, src + 'h6000, dst + 'h6000, 2000);
+    delay_xlat(src + 'h2000, 0, 56);
+    watch_vpn = (src + 'h2000) >> 12;
+    watch_cycle = -1;
+    cmd(OP_ENABLE, stream);
+    void'(push_desc(first, PARTIAL));
+    r = push_desc(second, PARTIAL);
+    wait_accepted(r);
+
+    start = cyc;
+    while (watch_cycle < 0 && cyc - start < 4000) @(posedge core_clk);
+    if (watch_cycle < 0) begin
+      mismatch($sformatf("abort last chunk: no translation request for source page 0x%0h", watch_vpn));
+    end else begin
+      while (cyc < watch_cycle + delay) @(posedge core_clk);
+    end
+    cmd(OP_ABORT, stream);
+
+    start = cyc;
+    forever begin
+      get_status(stream, s);
+      if (s.state != STATE_ABORTING || cyc - start > 4000) break;
+    end
+    xlat_mark = port_xlats.size();
+    read_mark = port_reads.size();
+    write_mark = port_writes.size();
+    if (s.state != STATE_IDLE || s.queued != 0 || s.head_id != 0 || s.enabled || s.error) begin
+      mismatch($sformatf("abort last chunk: after ABORTING stream %0d status %s, expected IDLE with no queue and head 0",
+                         stream, status_text(s)));
+    end
+
+    cmd(OP_ENABLE, stream);
+    r = push_desc(next);
+    wait_accepted(r);
+    wait_streams_done('{stream}, 6000);
+
+    stray = 0;
+    for (int i = xlat_mark; i < port_xlats.size(); i++) begin
+      if (!covers_page(port_xlats[i].write ? next.dst_va : next.src_va, next.length, port_xlats[i].vpn)) begin
+        if (stray < 3) mismatch($sformatf("abort last chunk: translation of %s page 0x%0h after the ABORT, not a page of %s",
+                                          port_xlats[i].write ? "destination" : "source", port_xlats[i].vpn, desc_text(next)));
+        stray++;
+      end
+    end
+    for (int i = read_mark; i < port_reads.size(); i++) begin
+      for (int b = 0; b < port_reads[i].beats; b++) begin
+        if (!covers_line(next.src_va, next.length, port_reads[i].line + b)) begin
+          if (stray < 6) mismatch($sformatf("abort last chunk: read of pa 0x%0h after the ABORT, not a source line of %s",
+                                            (port_reads[i].line + b) * 64, desc_text(next)));
+          stray++;
+        end
+      end
+    end
+    for (int i = write_mark; i < port_writes.size(); i++) begin
+      if (!covers_line(next.dst_va, next.length, port_writes[i].line)) begin
+        if (stray < 9) mismatch($sformatf("abort last chunk: write of pa 0x%0h after the ABORT, not a destination line of %s",
+                                          port_writes[i].line * 64, desc_text(next)));
+        stray++;
+      end
+    end
+    if (stray > 0) $display("abort last chunk: %0d translations, read beats and writes of other descriptors after the ABORT", stray);
+    expect_written(next, 0, next.length, "abort last chunk, descriptor after the ABORT");
+    expect_settled(stream, "abort last chunk");
+    failed = errors != errors_before;
+  endtask
+
+  task automatic test_abort_last_chunk();
+    int stream;
+    int passed;
+    bit failed;
+    startup();
+    rd_latency = 4;
+    wr_latency = 4;
+    xlat_latency = 4;
+    stream = 6;
+    port_log_on = 1;
+    passed = 0;
+    for (int point = 0; point < 120; point++) begin
+      abort_last_chunk_point(stream, point, point + 1, failed);
+      if (failed) begin
+        $display("abort last chunk: fails with ABORT written %0d cycles after the last chunk's source request", point + 1);
+        break;
+      end
+      passed++;
+    end
+    port_log_on = 0;
+    $display("abort last chunk: %0d of 120 points pass on %0d streams", passed, num_streams);
+  endtask
+
+  // full load of unchained pages at scattered offsets
+
+  function automatic desc_t scattered_desc(int stream, int index);
+    int src_offset;
+    int dst_offset;
+    do src_offset = int'($urandom % PAGE); while (src_offset % LINE == 0);
+    do dst_offset = int'($urandom % PAGE); while (dst_offset % LINE == 0 || dst_offset % LINE == src_offset % LINE);
+    return make_desc(stream, src_at(42, stream) + longint'(index) * 'h2000 + src_offset,
+                     dst_at(42, stream) + longint'(index) * 'h2000 + dst_offset, PAGE);
+  endfunction
+
+  // Each stream is kept three descriptors ahead of the pages it has written, and the page figure is taken over a
+  // window that ends while every stream still has work.
+  task automatic test_full_load_misaligned();
+    int seed;
+    int window_pages;
+    int sent[32];
+    longint written[32];
+    int done_lo[32];
+    int stream_of_page[longint unsigned];
+    int streams[$];
+    int scan;
+    int least;
+    int most;
+    bit feeding;
+    desc_t d;
+    longint page;
+    longint start;
+    longint lo_cycle;
+    longint lo_bytes;
+    longint lo_beats;
+    longint hi_cycle;
+    longint hi_bytes;
+    longint hi_beats;
+    real page_cycles;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    startup();
+    rd_latency = 22;
+    wr_latency = 52;
+    xlat_latency = 39;
+    void'($value$plusargs("rd_latency=%d", rd_latency));
+    void'($value$plusargs("wr_latency=%d", wr_latency));
+    void'($value$plusargs("xlat_latency=%d", xlat_latency));
+    desc_paced = 1;
+    port_log_on = 1;
+    window_pages = 320;
+    for (int s = 0; s < num_streams; s++) begin
+      cmd(OP_ENABLE, s);
+      streams.push_back(s);
+      sent[s] = 0;
+      written[s] = 0;
+    end
+
+    scan = port_writes.size();
+    lo_cycle = -1;
+    hi_cycle = -1;
+    feeding = 1;
+    start = cyc;
+    while (feeding) begin
+      while (scan < port_writes.size()) begin
+        page = port_writes[scan].line >> 6;
+        if (stream_of_page.exists(page)) written[stream_of_page[page]] += $countones(port_writes[scan].strb);
+        scan++;
+      end
+      if (lo_cycle < 0 && bytes_written >= longint'(num_streams) * PAGE) begin
+        lo_cycle = cyc;
+        lo_bytes = bytes_written;
+        lo_beats = r_beats;
+        foreach (streams[i]) done_lo[i] = int'(written[i] / PAGE);
+      end
+      if (lo_cycle >= 0 && bytes_written >= lo_bytes + longint'(window_pages) * PAGE) begin
+        hi_cycle = cyc;
+        hi_bytes = bytes_written;
+        hi_beats = r_beats;
+        feeding = 0;
+      end
+      foreach (streams[i]) begin
+        while (feeding && sent[i] - written[i] / PAGE < 3) begin
+          d = scattered_desc(i, sent[i]);
+          stream_of_page[ppn_of(d.dst_va >> 12)] = i;
+          stream_of_page[ppn_of((d.dst_va >> 12) + 1)] = i;
+          void'(push_desc(d));
+          sent[i]++;
+        end
+      end
+      if (cyc - start > 60000) begin
+        mismatch($sformatf("full load misaligned: %0d bytes written in %0d cycles", bytes_written, cyc - start));
+        break;
+      end
+      @(posedge core_clk);
+    end
+
+    if (hi_cycle < 0) begin
+      mismatch("full load misaligned: no sustained window");
+    end else begin
+      least = PAGE;
+      most = 0;
+      foreach (streams[i]) begin
+        int count;
+        count = int'(written[i] / PAGE) - done_lo[i];
+        if (count < least) least = count;
+        if (count > most) most = count;
+      end
+      page_cycles = real'(hi_cycle - lo_cycle) * PAGE / real'(hi_bytes - lo_bytes);
+      $display("full load misaligned: %0d bytes in %0d cycles, %0.2f cycles per 4 KB", hi_bytes - lo_bytes,
+               hi_cycle - lo_cycle, page_cycles);
+      $display("full load misaligned: %0.2f R beats per 4 KB written, R busy in %0.1f%% of the cycles",
+               real'(hi_beats - lo_beats) * PAGE / real'(hi_bytes - lo_bytes),
+               100.0 * real'(hi_beats - lo_beats) / real'(hi_cycle - lo_cycle));
+      $display("full load misaligned: %0d to %0d descriptors completed per stream in the window, %0d sent in all",
+               least, most, next_id - 1);
+      $display("FIGURE misaligned_page_cycles %0.2f", page_cycles);
+      if (page_cycles > 66.0) mismatch($sformatf("full load misaligned: %0.2f cycles per 4 KB, limit 66", page_cycles));
+    end
+    wait_streams_done(streams, 20000);
+    foreach (streams[i]) expect_settled(streams[i], "full load misaligned end");
+    port_log_on = 0;
+  endtask
+
+  // an aborted stream whose read error request waits
+
+  // Bit 12 is judged in every status read that starts once the ports have been quiet for 100 cycles, at least 100
+  // cycles after the ABORT, with no read, write or translation outstanding.
+  task automatic test_abort_reflush();
+    desc_t d;
+    desc_rec r;
+    status_t s;
+    prq_t p;
+    logic [31:0] value;
+    longint accepted;
+    longint abort_cycle;
+    longint first_read;
+    longint start;
+    longint quiet_lines;
+    int stream;
+    int judged;
+    int set;
+    bit lines_done;
+    startup();
+    rd_latency = 6;
+    wr_latency = 6;
+    xlat_latency = 6;
+    stream = 3;
+    cmd(OP_ENABLE, stream);
+    prq_block = 1;
+    d = make_desc(stream, src_at(43, stream) + 'h10, dst_at(43, stream) + 'h30, 15000);
+    rd_err_line[line_of((d.src_va & ~64'h3F) + 19 * LINE)] = stream;
+    r = push_desc(d, UNDEFINED);
+    wait_accepted(r);
+    accepted = cyc;
+    wait_cycles(1800);
+    expect_status(stream, "abort reflush, read error", STATE_ERROR, -1, 1, 1, KIND_READ_ERROR, 0, -1, -1);
+    while (cyc < accepted + 2000) @(posedge core_clk);
+
+    cmd(OP_ABORT, stream);
+    abort_cycle = cyc;
+    take_lock();
+    reg_write(REG_STREAM_SEL, stream);
+    first_read = cyc;
+    judged = 0;
+    set = 0;
+    quiet_lines = -1;
+    for (int i = 0; i < 24; i++) begin
+      while (cyc < first_read + 50 * i) @(posedge core_clk);
+      start = cyc;
+      lines_done = rd_bursts_open == 0 && wr_open == 0 && xlat_open == 0 && start - last_bus_cycle >= 100 &&
+                   start - abort_cycle >= 100;
+      if (lines_done && quiet_lines < 0) quiet_lines = lines_written;
+      reg_read(REG_STREAM_STATUS, value);
+      s = decode_status(value);
+      if (verbose) $display("abort reflush: read %0d at cycle %0d: %s", i, start, status_text(s));
+      if (s.state != STATE_ABORTING) begin
+        mismatch($sformatf("abort reflush: read %0d with prq_ready low, status %s", i, status_text(s)));
+      end
+      if (lines_done) begin
+        judged++;
+        if (s.busy) begin
+          set++;
+          mismatch($sformatf("abort reflush: read %0d at cycle %0d, %0d cycles after the last AXI4 or translation transfer, status 0x%08h has bit 12 set",
+                             i, start, start - last_bus_cycle, value));
+        end
+      end
+    end
+    ahb_lock = 0;
+    $display("abort reflush: bit 12 set in %0d of %0d reads after the stream's lines were written", set, judged);
+    if (judged < 12) mismatch($sformatf("abort reflush: only %0d of 24 reads after the stream's lines were written", judged));
+    if (quiet_lines >= 0 && lines_written != quiet_lines) begin
+      mismatch($sformatf("abort reflush: %0d lines written after the stream's lines had all been written", lines_written - quiet_lines));
+    end
+
+    prq_block = 0;
+    wait_prq(1);
+    if (prq_log.size() > 0) begin
+      p = decode_prq(prq_log[0].data);
+      if (p.kind != KIND_READ_ERROR || p.stream != stream) mismatch($sformatf("abort reflush: page request %s", prq_text(p)));
+    end
+    wait_state(stream, STATE_IDLE, 2000);
+    expect_status(stream, "abort reflush, after the request", STATE_IDLE, 0, 0, 0, -1, 0, 0, 0, 0);
+  endtask
