@@ -7,3 +7,6 @@ sim_rtl = $(POPPY) -f $(1) --top $(2) --seed $(3) $(4)
 # Gate level with the kit's cell models. Their specify blocks hold only zero delays and zero-width checks,
 # so they are left out and every cell switches in the same time step.
 sim_netlist = $(POPPY) -nospecify -f $(1) --top $(2) --seed $(3) $(4)
+
+# stream count of the design under test in the testbench, in place of the RTL's default
+sim_streams = +define+DRU_NUM_STREAMS=$(1)
