@@ -6,6 +6,7 @@ include mk/account.mk
 include mk/power.mk
 include mk/model.mk
 include mk/handoff.mk
+include mk/repairs.mk
 
 SIGNOFF_CONFIG := signoff/dru.toml
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -13,7 +14,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: ci ci-bench ci-mutants ci-early bench signoff check-floorplan check-floorplan-case check-chain-cases picture picture-routed bump-sources
 
 # continuous integration: the README's test command
-ci: ci-bench ci-mutants ci-flow eq ci-early check-floorplan check-floorplan-case checks check-cases power-case ir-map-case check-views check-views-case
+ci: ci-bench bench-repairs ci-mutants ci-flow eq ci-early check-floorplan check-floorplan-case checks check-cases power-case ir-map-case check-views check-views-case
 
 # specification lock, design description, the testbench's runs and their coverage
 ci-bench:
