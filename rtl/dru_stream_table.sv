@@ -272,7 +272,10 @@ module dru_stream_table
       flush_cmd[i] = command_valid & (command_stream == i[STREAM_BITS-1:0]) & (command_op == CMD_FLUSH);
       abort_cmd[i] = command_valid & (command_stream == i[STREAM_BITS-1:0]) & (command_op == CMD_ABORT);
       push[i] = push_valid & (push_stream == i[STREAM_BITS-1:0]);
-      advance[i] = (pop_event & pop_event_dispatched & pop_event_last & (pop_event_stream == i[STREAM_BITS-1:0])) | (zero_valid & (zero_stream == i[STREAM_BITS-1:0]));
+      // a pop that arrives while the stream is ABORTING belongs to a descriptor that the ABORT discarded, since the
+      // chunk table drops the stream's entries only from the second cycle after it
+      advance[i] = ((pop_event & pop_event_dispatched & pop_event_last & (pop_event_stream == i[STREAM_BITS-1:0])) | (zero_valid & (zero_stream == i[STREAM_BITS-1:0])))
+                 & (stream_state[i] != ST_ABORTING);
       alloc[i] = alloc_valid & (alloc_stream == i[STREAM_BITS-1:0]);
       pop[i] = pop_event & (pop_event_stream == i[STREAM_BITS-1:0]);
       dispatch[i] = pop[i] & pop_event_dispatched;
@@ -726,6 +729,7 @@ module dru_stream_table
     a_pop_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~pop[i] | alloc[i] | (table_count[i] != 2'd0));
     a_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~push[i] | advance[i] | abort_cmd[i] | (queue_count[i] != 3'd4));
     a_table_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) table_count[i] != 2'd3);
+    a_queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count[i] <= 3'd4);
   end
 
   // checkpoint macros: a read cycle moves exactly one of the status and resume machines to its data cycle, and
