@@ -126,6 +126,7 @@ module dru_stream_table
   logic [NUM_STREAMS-1:0]                id_stale;
   logic [NUM_STREAMS-1:0]                flush_pending;
   logic [NUM_STREAMS-1:0]                abort_reflush;
+  logic [NUM_STREAMS-1:0]                reflush_armed;
 
   // registered inputs
   logic                                  command_valid;
@@ -298,9 +299,10 @@ module dru_stream_table
       start_stopping[i] = (stream_state[i] == ST_RUN) & stop_valid[i] & (table_count[i] == 2'd0) & (inflight[i] == 8'd0) & ~error_take[i];
       pause_ready[i] = (stream_state[i] == ST_STOPPING) & drained[i];
       resume_ready[i] = (stream_state[i] == ST_PAUSED) & resume_pending[i] & (inflight[i] == 8'd0) & ~write_busy[i];
-      // A chunk still in flight when ABORT took effect can leave a partial line held after the first flush, so an
-      // aborting stream flushes again once its last chunk has left the aligner and it still has writes pending.
-      abort_reflush[i] = (stream_state[i] == ST_ABORTING) & (inflight[i] == 8'd0) & (table_count[i] == 2'd0) & ~flush_busy[i] & write_busy[i];
+      // a chunk in flight at or after the ABORT can leave a partial line held after the first flush, so the stream
+      // flushes once more when its chunks are done. only such a chunk arms it, because a flush's own pending state
+      // also shows in write_busy.
+      abort_reflush[i] = (stream_state[i] == ST_ABORTING) & reflush_armed[i] & (inflight[i] == 8'd0) & (table_count[i] == 2'd0) & ~flush_busy[i] & write_busy[i];
       running[i] = (stream_state[i] == ST_RUN) | (stream_state[i] == ST_STOPPING);
     end
   end
@@ -535,6 +537,7 @@ module dru_stream_table
         error_kind[i] <= '0;
         id_stale[i] <= 1'b0;
         flush_pending[i] <= 1'b0;
+        reflush_armed[i] <= 1'b0;
       end else begin
         if (state_next[i] != stream_state[i]) begin
           stream_state[i] <= state_next[i];
@@ -590,6 +593,14 @@ module dru_stream_table
           flush_pending[i] <= 1'b1;
         end else if (flush_take[i]) begin
           flush_pending[i] <= 1'b0;
+        end
+        // second abort flush, armed by a chunk in flight
+        if (abort_cmd[i]) begin
+          reflush_armed[i] <= inflight[i] != 8'd0;
+        end else if (abort_reflush[i]) begin
+          reflush_armed[i] <= 1'b0;
+        end else if ((stream_state[i] == ST_ABORTING) & (inflight[i] != 8'd0)) begin
+          reflush_armed[i] <= 1'b1;
         end
       end
     end
