@@ -199,6 +199,8 @@ The aligner takes at most one source line and gives at most one destination line
 Its first stage rotates the source line in steps of 8 bytes by the chunk's rotation (destination offset minus source offset, modulo 64), and its second stage rotates by 0 to 7 bytes.
 The third stage joins the rotated bytes with those carried from the previous source line of the chunk, forms the byte mask from the chunk's first and last destination bytes, and routes the line.
 A chunk's first source line can fill no destination line on its own, and its last destination line can need no new source line, so the two stages sometimes take a line without giving one and the reverse.
+Lines that wait for the output register are kept in two registers, a pending line whose data is the carried line and an older held line with data of its own, and they leave oldest first.
+A source line is taken in every cycle in which its lines fit there, and a pending line moves to the held line before a new carry overwrites its data.
 While ``full_afull`` or ``part_afull`` is set the output stage holds, and the hold reaches back to the staging output.
 ``done_valid`` pulses with a chunk's last destination line.
 A destination line that holds a byte of an R beat with an error response is written like any other, and ``rd_err_valid`` pulses as it leaves.
@@ -404,7 +406,7 @@ An assertion beside each bank (its name ends in ``gate_open``) checks in every t
    ``u_stage.u_output_gate`` | ``o_data``, ``o_error`` | 513 | ``x_valid``, or ``m_count`` not zero | the third line register or the macro outputs hold a line
    ``u_align.u_input_gate`` | ``a_data``, ``a_rotate`` and the line descriptions ``a_f`` and ``a_s`` | 657 | ``src_valid`` | the staging output register holds a source line
    ``u_align.u_carry_gate`` | ``carry_data``, ``carry_error`` | 513 | ``a_valid`` | the first stage holds a rotated line
-   ``u_align.u_out_gate`` | ``out_line`` | 631 | ``a_valid`` or ``pend_valid`` | the first stage or the pending line description holds a line
+   ``u_align.u_out_gate`` | ``out_line`` | 631 | ``a_valid``, ``pend_valid`` or ``hold_valid`` | the first stage, the pending line description or the held line holds a line
    ``u_wr_issue.u_candidate_gate`` | ``cand_addr``, ``cand_data`` and ``cand_stream`` of the four slots | 2,252 | ``full_valid`` | the aligner's output register holds a full line
    ``u_wr_issue.u_write_gate`` | ``aw_addr_q``, ``w_data_q``, ``w_strb_q``, ``issue_stream_q`` | 633 | a live candidate slot or ``prio_valid`` | the candidate queue or the priority queue offers a line
    ``u_rd_issue.u_queue_gate`` | the 16 entries of the chunk queue | 1,248 | ``chunk_valid``, while no chunk is current or the current one is on its last burst | the translation port offers a chunk that read issue can take

@@ -80,11 +80,15 @@ module dru_align
   logic                   a_s_present;
   meta_t                  a_s;
 
-  // join stage: carried line and a pending line whose data is the carried line
+  // join stage: carried line, a pending line whose data is the carried line,
+  // and a held line with data of its own, older than the pending one
   logic [LINE_BITS-1:0]   carry_data;
   logic                   carry_error;
   logic                   pend_valid;
   meta_t                  pend;
+  logic                   hold_valid;
+  logic [LINE_BITS-1:0]   hold_data;
+  meta_t                  hold;
 
   // output register
   logic                   out_full;
@@ -112,24 +116,25 @@ module dru_align
   logic [LINE_BITS-1:0]   word_rotated;
 
   logic [LINE_BITS-1:0]   byte_rotated;
-  logic [1:0]             event_lines;
   logic                   lead_pure;
+  logic                   lead_alone;
+  logic                   lead_joined;
   meta_t                  lead;
   logic                   stop;
   logic                   consume;
-  logic                   out_from_pend;
-  logic                   out_from_lead;
-  logic                   pend_from_lead;
-  logic                   pend_from_second;
-  logic                   pend_clear;
+  logic                   hold_from_pend;
+  logic                   hold_from_lead;
+  logic                   pend_from_line;
   logic                   out_load;
   meta_t                  out_meta;
   logic [LINE_BYTES-1:0]  carry_select;
+  logic [LINE_BYTES-1:0]  hold_select;
   logic [LINE_BYTES-1:0]  out_mask;
   logic                   out_route_full;
 
   // data bank clocks
   // Each bank's gate opens from the valid of the stage before it.
+  // the held line loads only with a consumed source line, under the carry gate
   logic                   input_clk;
   logic                   carry_clk;
   logic                   out_clk;
@@ -150,7 +155,7 @@ module dru_align
 
   dru_clock_gate u_out_gate (
     .clk(clk),
-    .enable(a_valid || pend_valid),
+    .enable(a_valid || pend_valid || hold_valid),
     .test_enable(scan_en),
     .gclk(out_clk)
   );
@@ -271,48 +276,32 @@ module dru_align
   end
 
   // the event's lead line is f when present, else s
-  assign event_lines = 2'(a_f_present) + 2'(a_s_present);
   assign lead_pure = !a_f_present || a_f_pure;
+  assign lead_alone = (a_f_present || a_s_present) && lead_pure && !(a_f_present && a_s_present);
+  assign lead_joined = a_f_present && (a_s_present || !a_f_pure);
 
   always_comb begin
     lead = a_f_present ? a_f : a_s;
     lead.error = a_f_present ? (a_f.error || (!a_f_pure && carry_error)) : a_s.error;
   end
 
-  // join control: the output register loads only while neither queue is
-  // almost full; a line whose data equals the new carry may wait as pending
+  // join control: lines leave oldest first (held, pending, lead), and the output
+  // register loads only while neither queue is almost full; a source line is taken
+  // whenever its lines fit, a pending line moving to the held line before a new
+  // carry overwrites its data
   assign stop = full_afull || part_afull;
 
   always_comb begin
-    consume = 1'b0;
-    out_from_pend = 1'b0;
-    out_from_lead = 1'b0;
-    pend_from_lead = 1'b0;
-    pend_from_second = 1'b0;
-    pend_clear = 1'b0;
-
-    if (!stop && pend_valid) begin
-      out_from_pend = 1'b1;
-      pend_clear = 1'b1;
-      if (a_valid && event_lines == 2'd0) begin
-        consume = 1'b1;
-      end else if (a_valid && event_lines == 2'd1 && lead_pure) begin
-        consume = 1'b1;
-        pend_from_lead = 1'b1;
-      end
-    end else if (!stop && a_valid) begin
-      consume = 1'b1;
-      out_from_lead = event_lines != 2'd0;
-      pend_from_second = event_lines == 2'd2;
-    end else if (stop && !pend_valid && a_valid) begin
-      if (event_lines == 2'd0) begin
-        consume = 1'b1;
-      end else if (event_lines == 2'd1 && lead_pure) begin
-        consume = 1'b1;
-        pend_from_lead = 1'b1;
-      end
+    if (lead_joined) begin
+      consume = a_valid && !(stop ? (hold_valid || pend_valid) : (hold_valid && pend_valid));
+    end else begin
+      consume = a_valid && !(stop && hold_valid && pend_valid);
     end
   end
+
+  assign hold_from_pend = consume && pend_valid && (hold_valid || stop);
+  assign hold_from_lead = consume && lead_joined && (hold_valid || pend_valid || stop);
+  assign pend_from_line = consume && ((a_f_present && a_s_present) || (lead_alone && (hold_valid || pend_valid || stop)));
 
   always_ff @(posedge carry_clk) begin
     if (consume) begin
@@ -324,28 +313,49 @@ module dru_align
   always_ff @(posedge clk) begin
     if (rst) begin
       pend_valid <= 1'b0;
-    end else if (pend_from_lead || pend_from_second) begin
-      pend_valid <= 1'b1;
-    end else if (pend_clear) begin
-      pend_valid <= 1'b0;
+      hold_valid <= 1'b0;
+    end else begin
+      pend_valid <= pend_from_line || (pend_valid && !consume && (hold_valid || stop));
+      hold_valid <= hold_from_pend || hold_from_lead || (hold_valid && stop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pend_from_second) begin
-      pend <= a_s;
-    end else if (pend_from_lead) begin
-      pend <= lead;
+    if (pend_from_line) begin
+      pend <= a_s_present ? a_s : a_f;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_from_pend) begin
+      hold <= pend;
+    end else if (hold_from_lead) begin
+      hold <= lead;
+    end
+  end
+
+  // the held line takes the carried line when it moves from pending, else the joined lead
+  always_comb begin
+    for (int b = 0; b < LINE_BYTES; b++) begin
+      hold_select[b] = (pend_valid && (hold_valid || stop)) || (a_f_present && (6'(b) < a_rotate));
+    end
+  end
+
+  always_ff @(posedge carry_clk) begin
+    if (hold_from_pend || hold_from_lead) begin
+      for (int b = 0; b < LINE_BYTES; b++) begin
+        hold_data[b*8 +: 8] <= hold_select[b] ? carry_data[b*8 +: 8] : byte_rotated[b*8 +: 8];
+      end
     end
   end
 
   // output register
-  assign out_load = out_from_pend || out_from_lead;
-  assign out_meta = out_from_pend ? pend : lead;
+  assign out_load = !stop && (hold_valid || pend_valid || (a_valid && (a_f_present || a_s_present)));
+  assign out_meta = hold_valid ? hold : (pend_valid ? pend : lead);
 
   always_comb begin
     for (int b = 0; b < LINE_BYTES; b++) begin
-      carry_select[b] = out_from_pend || (a_f_present && (6'(b) < a_rotate));
+      carry_select[b] = pend_valid || (a_f_present && (6'(b) < a_rotate));
       out_mask[b] = (6'(b) >= out_meta.low) && (6'(b) <= out_meta.high);
     end
   end
@@ -369,7 +379,7 @@ module dru_align
   always_ff @(posedge out_clk) begin
     if (out_load) begin
       for (int b = 0; b < LINE_BYTES; b++) begin
-        out_line.data[b*8 +: 8] <= carry_select[b] ? carry_data[b*8 +: 8] : byte_rotated[b*8 +: 8];
+        out_line.data[b*8 +: 8] <= hold_valid ? hold_data[b*8 +: 8] : (carry_select[b] ? carry_data[b*8 +: 8] : byte_rotated[b*8 +: 8]);
       end
       out_line.mask <= out_mask;
       out_line.stream <= out_meta.stream;
@@ -389,12 +399,13 @@ module dru_align
   assign rd_err_valid = out_error;
   assign rd_err_stream = out_line.stream;
 
-  assign busy = cc_valid || a_valid || pend_valid || out_full || out_part;
+  assign busy = cc_valid || a_valid || pend_valid || hold_valid || out_full || out_part;
 
   // a bank loads only under its open gate
   input_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !accept || src_valid);
   carry_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !consume || a_valid);
-  out_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !out_load || a_valid || pend_valid);
+  out_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !out_load || a_valid || pend_valid || hold_valid);
+  hold_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(hold_from_pend || hold_from_lead) || a_valid);
 
   // invariants
   one_route: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_full && out_part));
