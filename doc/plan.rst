@@ -97,7 +97,7 @@ Ordering match (write issue and held lines)
   The held unit answers in the same cycle with ``match_hit``, the OR over its held entries, its input queue (lines not marked younger), its merge register and its priority queue.
   On a hit the candidate stalls and the held unit writes the matching lines through its priority queue.
   The priority queue offers lines (``prio_valid``, ``prio_ready``, address, data, strobes, stream).
-  The write issue takes them when the candidate queue is empty, when the candidate is stalled by a match, or when the line at the head of the priority queue has waited 16 cycles there.
+  The write issue takes them when the candidate queue is empty, when the candidate is stalled by a match, or when the line at the head of the priority queue has waited there 16 cycles while the candidate queue holds at most one line, or 47 cycles.
 
 Flush (stream table to held lines)
   ``flush_valid``, ``flush_ready``, ``flush_stream``: write every held line of the stream with its strobes.
@@ -262,7 +262,7 @@ The AW and W registers load together with one line when both are empty or emptyi
 A line has issued when both its AW and W transfers have taken place.
 In each cycle in which they can load, the source is chosen in this order:
 
-#. the line at the head of the priority queue, if it has been offered there for 16 cycles,
+#. the line at the head of the priority queue, if it has been offered there for 16 cycles and the candidate queue holds at most one line, or for 47 cycles,
 #. the head of the candidate queue, if ``match_hit`` is low,
 #. the oldest priority line.
 
@@ -616,7 +616,7 @@ Timing budgets at SS, with 5% derate, assume a flip-flop setup of about 25 ps.
    fault queue | 16 entries | one per tag, and a faulted tag is not reused before its page request has left, so the queue cannot overflow
    held entries | 64 | 2 per stream at 32 streams, the macro depth. The head entry merges while the tail entry takes the chunk's new last line, so a chunk of one or two lines never waits.
    candidate and input queues | 4 lines each | The almost-full flag is registered and the aligner's output stage has one line in flight, so two free entries are kept. The other two absorb a match stall and the two macro cycles of a merge.
-   priority queue | 2 lines, 16-cycle wait at the head | Only the head line ages, so forced lines are at least 17 cycles apart and cost the candidate queue one cycle in 17 at most, which the staging depth absorbs. A priority line therefore waits at most 33 cycles for the write port.
+   priority queue | 2 lines, 16-cycle wait at the head, 47 cycles at most | A line forced after 16 cycles takes a slot from the candidates only while they hold at most one line, so it never raises ``full_afull``. At full load the aligner has no spare cycle, so each cycle that it stops costs a read slot. Only the head line ages, so a priority line waits at most 95 cycles for the write port.
    chunk queue to the aligner | 16 chunks | At full load about 128 lines are in flight, about six chunks of 22 lines.
    page time | 66 cycles | the R beats of a misaligned 4 KB page, 64 lines plus two read twice
 
@@ -810,7 +810,7 @@ The testbench is written from the interface specification alone.
    ``+test=full_load`` | every stream with worst-case offsets (such as source 0x020, destination 0x840), AXI4 models at 96 and 100 cycles, printing ``FIGURE page_cycles N`` (at most 66) and records activity for power
    ``+test=full_load +rd_latency=0 +wr_latency=0 +xlat_latency=0`` | the full-load traffic with the read, write and translation models at zero latency, so that a response arrives in the cycle after its request and its capture register must take it at the first edge, run by ``make bench-latency`` on the RTL and on the synthesized and layout netlists
    ``+test=quarter_load``, ``+test=idle`` | the power workloads above, with data and register checks
-   ``+test=ordering`` | streams sharing lines, flushes, back-to-back and chained descriptors, four 8-byte descriptors in one line, a full line followed by a partial line of the same address with ``axi_wready`` low, a merged line in the priority queue with another stream's full line behind it, and aligned streams at line rate beside a misaligned one, with a check that no priority line waits more than 33 cycles for the write port
+   ``+test=ordering`` | streams sharing lines, flushes, back-to-back and chained descriptors, four 8-byte descriptors in one line, a full line followed by a partial line of the same address with ``axi_wready`` low, a merged line in the priority queue with another stream's full line behind it, and aligned streams at line rate beside a misaligned one, with a check that no priority line waits more than 95 cycles for the write port
    ``+test=faults`` | faults on the prefetched source and destination pages of one chunk in both orders, source 0x1000 to destination 0x8020 for 8192 bytes with the source page at 0x2000 faulting, RESUME in every cycle from the fault to the pause, and the five-cycle fault path
    ``+test=prq_backpressure`` | ``prq_ready`` held low through 16 faults and an error
    ``+test=errors`` | R and B error responses in every state, ABORT, error kinds

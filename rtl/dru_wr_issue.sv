@@ -111,6 +111,8 @@ module dru_wr_issue
   logic                      cand_present;
   logic                      port_free;
   logic                      track_ok;
+  logic [4:0]                urgent_wait;
+  logic                      prio_force;
   logic                      prio_pick;
   logic                      cand_pick;
   logic                      issue;
@@ -204,9 +206,24 @@ module dru_wr_issue
                   & (9'(outstanding) + 9'(issue_valid_q) < 9'(MAX_OUTSTANDING));
   assign port_free = run_q & (~aw_valid_q | axi_awready) & (~w_valid_q | axi_wready) & track_ok;
 
-  // a stalled candidate, an empty queue or a line waiting too long gives the port to the priority queue
-  assign prio_pick = prio_valid & (~cand_present | match_hit | prio_urgent);
-  assign cand_pick = cand_present & ~match_hit & ~(prio_valid & prio_urgent);
+  // a line waiting too long goes ahead of the candidates only while they hold at most
+  // one slot, so that it does not raise the almost-full flag and stop the aligner;
+  // after 31 more cycles it goes ahead regardless
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      urgent_wait <= '0;
+    end else if (~prio_urgent | prio_ready) begin
+      urgent_wait <= '0;
+    end else if (~&urgent_wait) begin
+      urgent_wait <= urgent_wait + 5'd1;
+    end
+  end
+
+  assign prio_force = prio_urgent & ((cand_count <= 3'd1) | (&urgent_wait));
+
+  // a stalled candidate, an empty queue or a forced line gives the port to the priority queue
+  assign prio_pick = prio_valid & (~cand_present | match_hit | prio_force);
+  assign cand_pick = cand_present & ~match_hit & ~(prio_valid & prio_force);
   assign issue = port_free & (prio_pick | cand_pick);
   assign prio_ready = port_free & prio_pick;
   assign cand_pop = port_free & cand_pick;
