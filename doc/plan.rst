@@ -169,6 +169,7 @@ Responses enter a two-entry skid buffer, and ``xlat_rsp_ready`` is high while it
 A response without a fault writes its physical page number into its entry's side.
 The oldest entry is offered on the chunk interface once both its sides are translated, with the physical addresses formed from the page numbers and the page offsets.
 An oldest entry whose chunk starts at or beyond its stream's stop byte, or whose stream is in ERROR or ABORTING, is dropped instead of issued, without waiting for its responses.
+The chunk table learns of an error or an ABORT from the registered ``kill``, so a chunk passed on to read issue in the cycle in which the stream table takes it, or in the next, is still issued and completes, and its pop no longer advances the stream's queue, which the ABORT has already emptied.
 A fault that arrives after its entry has been dropped still counts while the stream stays in RUN or STOPPING, where it can only equal the stop byte, so a fault on the chunk's other page that arrives before the pause is reported with the first.
 Once the stream has left RUN and STOPPING such a response only marks its tag as returned, because after a pause, ABORT or error a new chunk can start at that byte.
 An entry is freed once its chunk has issued or been dropped and neither of its tags is waiting for a response or holds a fault queue entry.
@@ -334,7 +335,8 @@ Chunks already issued run on and their writes complete, and the held lines stay 
 FLUSH sends a flush for the stream and changes nothing else.
 
 ABORT moves the stream to ABORTING, discards its queued descriptors, clears the enabled bit, stop byte, resume-pending and error bits, and lets the chunk table drop its unissued chunks.
-The stream table sends a flush at once, and again when its count of issued chunks is zero and ``wr_busy`` is still high, because a chunk in flight can leave a partial line held after the first flush.
+The stream table sends a flush at once and, if a chunk of the stream was in flight at or after the ABORT, once more when its count of issued chunks is zero and ``wr_busy`` is still high, because such a chunk can leave a partial line held after the first flush.
+The flush's own pending state also shows in ``wr_busy``, so no third flush is sent.
 The stream enters IDLE once its count of issued chunks is zero, ``wr_busy`` is low, the chunk table holds none of its chunks, and neither its pending-error bit nor the output register holds a page request of the stream.
 A chunk leaves the count in the third cycle after its last line leaves the aligner, which is the first cycle in which the stream table's registered copy of ``wr_busy`` shows that line, so the count and ``wr_busy`` are never both clear while the line is on its way to the write port.
 The same drain condition decides the pause in STOPPING.
@@ -816,6 +818,11 @@ The testbench is written from the interface specification alone.
    ``+test=errors`` | R and B error responses in every state, ABORT, error kinds
    ``+test=resets`` | each reset alone and both together, at the minimum length, in mid-traffic, from a random start state, in every cycle of a command and a status read, with the peer models reset by ``core_rst_n``, and an access in the first cycle after each reset ends
    ``+test=registers`` | register map, reset values, unmapped addresses, ERROR responses while the core is in reset, commands on streams out of range
+   ``+test=abort_last_chunk`` | ABORT written in each of the 120 cycles after the source translation request of the head descriptor's last chunk (every latency 4 cycles, that request answered after 60), then ENABLE and a new descriptor; the queue must read empty with head ``desc_id`` 0 after ABORTING, and only the new descriptor may be translated, read and written, at 16 and 32 streams
+   ``+test=full_load_misaligned`` | every stream kept three unchained 4 KB descriptors ahead, at random source and destination offsets that are misaligned and differ within the line, one descriptor every two cycles on the link, latencies 22, 52 and 39 cycles, with the page figure over about 21,000 cycles held to at most 66.0, at 16 and 32 streams
+   ``+test=abort_reflush`` | a stream in ERROR with its page request held back by ``prq_ready``, aborted, and its STREAM_STATUS read 24 times, with bit 12 clear in every read after its lines are written
+
+The last three runs are outside the sign-off bench, which takes twelve runs at most, and ``make bench-repairs`` runs them on the RTL (``make bench-repairs-netlist`` on the synthesized and layout netlists).
 
 ``make model`` checks two Murphi models before the RTL of the fault path and the held lines.
 The message model has one stream with two chunks and four tags, faults and responses in any order, a nondeterministic ``prq_ready``, one error, and RESUME and ABORT at any time.
