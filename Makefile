@@ -14,7 +14,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: ci ci-bench ci-mutants ci-early bench signoff check-floorplan check-floorplan-case check-chain-cases picture picture-routed bump-sources
 
 # continuous integration: the README's test command
-ci: ci-bench bench-repairs ci-mutants ci-flow eq ci-early check-floorplan check-floorplan-case checks check-cases power-case ir-map-case check-views check-views-case
+ci: ci-bench bench-repairs bench-repairs-case ci-mutants ci-flow eq ci-early check-floorplan check-floorplan-case checks check-cases power-case ir-map-case check-views check-views-case
 
 # specification lock, design description, the testbench's runs and their coverage
 ci-bench:

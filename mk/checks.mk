@@ -20,7 +20,7 @@ MACRO_MODELS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeregfile_32x4
 .PHONY: checks check-cases check-gating check-gating-case check-vt check-vt-case \
   check-reset-x check-reset-x-case check-scan check-scan-case sram-enable-case
 
-checks: check-gating check-vt check-reset-x check-scan bench-latency hold-cells \
+checks: check-gating check-vt check-reset-x check-scan bench-latency bench-repairs-netlist hold-cells \
   $(if $(TREE_LAYOUT),check-chains check-scan-latch-case)
 
 check-cases: check-gating-case check-vt-case check-reset-x-case check-scan-case sram-enable-case bench-latency-case \
