@@ -44,7 +44,7 @@ The last column gives the result of the covering run on the design as it stands.
    DR22 | Order by early arrival. Hold takes the capture clock late and the launch early, and with 5% on the unshared tree two root trees of equal early arrival still cost a link about 17 ps, stage gates 7 to 12 ps and leaves of one stage gate 3 to 4 ps, against about 15 ps that a link covers. An order judged on early arrivals leaves root boundaries failing and many leaf links under the aim, nearer 1,000 scan-link cells. | medium | The order prices each step between leaves by its estimated hold with the late capture and the pessimism removed at the last common tree cell, each link is then judged by the timer's hold slack at ``shift`` FF and SS, and latches take the links that still miss. | count of scan inputs under the latch aim after the restitch, split into links within a leaf, between leaves and between gates, in the tree stage's log and the run records | passes: after the restitch 0 links within a leaf, 58 between leaves and 71 between gates under 6 ps, each given a latch; 14 scan-link hold cells on the final layout
    DR23 | Chain checks and latches. The floorplan check in CI and the netlist scan check followed a link only through buffers and inverters, so a latch read as a broken or forked chain, and with latches added after the tree CI checked chains that the flow later replaces while the final order was checked only outside CI. | low | Both checks pass a latch from D to Q without counting it as a bit. The chain check with balance and the first-stage rule runs on the tree stage and the final layout in ``make signoff``, and its hand-written cases run in CI. | ``make check-chain-cases`` (chains cut just after a latch), ``make check-scan-latch-case`` (the final netlist with the first latch's output left open), ``make check-chains check-scan`` on the final layout | passes: each case fails as it must, and the final layout's 16 chains with 129 latches pass the chain check and shift
    DR24 | Register bar out of reach. The hold cell count walked back through hold cells only, so a cell behind an input port's buffer was filed as a register path: about 100 of a trial's 140 register cells at the tree stage. A further 180 appeared after the tree stage at crossings that miss only once routed (the aligner's output into the held-line queue, the read root into the aligner's input), since the aligner's output tree came 8.6 ps earlier and its input tree 3.1 ps later after routing; with two tree means 0.4 ps apart, ``u_held.queue_mask[154]`` still missed by 13.2 ps from about 15 ps of leaf skew. | high | The count walks back through buffers as well, and release 1.2 is recounted (674 port, 720 SRAM, 2 scan, 171 register cells). The bars are on the corrected kinds. Launch delays are made where the launching gate's registers miss hold, and the tree report lists the register hold ends under 10 ps by the gate trees of launch and capture, with their routed skew. | ``make hold-cells`` with the corrected kinds on release 1.2's final netlist and on the tree stage and final layout of each attempt of release 1.3; ``make hold-cells-port-case`` (a cell behind an input buffer) | passes for the register bar: 116 register cells on the final layout of release 1.3 (bar 150), 38 at its tree stage; the aligner's output into the held-line queue keeps the most ends under 10 ps (336, worst +2.4 ps, skew 37.3 ps)
-   DR25 | Clock reference moved. Raising the early trees to the late ones (184 to 201 ps at FF) would move the mean arrival over 20,510 flip-flops from 189.3 to about 198 to 201 ps at FF and from 376 to about 394 to 400 ps at SS, and a top balanced to the integration notes would see every output 18 to 24 ps late. | medium | Tree means are not balanced. Launch delays are taken worst miss first while they move the mean by at most 0.3 ps at SS. The mean arrival is held within 3 ps of release 1.2's, and the integration notes and views give the new insertion, skew and latches. | block mean in the tree report of the tree stage and final layout, per attempt in the run records; ``make handoff`` models against the flat block | passes: 376.4 ps late at SS and 190.3 ps early at FF on the final layout of release 1.3 (release 1.2: 375.3 and 189.7)
+   DR25 | Clock reference moved. Raising the early trees to the late ones (184 to 201 ps at FF) would move the mean arrival over 20,510 flip-flops from 189.3 to about 198 to 201 ps at FF and from 376 to about 394 to 400 ps at SS, and a top balanced to the integration notes would see every output 18 to 24 ps late. | medium | Tree means are not balanced. Launch delays are taken worst miss first while they move the mean by at most 0.3 ps at SS. The mean arrival is held within 3 ps of release 1.2's, and the integration notes and views give the new insertion, skew and latches. | block mean in the tree report of the tree stage and final layout, per attempt in the run records; ``make handoff`` models against the flat block | passes on the final layout of release 1.3: 376.4 ps late at SS and 190.3 ps early at FF (release 1.2: 375.3 and 189.7); **missed** on release 1.4, whose tree for a new netlist gives 349.9 and 176.1 ps (``clock-reference`` in ``signoff/pending``)
    DR26 | Port registers lose their lead. Input delays count from the register nearest the mean arrival; moving the roots' own registers to the mean would take 3 to 7 ps from every ``axi_b*``, ``desc_*`` and ``xlat_rsp_*`` input hold end, and a trial's port cells rose from 443 to 473, untraced. | medium | No launch delay at a gate that clocks input port registers; an SRAM move that shifts a port register group's mean by more than 0.5 ps at the tree stage has its feed drivers resized or is taken back (the descriptor cache stays at the leaf level). The trial's extra port cells were traced to the descriptor intake registers (48 more port-cell ends there, none behind a delayed gate): its descriptor cache buffer, fed a level up with its wire, delayed the net above them. | port group offsets in the tree report and the run records; port cells by corrected kind against release 1.2's recount | fails: the groups' offsets on the final layout differ from release 1.2's by up to 2.9 ps (descriptor intake, late at SS) and 1.4 ps (early at FF), against 1 ps, although the steps move them by at most 0.5 ps at the tree stage: the mean of each gate tree differs by 2 to 8 ps late at SS between the final layouts of release 1.2 and of the attempts, which share one tree, the staging trees that no step touches among them (run records of release 1.3). Port cells 678 against the recount's 674. Open in signoff/pending as ``tree-balance``
    DR27 | Setup screens too loose. A trial kept an SRAM move unless its inputs fell below -30 ps before repair and delayed a gate whose paths kept 32 ps, while a ``BUFx4`` costs about 28 ps at SS; with the SRAM moves alone its tree stage ended at +29.9 ps after repair. | medium | Every SRAM tap and launch delay is judged once all are made and setup is repaired, against +35 ps at SS in ``func``, a macro's inputs with twice their remaining hold miss at FF taken off, and taken back worst first. Setup is repaired to +40 ps at the tree stage. | setup at SS of the tree stage and the final layout per attempt; ``signoff run --only slack`` on attempt 1 and the whole sign-off of the release | passes: +50.5 ps at SS at the tree stage and +74.2 ps on the final layout of release 1.3 (the flow's timer); attempt 3, which judged the macros before hold repair, had left +11.6 ps at the tree stage
    DR28 | Targets inconsistent. "Every release 1.2 figure held" beside a +30 ps setup floor, and an expected effect that raised port cells, scan cells, skew and latches above release 1.2's figures, left three attempts without one standard. | medium | A table of bars per kind of hold cell with a port bar at release 1.2's recount, a total that is their sum, a latch bar, the setup floor with its reason, the mean arrival and port offsets, and the requirement limits. | each attempt's record against the table (run records "Release 1.3, tree attempt 1" to 6) | passes: every attempt is judged against the table, and the bars that release 1.3 misses are listed in its record and in signoff/pending

@@ -21,7 +21,7 @@ The handshakes between them need B\ :sub:`fc` < T\ :sub:`fabric` + T\ :sub:`core
 Both hold at the periods above, and at any other pair of periods for which each bound stays one period of its receiving clock.
 In ``shift`` each clock still enters at its own port.
 
-Insertion delay and skew below are the final layout's own measurement (the ECO stage's report of release 1.3, flow of commit 6338ead) with extracted parasitics and 5% on-chip variation, from the clock port to the clock pins of the flip-flops (SRAMs and clock gates left out).
+Insertion delay and skew below are the final layout's own measurement (the ECO stage's report of release 1.4, flow of commit 2cd8a91) with extracted parasitics and 5% on-chip variation, from the clock port to the clock pins of the flip-flops (SRAMs and clock gates left out).
 The late figures are at SS and the early ones at FF.
 Every ``core_clk`` flip-flop but the enable registers and synchronizers is reached through a root gate beside the clock pin, and most of them through a stage gate and a gate inferred from its register enable as well, so the insertion delay holds three gate delays.
 
@@ -29,11 +29,12 @@ Every ``core_clk`` flip-flop but the enable registers and synchronizers is reach
    :header: "Clock", "Flip-flops", "Late insertion, mean (range)", "Late skew", "Early insertion, mean (range)", "Early skew", "Worst slew at a clock pin"
    :delim: |
 
-   ``core_clk`` | 20,510 | 376 ps (360 to 408) | 48 ps | 190 ps (179 to 211) | 32 ps | 59 ps
-   ``fabric_clk`` | 107 | 94 ps (94 to 95) | 2 ps | 46 ps (45 to 48) | 3 ps | 14 ps
+   ``core_clk`` | 21,112 | 350 ps (330 to 379) | 49 ps | 176 ps (163 to 195) | 32 ps | 56 ps
+   ``fabric_clk`` | 107 | 91 ps (90 to 92) | 3 ps | 45 ps (43 to 47) | 3 ps | 12 ps
 
-Release 1.3 keeps release 1.2's mean arrivals within 1.1 ps late and 0.6 ps early (375 and 190 ps); its late skew rose from 42 to 48 ps, from the 28 inferred gates whose clock passes an extra buffer (the launch delays, ``clock_delay_*``) and from the routing of the tree.
-The port budgets count from the mean, so they are unchanged, but the mean arrival of the registers behind each interface moved against the mean by up to 2.9 ps late at SS and 1.4 ps early at FF (the run record of release 1.3's tree attempt 6 lists each group); the input hold ends of the block absorb it with their own delay cells.
+Release 1.4's tree is built afresh for its netlist, and its mean arrivals, 350 ps late at SS and 176 ps early at FF, are 26 and 14 ps below release 1.3's (376 and 190 ps).
+A top balanced to release 1.3's arrivals must be balanced again to these, which the timing models of release 1.4 carry.
+The mean arrival of the registers behind each interface lies 7 to 28 ps before the block's mean at SS and 2 to 16 ps before it at FF (the tree report of the final layout), and the input hold ends absorb that with their own delay cells.
 
 The timing models carry the insertion delay of each corner as the clock pins' clock tree paths, without on-chip variation.
 Port budgets count from the mean arrival at the block's registers, so the top's registers on these paths are balanced to that arrival.

@@ -407,7 +407,7 @@ An assertion beside each bank (its name ends in ``gate_open``) checks in every t
    ``u_stage.u_third_gate`` | ``x_data``, ``x_error`` | 513 | ``m_count`` not zero | the macro outputs hold lines of a read
    ``u_stage.u_output_gate`` | ``o_data``, ``o_error`` | 513 | ``x_valid``, or ``m_count`` not zero | the third line register or the macro outputs hold a line
    ``u_align.u_input_gate`` | ``a_data``, ``a_rotate`` and the line descriptions ``a_f`` and ``a_s`` | 657 | ``src_valid`` | the staging output register holds a source line
-   ``u_align.u_carry_gate`` | ``carry_data``, ``carry_error`` | 513 | ``a_valid`` | the first stage holds a rotated line
+   ``u_align.u_carry_gate`` | ``carry_data``, ``carry_error``, ``hold_data`` and the held line's description ``hold`` | 1,099 | ``a_valid`` | the first stage holds a rotated line
    ``u_align.u_out_gate`` | ``out_line`` | 631 | ``a_valid``, ``pend_valid`` or ``hold_valid`` | the first stage, the pending line description or the held line holds a line
    ``u_wr_issue.u_candidate_gate`` | ``cand_addr``, ``cand_data`` and ``cand_stream`` of the four slots | 2,252 | ``full_valid`` | the aligner's output register holds a full line
    ``u_wr_issue.u_write_gate`` | ``aw_addr_q``, ``w_data_q``, ``w_strb_q``, ``issue_stream_q`` | 633 | a live candidate slot or ``prio_valid`` | the candidate queue or the priority queue offers a line
@@ -469,6 +469,7 @@ A two-port macro's read and write pins hang on one buffer and move together, so 
 The move puts the buffer's wire on the net one level up and takes it off the net below, and both nets also clock other registers.
 Each move is therefore measured on the mean arrival of every port register group; where a group moves by more than 0.5 ps, the new feed's driver is tried one and two sizes up and the old feed's driver one size down, and the move is taken back if no pair brings every group within 0.5 ps.
 In release 1.3 the count checkpoint regfile moved with its drivers resized, and the descriptor cache stays at the leaf level, since its move delays the descriptor intake registers by 1.4 ps at best.
+In release 1.4 the two held-line data macros and the byte mask macro move, and the offset checkpoint regfile with its drivers resized.
 The four staging macros stay at the leaf level, because one of them shares a branch with the R capture registers.
 The macros have a typical view only, which serves both corners with twice the standard derate, so their arrival targets and their hold at FF are estimates.
 
@@ -476,7 +477,7 @@ Launch delays.
 Registers on the tree of one gate that launch into another gate's tree can miss hold by the skew between the two clock paths, most of it the derate on the part of the trees that they do not share.
 Where such registers sit behind an inferred gate of 16 flip-flops or fewer, that gate gets a ``BUFx4`` in its clock (about 14 ps at FF and 28 ps at SS), provided its registers' own data inputs keep 16 ps of hold at FF.
 A launch delay is never made on a gate that clocks input port registers (the R, B and W capture, the descriptor intake, the translation response and the page request registers), since the port budgets count from their arrival.
-Each delay moves the block's mean arrival, so the gates are taken worst miss first while the delayed flip-flops move the mean by at most 0.3 ps at SS; release 1.3 delays 28.
+Each delay moves the block's mean arrival, so the gates are taken worst miss first while the delayed flip-flops move the mean by at most 0.3 ps at SS; release 1.3 delays 28 and release 1.4 delays 66.
 Balancing the means of the gate trees is not a goal: equal means still leave about 15 ps between two leaves.
 
 Crossings.
@@ -725,14 +726,14 @@ The traffic is one stream of misaligned 4 KB descriptors with an R beat every fo
    stream table state, scheduler, splitter, fault handler, translation request and response registers, descriptor intake, control registers | control root, ungated clock | 2,460 | all | the running stream keeps the control units busy
    chunk queue of read issue | ``u_rd_issue.u_queue_gate`` | 1,248 | all | Read issue is held back by staging credit, so the next translated chunk waits at the translation port with ``chunk_valid`` high. The gate was later narrowed to the current chunk's last burst, which this estimate does not count.
    gather, third and output line registers of read staging | three stage gates | 1,539 | 0.3 | Each beat is stored and read alone, one in four cycles, and 0.3 allows for a second cycle.
-   aligner line registers | three stage gates | 1,801 | 0.3 | a source line in four cycles
+   aligner line registers | three stage gates | 2,387 | 0.3 | a source line in four cycles
    write candidate slots, AW and W registers | two stage gates | 2,885 | 0.3 | a full line in four cycles
    held unit | ``u_held_clock_gate`` | 6,250 | 0.05 | One destination line a page is split at a source page boundary. Its first part waits a few cycles in a tail entry for the rest, and every other line is full and goes to write issue.
    chunk table of the translation port | ``u_xlat.u_table_gate`` | 1,592 | 0.1 | three chunks a page, each a few cycles in the splitter, and six responses
    stream table data registers | ``u_stream_table.u_data_gate`` | 1,280 | 0.1 | the same chunk formation and one descriptor a page
-   total | | 20,616 | 0.375 |
+   total | | 21,202 | 0.373 |
 
-Weighted by flip-flops, the gates pass 37.5% of the edges, so the 9.02 mW falls to 3.39 mW.
+Weighted by flip-flops, the gates pass 37.3% of the edges, so the 9.02 mW falls to 3.36 mW.
 With 0.2 mW allowed for the twelve stage gates and the clock wires to them, the quarter-load clock tree becomes about 5.2 mW, standard-cell power about 13.2 mW and the ratio about 34%, all three estimates.
 Full load is taken as unchanged, because at full load the banks load in nearly every cycle.
 The estimate rests most on the held unit, and with its gate open in every cycle the ratio would be about 41%.

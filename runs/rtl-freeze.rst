@@ -37,6 +37,18 @@ Changes after the freeze
    * - 056fa7e
      - ``dru_rd_issue``
      - power attempt 1: the chunk queue's gate stood open at quarter load while a chunk waited for staging credit
+   * - 859528a
+     - ``dru_stream_table``
+     - failing bench case ``+test=abort_last_chunk``: the pop of a chunk issued in the ABORT's cycle or the next advanced the emptied queue to a count of 7, and old descriptors ran again after ENABLE
+   * - c396f88
+     - ``dru_stream_table``
+     - failing bench case ``+test=abort_reflush``: an ABORTING stream whose error page request waited flushed itself about every six cycles, and STREAM_STATUS bit 12 read 1 with every line written
+   * - b799e3a
+     - ``dru_align``
+     - failing bench case ``+test=full_load_misaligned``: 67.15 cycles per 4 KB against at most 66, the join stage refusing a source line after a chunk's last line made of carried bytes
+   * - 34df74f
+     - ``dru_wr_issue``
+     - the same run: priority lines forced onto the write port after 16 cycles raised the candidate queue's almost-full flag and stopped the aligner
 
 Dropped chunks with a response outstanding
 ------------------------------------------
