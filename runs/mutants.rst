@@ -200,3 +200,20 @@ Mutants 7 and 108 hold a root gate open, and 11 and 13 are those described above
 Mutant 102 is a weakness of the bench: a write that joins the last run of the response tracking is not counted in that run, so the run retires at its first response and the later responses are charged to the runs after it, and a stream can read idle in STREAM_STATUS while writes of it are still open.
 It needs a case in which one stream's run grows while another stream's run is outstanding, with the status read between their responses.
 The testbench is locked for release 1.1, so the case was not added, and the survivor is listed here.
+
+Release 1.4
+-----------
+
+The mutants check on the RTL of release 1.4's three repairs (commit 1011cd4, ``make ci-mutants`` in a clean checkout) caught 27 of 30 against a bar of 26 and 18 of 20 against a bar of 14.
+The draw follows the text of each expression, so the aligner's and the stream table's new text moved some numbers.
+The survivors are 11, 13 and 22 of the draw over all modules and 103 and 109 of the control draw::
+
+   survivor 11 (all): rtl/dru_sched.sv:39: u_sched.pick_valid stuck at 0 in 'pick_valid & (pick_stream == i[STREAM_BITS-1:0])', in the logic of u_sched.candidate
+   survivor 13 (all): rtl/dru_ckpt.sv:95: 'count_write_valid | fault_write_valid | count_read_valid' inverted, in the logic of u_ckpt.busy
+   survivor 22 (all): rtl/dru_stream_table.sv:290: u_stream_table.abort_cmd[13] stuck at 0 in 'abort_cmd[i] | error_take[i]', in the logic of u_stream_table.kill_next
+   survivor 103 (control): rtl/dru_wr_issue.sv:328: 'run_last == RUN_BITS'(i)' inverted, in the logic of u_wr_issue.run_count
+   survivor 109 (control): rtl/dru_stream_table.sv:759: u_splitter.head_id_valid stuck at 1 in '...', in the logic of u_stream_table.busy
+
+Mutant 103 is release 1.1's 102 and 109 its 108, at the lines where they now stand; release 1.1's survivor 7 is no longer drawn, since the aligner's busy term changed.
+Mutant 22 is new: stream 13 takes no ``kill`` from an ABORT, so its unissued chunks are not dropped, which no run shows because no run aborts stream 13 while it has chunks in the chunk table.
+The testbench is no longer locked, but release 1.4's change is limited to its three repairs, so the cases for 22 and 103 were not added, and the survivors are listed in ``signoff/pending`` (``mutant-survivors``).
