@@ -477,7 +477,7 @@ Launch delays.
 Registers on the tree of one gate that launch into another gate's tree can miss hold by the skew between the two clock paths, most of it the derate on the part of the trees that they do not share.
 Where such registers sit behind an inferred gate of 16 flip-flops or fewer, that gate gets a ``BUFx4`` in its clock (about 14 ps at FF and 28 ps at SS), provided its registers' own data inputs keep 16 ps of hold at FF.
 A launch delay is never made on a gate that clocks input port registers (the R, B and W capture, the descriptor intake, the translation response and the page request registers), since the port budgets count from their arrival.
-Each delay moves the block's mean arrival, so the gates are taken worst miss first while the delayed flip-flops move the mean by at most 0.3 ps at SS; release 1.3 delays 28 and release 1.4 delays 66.
+Each delay moves the block's mean arrival, so the gates are taken worst miss first while the delayed flip-flops move the mean by at most 0.3 ps at SS; release 1.3 delays 28 and release 1.4 delays 33.
 Balancing the means of the gate trees is not a goal: equal means still leave about 15 ps between two leaves.
 
 Crossings.
