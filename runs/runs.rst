@@ -358,3 +358,33 @@ Each run has a record of the same name beside this table.
      - 0
      - 75,854
      - 13,674 (cells)
+   * - ``repairs-14``, ``make bench-repairs`` before and after the mends
+     - 5a08c5b, 1011cd4
+     - RTL: the three repair runs fail before the mends; after them abort_last_chunk and abort_reflush pass, full_load_misaligned 66.32 / 66.28 (MISS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``align-14-1``, aligner trial 1 (8-line queue)
+     - 34df74f with ``runs/align-14-1-queue.diff``
+     - RTL and synthesis: 66.00 to 66.01 cycles per 4 KB, not taken
+     - -303.5 (synthesis, ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 84,208 (synthesized)
+     - 25,291
+   * - ``record-8``, ``make signoff SIGNOFF_FLAGS=--record`` (``-j 8``), patience 8
+     - 2cd8a91 (flow of 1011cd4)
+     - release 1.4's layout: routed, ECO, GDS, views; SIGNOFF PASS, 29 checks; its figures are the record of release 1.4's release commit
+     - +62.0
+     - 0
+     - +2.1 (FF)
+     - 10 tracks
+     - 0
+     - 78,248
+     - 14,040 (cells)
