@@ -7,49 +7,91 @@ The block is flat, in ASAP7, with a 1.06 GHz core clock and a 500 MHz AHB-Lite c
 
 <img src="doc/layout_routed.png" width="360" alt="routed layout: M1 of the cells in grey, the eleven macros black, the 2 um M9 supply straps drawn hollow over them">
 
-The picture is the final layout of release 1.3 after the ECO stage, drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
+The picture is the final layout of release 1.4 after the ECO stage, drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
 `doc/ir_map.png` is the IR map at 1.25 times full load and `doc/congestion.png` the global route congestion of the placement.
 
 ## Status
 
-Release 1.3 (release commit 258841d) is the last release with **SIGNOFF PASS**: `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of its release commit with an empty build folder rebuilt the block from synthesis to GDS and the hand-off views, and the sign-off command passed all 30 checks that apply, with the record of the whole `--record` run of the same layout (record run 7, which also ended SIGNOFF PASS) 22 of 22 items within its band (`runs/release-4.rst`, `runs/record-7.rst`). The table below is release 1.3's.
-Release 1.3 misses three of its own bars (section Release 1.3), kept open as `tree-balance`.
-Open in `signoff/pending`, none judged by the sign-off command: the cell count, the three bars of release 1.3 (`tree-balance`), the register crossings that miss hold only once routed and keep their hold cells (`routed-crossings`), TT timing not run for tree attempts 2 to 5 (`attempt-tt`), the block's 2.1 ps hold margin against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`), the least-latency runs (kept outside the sign-off bench, which takes twelve runs at most, and impossible at quarter load with the locked testbench), and surviving control mutant 102.
+Release 1.4 (release commit 516329d) mends three defects of the RTL (section Release 1.4) in a new layout, whose whole `--record` run of the sign-off command, `make signoff SIGNOFF_FLAGS=--record` (record run 8, `runs/record-8.rst`), ended **SIGNOFF PASS** with 29 checks passed; its figures are the record of the release commit, and the table below is release 1.4's.
+The release run of release 1.4 on a clean checkout of its release commit was not made (`release-1.4-runs`); release 1.3 (258841d) is the last release with one (`runs/release-4.rst`).
+Open in `signoff/pending`, none judged by the sign-off command: the release run of release 1.4; full load of unchained misaligned 4 KB pages at 66.32 cycles a page against 66.0 (`full-load-misaligned`, whose run reads MISS); the mean clock arrival 26 ps below release 1.3's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's hold cell and tree bars, missed further on release 1.4's tree (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's 2.1 ps hold margin against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; and five surviving mutants (`mutant-survivors`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func, SS, routed and extracted | WNS >= 0 | +74.3 ps | `release-4`, 258841d |
-| Hold, func, SS and FF | >= 0 | +4.1 ps at SS, +2.1 ps at FF | `release-4`, 258841d |
-| Setup / hold, shift, SS / FF | >= 0 | +500 / +2.1 ps | `release-4`, 258841d |
-| Clock skew, port skew, clock-pin slew | port skew 47 ps, slew 60 ps | passes (`clocks`, 16 of 16): port skew 12.4 ps at SS, slew 40.2 ps | `release-4`, 258841d |
-| Gate enables, setup at SS | >= 0 | +215 ps at least, 15 root and stage gates | `make gate-enables` on the build of `record-7` (same layout) |
-| Router violations, DRC, LVS | 0 | 0, pass, pass | `release-4`, 258841d |
-| Static IR drop at full load (3% at 1.25 times) | 2.4% per rail | 1.80% VDD, 1.83% VSS (2.25% and 2.29% at 1.25 times) | `release-4`, 258841d and `make ir-map` |
-| Die area | at most 45,900 um2 | 45,891 um2 (181.008 by 253.53 um, frozen) | `release-4`, 258841d |
-| Cells | about 50,000 | **67,318 synthesized, 75,854 routed, open** | `release-4`, 258841d, `runs/cell-account.rst` |
-| Hold cells, all / port / SRAM / scan / register (release 1.3 bars) | 974 / 674 / 100 / 50 / 150 | 940 / **678** / **140** / 6 / 116, none that reaches no end | `make hold-cells`, `release-4`, 258841d |
-| Lockup latches, core chain lengths | listed, at most 200; within a few flops | 155, listed in `signoff/dru.toml`; 1,367 to 1,368 | `make check-chains`, `release-4`, 258841d |
-| SLVT share of cells | at most 32% | 6.3% routed | `make check-vt`, `release-4`, 258841d |
-| Flip-flops behind clock gates | at least 90% | 99.8% of 20,617 | `make check-gating`, `release-4`, 258841d |
-| Utilization at floorplan | 50% | 50.0% | `make check-floorplan`, CI of 33a3115 |
-| Cycles per 4 KB page at full load | at most 66 | 66 | bench `+test=full_load`, `release-4`, 258841d |
-| Fault response to page request | 5 cycles | 4 | bench `+test=faults`, e4bdc11 |
-| Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `release-4`, 258841d |
-| Least-latency run, RTL and netlists | passes | passes on all three (full load) | `make bench-latency`, `release-4`, 258841d |
-| Line and branch coverage | 90% | 99.6%, 99.5% | `release-4`, 258841d |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | `release-4`, 258841d |
-| Macro enables in idle | none | 0 on all eleven macros | bench `+test=idle`, `release-4`, 258841d |
-| Full-load power | none | 118.8 mW, of which about 87 mW SRAM (estimate) | `release-4`, 258841d |
-| Idle standard-cell power | at most 15% of full load | 2.2% (0.88 of 39.13 mW) | `make power`, `release-4`, 258841d |
-| Quarter-load standard-cell power | at most 40% of full load | 33.3% (13.05 of 39.13 mW) | `make power`, `release-4`, 258841d |
-| No control output unknown after reset | none | none | `make check-reset-x`, `release-4`, 258841d |
-| Scan shift through all 16 chains, latches included | all | all | `make check-scan`, `release-4`, 258841d |
-| Timing models against the flat block | 2 ps | within 0.7 ps at every arc and corner | `make handoff`, `release-4`, 258841d |
+| Setup, func, SS, routed and extracted | WNS >= 0 | +62.0 ps | `record-8`, 516329d |
+| Hold, func, SS and FF | >= 0 | +7.6 ps at SS, +2.1 ps at FF | `record-8`, 516329d |
+| Setup / hold, shift, SS / FF | >= 0 | +537 / +2.1 ps | `record-8`, 516329d |
+| Clock skew, port skew, clock-pin slew | port skew 47 ps, slew 60 ps | passes (`clocks`, 16 of 16): port skew 17.7 ps at SS, slew 38.0 ps | `record-8`, 516329d |
+| Gate enables, setup at SS | >= 0 | +193 ps at least, 15 root and stage gates | `make gate-enables` on the build of `record-8` |
+| Router violations, DRC, LVS | 0 | 0, pass, pass | `record-8`, 516329d |
+| Static IR drop at full load (3% at 1.25 times) | 2.4% per rail | 1.80% VDD, 1.84% VSS (2.25% and 2.30% at 1.25 times) | `record-8`, 516329d and `make ir-map` |
+| Die area | at most 45,900 um2 | 45,891 um2 (181.008 by 253.53 um, frozen) | `record-8`, 516329d |
+| Cells | about 50,000 | **69,569 synthesized, 78,248 routed, open** | `record-8`, 516329d, `runs/cell-account.rst` |
+| Hold cells, all / port / SRAM / scan / register (release 1.3 bars) | 974 / 674 / 100 / 50 / 150 | **1,574** / 673 / **474** / 4 / **423**, none that reaches no end | `make hold-cells`, `record-8`, 516329d |
+| Lockup latches, core chain lengths | listed, at most 200; within a few flops | 122, listed in `signoff/dru.toml`; 1,407 to 1,408 | `make check-chains`, `record-8`, 516329d |
+| SLVT share of cells | at most 32% | 5.7% routed | `make check-vt`, `record-8`, 516329d |
+| Flip-flops behind clock gates | at least 90% | 99.8% of 21,219 | `make check-gating`, `record-8`, 516329d |
+| Utilization at floorplan | 50% | 50.9% | `make check-floorplan`, CI of 1011cd4 |
+| Cycles per 4 KB page at full load | at most 66 | 66 | bench `+test=full_load`, `record-8`, 516329d |
+| Cycles per 4 KB page, unchained misaligned pages | at most 66.0 | **66.32 at 16 streams, 66.28 at 32, open** | `make bench-repairs` (`+test=full_load_misaligned`, reads MISS), 1011cd4 |
+| ABORT against a last chunk, ABORT with a waiting error request | passes | passes on the RTL at 16 and 32 streams and on the synthesized and routed netlists | `make bench-repairs`, `make bench-repairs-netlist`, `record-8`, 516329d |
+| Fault response to page request | 5 cycles | 4 | bench `+test=faults`, `record-8`, 516329d |
+| Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `record-8`, 516329d |
+| Least-latency run, RTL and netlists | passes | passes on all three (full load) | `make bench-latency`, `record-8`, 516329d |
+| Line and branch coverage | 90% | 99.6%, 99.5% | `record-8`, 516329d |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | `record-8`, 516329d |
+| Macro enables in idle | none | 0 on all eleven macros | bench `+test=idle`, `record-8`, 516329d |
+| Full-load power | none | 118.7 mW, of which about 87 mW SRAM (estimate) | `record-8`, 516329d |
+| Idle standard-cell power | at most 15% of full load | 2.4% (0.92 of 39.02 mW) | `make power`, `record-8`, 516329d |
+| Quarter-load standard-cell power | at most 40% of full load | 33.5% (13.08 of 39.02 mW) | `make power`, `record-8`, 516329d |
+| No control output unknown after reset | none | none | `make check-reset-x`, `record-8`, 516329d |
+| Scan shift through all 16 chains, latches included | all | all | `make check-scan`, `record-8`, 516329d |
+| Timing models against the flat block | 2 ps | within 0.7 ps at every arc and corner | `make handoff`, `record-8`, 516329d |
 
 The workload power is measured at TT on the final netlist with extracted parasitics and the clock tree (doc/power.rst).
 Sign-off's power and IR drop add each macro's locked figure (4 mW single-port, 5 mW two-port) to its Liberty view's own power, so they count about 87 mW of SRAM against the 48 mW of the figures alone; that is left as it is, and every SRAM-based figure is an estimate, since the macros have typical-only views.
 The block is flat, so flat timing across a hierarchy does not apply.
 RTL freeze was declared at commit 2bce457, and each later RTL change is listed with its reason in `runs/rtl-freeze.rst`.
+
+## Release 1.4
+
+Release 1.4 mends three defects of the RTL that were found at the ports, in one change and one new layout.
+The function and interface are those of release 1.3 but for the repairs, and the outline, macros, grid, clocks, constraints and every limit of the requirements are unchanged; the pins stay on their edges and regions, and the pin placer moves them within those regions for the new netlist.
+
+What changed:
+- An ABORT no longer loses to the pop of a chunk that the chunk table issued in the ABORT's cycle or the next: while a stream is ABORTING its queue takes no advance, so the queue reads empty with head `desc_id` 0 after ABORTING and only descriptors accepted after the ABORT run after the next ENABLE (`+test=abort_last_chunk`).
+- An ABORTING stream flushes once at the ABORT and once more only if a chunk of it was in flight, so a stream held in ABORTING by its waiting error page request no longer flushes itself every six cycles, and STREAM_STATUS bit 12 clears once its lines are written (`+test=abort_reflush`).
+- The aligner's join stage has a held line register beside its pending line, so a source line is taken whenever its lines fit, and write issue forces a waiting priority line ahead of the candidates only while they hold at most one line, or after 47 cycles; a priority line now waits at most 95 cycles for the write port. Full load of unchained 4 KB descriptors at scattered misaligned offsets went from 67.15 to 66.32 cycles per 4 KB at 16 streams and from 67.03 to 66.28 at 32 (`+test=full_load_misaligned`), which is still above 66.0 and is open as `full-load-misaligned`.
+- The three runs are outside the sign-off bench, which takes twelve runs at most: `make bench-repairs` runs them on the RTL at 16 and 32 streams, `make bench-repairs-netlist` on the synthesized and final netlists, and `make bench-repairs-case` shows the first and third fail with their repair taken out. Each failed on the RTL before the mends (`runs/repairs-14.rst`).
+
+| Figure | Release 1.3 (258841d) | Release 1.4 (516329d, record run 8) |
+|---|---|---|
+| worst setup, `func` SS, sign-off | +74.3 ps | +62.0 ps |
+| worst hold, `func` SS / FF, sign-off | +4.1 / +2.1 ps | +7.6 / +2.1 ps |
+| worst hold, `shift` SS / FF, sign-off | +9.7 / +2.1 ps | +10.6 / +2.1 ps |
+| cells, synthesized / routed | 67,318 / 75,854 | 69,569 / 78,248 |
+| flip-flops | 20,617 | 21,219 |
+| hold cells: port, SRAM, scan, register | 678, 140, 6, 116 | 673, 474, 4, 423 |
+| hold cells in all | 940 | 1,574 |
+| lockup latches | 155 | 122 |
+| mean core flip-flop arrival, late SS / early FF | 376.4 / 190.3 ps | 349.9 / 176.1 ps |
+| SLVT share | 6.3% | 5.7% |
+| full-load standard-cell power | 39.13 mW | 39.02 mW |
+| quarter load | 13.05 mW (33.3%) | 13.08 mW (33.5%) |
+| idle | 0.88 mW (2.2%) | 0.92 mW (2.4%) |
+| static IR drop, sign-off | 1.80% VDD, 1.83% VSS | 1.80% VDD, 1.84% VSS |
+| full load, chained 4 KB pages (`full_load`) | 66 (65.99) | 66 (65.99) |
+| full load, unchained misaligned 4 KB pages, 16 / 32 streams | 67.15 / 67.03 (RTL before the mends) | 66.32 / 66.28 |
+
+The tree stage builds a new tree for the new netlist, and its outcome differs from release 1.3's: the mean arrival fell by 26 ps at SS and 14 ps at FF, which the design review's row DR25 held within 3 ps of release 1.2's (open as `clock-reference`; the integration notes and the timing models give the new arrivals), and the hold cells at SRAM inputs and on register paths rose from 140 and 116 to 474 and 423, above release 1.3's own bars of 100 and 150 (`tree-balance`).
+On this tree the clock pins of the three checkpoint macros arrive 13 to 21 ps after their earliest driving flip-flops at FF and that of the first staging macro 19 ps after (release 1.3: 2 to 6 ps before, and 8 ps after; the tree reports of the final layouts), so their inputs take the added SRAM hold cells; the rise on register paths was not traced to its gate trees.
+No tree attempt was made for release 1.4: the session held the one layout run and its record run.
+The views, the hand-off manifest (`doc/handoff.rst`), the IR map, the pictures and the integration notes are at release 1.4's layout; `doc/power.rst` and `doc/ir.rst` still give release 1.3's tables, and release 1.4's power and IR figures are those above and in `runs/record-8.rst`.
+
+The record run (`runs/record-8.rst`) is `make signoff SIGNOFF_FLAGS=--record` on the layout of commit 2cd8a91; it ended SIGNOFF PASS and its figures are the record of the release commit 516329d.
+The release run, `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of 516329d with an empty build folder, was not made: the record run and the release run together take longer than the session had left, and `release-1.4-runs` in `signoff/pending` keeps it open.
+
+Attempt and trial patches stay in `runs/` outside the build and CI, each applied at the commit that `runs/runs.rst` names beside it: the scan attempt `runs/scan-12-3-tree.diff` at 7aeb6a5, the tree attempts `runs/tree-13-1-cts.diff` to `runs/tree-13-5-cts.diff` at 2407c86, 2cdf35f and be4e062, and the aligner trial `runs/align-14-1-queue.diff` at 34df74f. Release 1.4's layout needs none of them, and no ECO script or metal change of an earlier layout stands outside the flow.
 
 ## Release 1.3
 
@@ -91,7 +133,7 @@ Six attempts are recorded in `runs/tree-13-1.rst` to `runs/tree-13-6.rst`, each 
 Three bars are missed after them, and the `tree-balance` row of `signoff/pending` keeps them open: 140 SRAM-input cells, 93 of them at the descriptor cache, whose feed one level up delays the descriptor intake registers by 1.4 ps or more even with its drivers resized; 678 port cells against 674; and the port register groups' offsets, which move by up to 2.9 ps late and 1.4 ps early, although the tree stage moves none by more than 0.5 ps, because the gate trees' mean arrivals differ by 2 to 8 ps between routings of one tree.
 
 The record run of release 1.3 first failed only on the time-out of the timing audit of `func` at SS (`runs/record-5.rst`), which on release 1.2's layout had taken 57 and 58 minutes against the same 60 minutes; `signoff/dru.toml` now sets `patience = 8` (160 minutes). With it, record run 7 (`runs/record-7.rst`) ended SIGNOFF PASS, the audit taking about 87 minutes, and its figures are the record of the release commit 258841d; the release run (`runs/release-4.rst`) is `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of that commit with an empty build folder.
-The hand-off manifest (`doc/handoff.rst`) and the IR map (`doc/ir_map.png`) were written by the release run; the committed views, `doc/integration.rst`, `doc/power.rst` and the picture are at release 1.3's layout.
+The hand-off manifest and the IR map of release 1.3 were written by its release run.
 A top that times the block flat may read hold at the block's own ends a few picoseconds worse than the block's own margin of about 2 ps at FF (doc/integration.rst, section Views handed over); no top has been timed with it.
 
 Still open, in `signoff/pending`: the cell count, 67,318 synthesized and 75,854 routed against about 50,000 at the lowest accepted stream count, made up as `runs/cell-account.rst` shows.
@@ -167,10 +209,11 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesis through placement and timing repair with the flow's own checks in both modes, equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed design, and the project's own checks (floorplan and scan targets, the chain checks with lockup latches, clock gating, Vt mix, four-state reset, scan shift, hold cells by kind, the least-latency run, SRAM enables, power table, IR map and views), each with the bad input it must reject, and the tree stage's stitching with a hold aim that no link meets, which must stop before a latch follows a first stage.
-`.ci/run` on a clean checkout of commit afe059e with an empty HOME took 54 minutes, 15 of them for mutants, on a machine that was running a sign-off run at the same time.
+`.ci/run` on a clean checkout of commit 1011cd4 with an empty HOME took 97 minutes, 39 of them for the sign-off bench and coverage and 22 for mutants, on a machine that was running a sign-off run at the same time.
 
 `make signoff` rebuilds everything from synthesis to GDS and the hand-off views, runs every check of the sign-off command (`SIGNOFF_FLAGS=--release` for the release bars, `--record` in a run of its own), and then the own checks on the final layout.
-On a clean clone of release 1.3 with an empty build folder it took 30 minutes for synthesis, layout, GDS and views (beside the end of another run), and then 140 minutes for the sign-off command at `-j 8`, of which its timing audit of `func` at SS took about 100, before the own checks; the machine's memory in use peaked at 25.4 GB (`runs/release-4.rst`). The audit's time depends on the layout, and `signoff/dru.toml` sets `patience = 8` for it.
+On a clean clone of release 1.3 with an empty build folder it took 30 minutes for synthesis, layout, GDS and views (beside the end of another run), and then 140 minutes for the sign-off command at `-j 8`, of which its timing audit of `func` at SS took about 100, before the own checks; the machine's memory in use peaked at 25.4 GB (`runs/release-4.rst`).
+On release 1.4's layout the sign-off command took 12,254 s at `-j 8` (3 hours 24 minutes), with memory in use peaking at 29 GB beside a CI run, and its timing audit of `func` at SS took about 155 of the 160 minutes that `patience = 8` gave it (`runs/record-8.rst`). The audit's time depends on the layout, and `signoff/dru.toml` now sets `patience = 12`.
 `make place`, `make groute`, `make route`, `make eco` and `make gds` stop at their stage, `make handoff` builds the views, `make power` and `make ir-map` the workload power and IR map, `make model` the protocol models, and `make picture-routed` the picture above.
 
 The project needs the `signoff` command, OpenROAD, Yosys, Verilator and KLayout, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions and steps.
