@@ -85,11 +85,11 @@ What changed:
 
 The tree stage builds a new tree for the new netlist, and its outcome differs from release 1.3's: the mean arrival fell by 26 ps at SS and 14 ps at FF, which the design review's row DR25 held within 3 ps of release 1.2's (open as `clock-reference`; the integration notes and the timing models give the new arrivals), and the hold cells at SRAM inputs and on register paths rose from 140 and 116 to 474 and 423, above release 1.3's own bars of 100 and 150 (`tree-balance`).
 On this tree the clock pins of the three checkpoint macros arrive 13 to 21 ps after their earliest driving flip-flops at FF and that of the first staging macro 19 ps after (release 1.3: 2 to 6 ps before, and 8 ps after; the tree reports of the final layouts), so their inputs take the added SRAM hold cells; the rise on register paths was not traced to its gate trees.
-No tree attempt was made for release 1.4: the session held the one layout run and its record run.
+No tree attempt was made for release 1.4, whose one layout run is the released one.
 The views, the hand-off manifest (`doc/handoff.rst`), the IR map, the pictures and the integration notes are at release 1.4's layout; `doc/power.rst` and `doc/ir.rst` still give release 1.3's tables, and release 1.4's power and IR figures are those above and in `runs/record-8.rst`.
 
 The record run (`runs/record-8.rst`) is `make signoff SIGNOFF_FLAGS=--record` on the layout of commit 2cd8a91; it ended SIGNOFF PASS and its figures are the record of the release commit 516329d.
-The release run, `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of 516329d with an empty build folder, was not made: the record run and the release run together take longer than the session had left, and `release-1.4-runs` in `signoff/pending` keeps it open.
+The release run, `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of 516329d with an empty build folder, was not made: the record run and the release run together take longer than the time that was left, and `release-1.4-runs` in `signoff/pending` keeps it open.
 
 Attempt and trial patches stay in `runs/` outside the build and CI, each applied at the commit that `runs/runs.rst` names beside it: the scan attempt `runs/scan-12-3-tree.diff` at 7aeb6a5, the tree attempts `runs/tree-13-1-cts.diff` to `runs/tree-13-5-cts.diff` at 2407c86, 2cdf35f and be4e062, and the aligner trial `runs/align-14-1-queue.diff` at 34df74f. Release 1.4's layout needs none of them, and no ECO script or metal change of an earlier layout stands outside the flow.
 
