@@ -217,3 +217,31 @@ The survivors are 11, 13 and 22 of the draw over all modules and 103 and 109 of 
 Mutant 103 is release 1.1's 102 and 109 its 108, at the lines where they now stand; release 1.1's survivor 7 is no longer drawn, since the aligner's busy term changed.
 Mutant 22 is new: stream 13 takes no ``kill`` from an ABORT, so its unissued chunks are not dropped, which no run shows because no run aborts stream 13 while it has chunks in the chunk table.
 The testbench is no longer locked, but release 1.4's change is limited to its three repairs, so the cases for 22 and 103 were not added, and the survivors are listed in ``signoff/pending`` (``mutant-survivors``).
+
+Release 1.5
+-----------
+
+The RTL of release 1.5 changes read issue, the aligner, the splitter and the stream table, so the draw moved again.
+On its RTL (commit 1f62360) the mutants check caught 24 of 30 against a bar of 26 and 19 of 20 against a bar of 14, in record run 9 and in a CI run of commit f8c839f alike, with these survivors::
+
+   survivor 4 (all): rtl/dru_rd_issue.sv:111: bit 0 of a constant inverted in '13'(chunk.dst_pa[5:0]) + chunk.len - 13'd1', in the logic of u_rd_issue.chunk_dst_last_line
+   survivor 9 (all): rtl/dru_xlat.sv:272: the value after 'fault_counts[i] <= 1'b0;' stuck at 1, in the logic of u_xlat.fault_counts
+   survivor 12 (all): rtl/dru_sched.sv:39: u_sched.pick_valid stuck at 0 in 'pick_valid & (pick_stream == i[STREAM_BITS-1:0])', in the logic of u_sched.candidate
+   survivor 14 (all): rtl/dru_ckpt.sv:95: 'count_write_valid | fault_write_valid | count_read_valid' inverted, in the logic of u_ckpt.busy
+   survivor 22 (all): rtl/dru_stream_table.sv:298: u_stream_table.abort_cmd[13] stuck at 0 in 'abort_cmd[i] | error_take[i]', in the logic of u_stream_table.kill_next
+   survivor 28 (all): rtl/dru_held.sv:385: 'merge_entry == ENTRY_BITS'(e)' stuck at 1 in 'merge_writes & (merge_entry == ENTRY_BITS'(e))', in the logic of u_held.entry_has_hi
+   survivor 90 (control): rtl/dru_sched.sv:39: u_sched.candidate[9] stuck at 1
+
+Mutants 4 and 9 change nothing that a run can see, by reading the RTL: 4 changes the line of a chunk's last destination byte only for a chunk that ends at a line's end, whose offset after it is 0, and read issue sets ``join`` only for a nonzero offset; 9 changes the reset value of a flag that every entry's allocation sets before a response can read it.
+The check did not prove them equivalent, and they stay counted.
+Mutant 12 (the scheduler may pick again the stream in its output register) and 14 (the checkpoint unit's busy flag, which only holds the control clock root open) are release 1.4's 11 and 13, and no run shows them; mutant 90 of the control draw, a scheduler candidate stuck at 1, is new and was not looked into.
+Mutant 22 is release 1.4's 22.
+Mutant 28 loses a held line's upper-half flag when another entry merges; the simulator of the project's own runs catches it in the ``ordering`` run's shared lines, and the sign-off bench's simulator does not, since that step draws its descriptors at random.
+
+Two phases now end existing bench runs, after all their own steps, so that those steps and every recorded figure stay as they were (commit 54604e1):
+the ``errors`` run aborts stream 13 at four points after its first read burst while the source translations of its later pages are held back, so that chunks wait in the chunk table, and checks that no page translated after the ABORT is read or written and that the stream ends IDLE with an empty queue;
+the ``ordering`` run holds partial lines of all 16 streams, the even ones in the upper half of a line and the odd ones in the lower half, in two orders, continues or flushes them, and checks every byte.
+With mutant 22 applied by hand the ``errors`` run fails (``source page 1 read at cycle 35386 after the ABORT at cycle 34943``, 32 mismatches), with mutant 28 the ``ordering`` run fails (91 mismatches), and both pass on the RTL; every other bench run and its figures are unchanged.
+In ``make ci-mutants`` on commit 54604e1 the check caught 25 of 30 (mutant 22 caught by the ``errors`` run; 28 ran on ``errors``, which did not yet have the held-line phase), and on commit 8cb48e1, whose ``errors`` run ends with the held-line phase too, again 25 of 30: the check then ran mutant 28 on the ``registers`` run.
+The check runs each mutant on one bench run of its own choice, which moved from ``registers`` and ``resets`` to ``errors`` and back to ``registers`` between four runs on the same RTL, so a phase in one or two runs does not make sure of a catch.
+The bar of 26 of 30 is missed, with two of the five survivors equivalent by reading; this is why release 1.5 did not land (README, section Status).

@@ -388,3 +388,33 @@ Each run has a record of the same name beside this table.
      - 0
      - 78,248
      - 14,040 (cells)
+   * - ``follow-15``, following chunks, ``make bench-repairs`` before and after
+     - 2edd004, 9a91131, 1f62360
+     - RTL: full_load_misaligned 66.32 / 66.28 before, 65.07 / 65.08 after; full_load_near 66.64 / 69.67 before, 65.52 / 65.53 after (16 / 32 streams); synthesis of 1f62360
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 69,996 (synthesized)
+     - n/a
+   * - ``record-9``, ``make signoff SIGNOFF_FLAGS=--record`` (``-j 8``), patience 12
+     - 961d1ac (flow of 05f519c, RTL of 1f62360)
+     - release 1.5's first layout: routed, ECO, GDS, views; SIGNOFF FAIL, 27 checks passed, electrical (15 slew pins) and mutants (24 of 30) failed
+     - +63.0
+     - 0
+     - +1.5 (FF)
+     - n/a
+     - 0
+     - 78,762
+     - 14,212 (cells)
+   * - ``far-load-15``, ECO stage with the far-load buffer, sign-off checks of the layout alone
+     - f29709d
+     - release 1.5's final layout: one buffer added by the ECO stage; the sign-off command's layout checks alone, 18 passed (electrical among them)
+     - +62.8
+     - 0
+     - +1.5 (FF)
+     - n/a
+     - 0
+     - 78,763
+     - n/a

@@ -12,6 +12,13 @@ The picture is the final layout of release 1.4 after the ECO stage, drawn from i
 
 ## Status
 
+Release 1.5, which mends full load of unchained misaligned 4 KB pages (65.07 and 65.08 cycles a page at 16 and 32 streams against at most 66, 66.32 and 66.28 on release 1.4), is **not landed** on the main branch: its RTL, testbench, flow and documents stand as one patch, `runs/release-15.diff`, which applies to commit 2edd004 and to this branch (`git apply runs/release-15.diff`, then `make gds views picture-routed` for the views and pictures that the patch leaves out).
+Its change and runs are recorded in `runs/follow-15.rst` (the mend and its page figures), `runs/record-9.rst` (the whole `--record` run on its first layout, SIGNOFF FAIL with 27 checks passed, electrical and mutants failed), `runs/far-load-15.rst` (the ECO stage's far-load buffer that mends the 15 slew pins, and the sign-off command's 18 layout checks passing on the final layout) and `runs/mutants.rst` (section Release 1.5).
+The commits that those records name are on the branch from which the patch was made, not on the main branch.
+It did not land because the mutants check, which CI runs, catches 25 of 30 of its draw against a bar of 26 (`release-15-mutants` in `signoff/pending`); two new bench phases catch mutant 22, and mutant 28 survives because the check runs it on a bench run of its own choice that moved between runs.
+The main branch builds release 1.4 unchanged, and the rest of this section is release 1.4's.
+
+
 Release 1.4 (release commit 516329d) mends three defects of the RTL (section Release 1.4) in a new layout, whose whole `--record` run of the sign-off command, `make signoff SIGNOFF_FLAGS=--record` (record run 8, `runs/record-8.rst`), ended **SIGNOFF PASS** with 29 checks passed; its figures are the record of the release commit, and the table below is release 1.4's.
 The release run of release 1.4 on a clean checkout of its release commit was not made (`release-1.4-runs`); release 1.3 (258841d) is the last release with one (`runs/release-4.rst`).
 Open in `signoff/pending`, none judged by the sign-off command: the release run of release 1.4; full load of unchained misaligned 4 KB pages at 66.32 cycles a page against 66.0 (`full-load-misaligned`, whose run reads MISS); the mean clock arrival 26 ps below release 1.3's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's hold cell and tree bars, missed further on release 1.4's tree (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's 2.1 ps hold margin against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; and five surviving mutants (`mutant-survivors`).
