@@ -62,3 +62,20 @@ The final layout's sign-off checks were run as ``signoff run signoff/dru.toml --
 Its figures: power 112.27 mW, setup +62.8 ps, hold +1.5 ps, 69,985 synthesized cells by its own count.
 
 Not run on the final layout: the timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``), ``design``, ``bench``, ``coverage``, ``mutants``, ``levels``, ``goals``, ``faults`` and ``record``, which record run 9 ran on the layout before the buffer; the two layouts have the same RTL.
+
+The worst path of each mode, corner and check on the final layout, from that run's timing reports (ps)::
+
+   func   SS  setup     62.8  xlat_rsp_valid -> u_xlat.response_valid[0]$_DFFE_PP_
+   func   SS  hold       8.2  u_held.priority_stream[4]$_DFFE_PP_ -> u_wr_issue.urgent_wait[1]$_DFFE_PP_
+   func   TT  setup    127.7  xlat_rsp_valid -> u_xlat.response_valid[0]$_DFFE_PP_
+   func   TT  hold       6.4  u_stream_table.stat_rsp_data[15]$_DFFE_PP_ -> u_csr.u_core.response_data[15]$_DFFE_PP_
+   func   FF  setup    166.9  xlat_rsp_valid -> u_xlat.response_valid[0]$_DFFE_PP_
+   func   FF  hold       1.5  u_desc_in.entries[1][125]$_DFFE_PP_ -> u_desc_in.u_desc_cache.g_256x128.u_macro
+   shift  SS  setup    480.0  core_rst_n -> u_core_reset_sync.stage1$_DFF_P_
+   shift  SS  hold       8.2  u_held.priority_stream[4]$_DFFE_PP_ -> u_wr_issue.urgent_wait[1]$_DFFE_PP_
+   shift  TT  setup    607.2  core_rst_n -> u_core_reset_sync.stage1$_DFF_P_
+   shift  TT  hold       6.4  u_stream_table.stat_rsp_data[15]$_DFFE_PP_ -> u_csr.u_core.response_data[15]$_DFFE_PP_
+   shift  FF  setup    677.7  core_rst_n -> u_core_reset_sync.stage1$_DFF_P_
+   shift  FF  hold       1.5  u_desc_in.entries[1][125]$_DFFE_PP_ -> u_desc_in.u_desc_cache.g_256x128.u_macro
+
+The final layout after the ECO stage, drawn from its GDS by ``make picture-routed``, is ``runs/release-15-layout_routed.png``; ``doc/layout_routed.png`` stays release 1.4's, which the main branch builds.
