@@ -123,7 +123,7 @@ $(FLOW_DIR)/port_hold_%.txt: $(FLOW_DIR)/11_route.odb flow/port_hold_ends.tcl fl
 	  > $(FLOW_DIR)/port_hold_$*.log 2>&1 || { tail -5 $(FLOW_DIR)/port_hold_$*.log; exit 1; }
 	@mv $@.new $@; grep '^port hold ends' $(FLOW_DIR)/port_hold_$*.log
 
-$(eval $(call flow_stage,12_eco,$(FLOW_DIR)/11_route.sha,$(FLOW_DIR)/11_route.odb,eco,$(SHIFT_SDC) $(ROUTE_HOOK) $(PORT_HOLD_FILES) flow/tree_report.tcl flow/extract_spef.tcl flow/handoff_extract.tcl,$(HOLD_ARGS) $(ECO_ARGS)))
+$(eval $(call flow_stage,12_eco,$(FLOW_DIR)/11_route.sha,$(FLOW_DIR)/11_route.odb,eco,$(SHIFT_SDC) $(ROUTE_HOOK) $(PORT_HOLD_FILES) flow/far_loads.txt flow/tree_report.tcl flow/extract_spef.tcl flow/handoff_extract.tcl,$(HOLD_ARGS) $(ECO_ARGS)))
 
 eco: $(FLOW_DIR)/12_eco.odb
 	@sed -n '/^eco:/p;/^after the eco/,/^router checker/p' $(FLOW_DIR)/reports/eco.rpt

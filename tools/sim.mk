@@ -10,3 +10,6 @@ sim_netlist = $(POPPY) -nospecify -f $(1) --top $(2) --seed $(3) $(4)
 
 # stream count of the design under test in the testbench, in place of the RTL's default
 sim_streams = +define+DRU_NUM_STREAMS=$(1)
+
+# the testbench's repair runs, which the sign-off bench leaves out of its build
+sim_repair_runs = +define+DRU_REPAIR_RUNS
