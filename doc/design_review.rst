@@ -11,7 +11,7 @@ The last column gives the result of the covering run on the design as it stands.
    :widths: 4, 34, 6, 28, 20, 8
    :delim: |
 
-   R1 | Throughput. Source offset 0x020 and destination 0x840 cut a 4 KB page into chunks of 32, 33 and 1 source lines, 66 R beats for 64 lines. With the merge charged to the same spare cycles, beats paired only within a burst and reads only on odd cycles, a page took 68 cycles or more. | high | A page is budgeted as its R beats. Beats pair across bursts, staging has a third output register, partial lines wait in a four-line queue, and merged lines use free write-port cycles. | ``+test=full_load`` with worst-case offsets, ``bench_page_cycles`` at most 66 | passes, 66 cycles a page
+   R1 | Throughput. Source offset 0x020 and destination 0x840 cut a 4 KB page into chunks of 32, 33 and 1 source lines, 66 R beats for 64 lines. With the merge charged to the same spare cycles, beats paired only within a burst and reads only on odd cycles, a page took 68 cycles or more. | high | A page is budgeted as its R beats. Beats pair across bursts, staging has a third output register, partial lines wait in a four-line queue, and merged lines use free write-port cycles. A source line that a chunk shares with its following chunk is read once, so this page takes 65 R beats. | ``+test=full_load`` with worst-case offsets, ``bench_page_cycles`` at most 66 | passes, 65.00 cycles and 65 R beats a page on the RTL
    R2 | Ordering between streams. Stream A holds bytes 0 to 31 of line L, and stream B's descriptor end writes bytes 0 to 15 of L unchecked, so A's later merge overwrites newer bytes. B's full line waiting on A's entry while A's merge waits for the candidate register deadlocks, and within a stream a second descriptor's full line passed the first's pending first-line write. | high | At most one entry holds a line, and a partial line at another entry's address writes that entry out first. The match covers every line that the held unit holds or has yet to write, and merged and written-out lines leave through the priority queue. | held-line model with two streams on one line, ``+test=ordering`` | passes
    R3 | Staging credit. Reserving 64 lines per burst kept line rate only up to a read latency of about 60 cycles, and at 100 a page took 84 cycles. Single-line writes needed a tracking entry each, which was not counted. | high | Bursts of at most 16 beats with credit counted in lines, run-length tracking of 128 outstanding writes, and both latencies stated in Archivolt-DRU interface. | ``+test=full_load`` with AXI4 models at 96 and 100 cycles | passes
    R4 | Fault on a prefetched page. A fault on the page fetched ahead paused the stream before its earlier chunks issued, and the checkpoint skipped bytes 2K to 4K. With faults on both the source and the destination page, neither the first nor the last fault gave the right checkpoint. | high | A fault ahead only marks its page. Each fault can only lower the stream's stop byte, the stream pauses when it reaches it, and only the head descriptor is translated ahead. | fault model, ``+test=faults`` with faults on both sides of one chunk in both orders | passes

@@ -21,7 +21,7 @@ The handshakes between them need B\ :sub:`fc` < T\ :sub:`fabric` + T\ :sub:`core
 Both hold at the periods above, and at any other pair of periods for which each bound stays one period of its receiving clock.
 In ``shift`` each clock still enters at its own port.
 
-Insertion delay and skew below are the final layout's own measurement (the ECO stage's report of release 1.4, flow of commit 2cd8a91) with extracted parasitics and 5% on-chip variation, from the clock port to the clock pins of the flip-flops (SRAMs and clock gates left out).
+Insertion delay and skew below are the final layout's own measurement (the ECO stage's report of release 1.5, flow of the RTL of commit 1f62360) with extracted parasitics and 5% on-chip variation, from the clock port to the clock pins of the flip-flops (SRAMs and clock gates left out).
 The late figures are at SS and the early ones at FF.
 Every ``core_clk`` flip-flop but the enable registers and synchronizers is reached through a root gate beside the clock pin, and most of them through a stage gate and a gate inferred from its register enable as well, so the insertion delay holds three gate delays.
 
@@ -29,12 +29,12 @@ Every ``core_clk`` flip-flop but the enable registers and synchronizers is reach
    :header: "Clock", "Flip-flops", "Late insertion, mean (range)", "Late skew", "Early insertion, mean (range)", "Early skew", "Worst slew at a clock pin"
    :delim: |
 
-   ``core_clk`` | 21,112 | 350 ps (330 to 379) | 49 ps | 176 ps (163 to 195) | 32 ps | 56 ps
-   ``fabric_clk`` | 107 | 91 ps (90 to 92) | 3 ps | 45 ps (43 to 47) | 3 ps | 12 ps
+   ``core_clk`` | 21,272 | 384 ps (369 to 423) | 54 ps | 194 ps (185 to 215) | 29 ps | 53 ps
+   ``fabric_clk`` | 107 | 89 ps (88 to 90) | 3 ps | 44 ps (43 to 45) | 2 ps | 14 ps
 
-Release 1.4's tree is built afresh for its netlist, and its mean arrivals, 350 ps late at SS and 176 ps early at FF, are 26 and 14 ps below release 1.3's (376 and 190 ps).
-A top balanced to release 1.3's arrivals must be balanced again to these, which the timing models of release 1.4 carry.
-The mean arrival of the registers behind each interface lies 7 to 28 ps before the block's mean at SS and 2 to 16 ps before it at FF (the tree report of the final layout), and the input hold ends absorb that with their own delay cells.
+Release 1.5's tree is built afresh for its netlist, and its mean arrivals, 384 ps late at SS and 194 ps early at FF, are 34 and 17 ps above release 1.4's (350 and 176 ps) and 9 and 4 ps above release 1.2's (375 and 190 ps).
+A top balanced to an earlier release's arrivals must be balanced again to these, which the timing models of release 1.5 carry.
+The mean arrival of the registers behind each interface lies up to 20 ps before the block's mean at SS and up to 9 ps before it at FF, and that of the four B capture registers 0.6 ps after it at SS (the tree report of the final layout), and the input hold ends absorb that with their own delay cells.
 
 The timing models carry the insertion delay of each corner as the clock pins' clock tree paths, without on-chip variation.
 Port budgets count from the mean arrival at the block's registers, so the top's registers on these paths are balanced to that arrival.
@@ -114,7 +114,7 @@ Reads are bursts of 1 to 16 beats that never cross 4 KB, and writes are single b
 Every transaction uses ID 0, so the interconnect must return R data and B responses in order.
 ``axi_rready`` and ``axi_bready`` are high whenever the core is out of reset, because a read is issued only once staging space for its whole burst is reserved.
 Longer latencies lower the throughput but never break ordering or data.
-A single stream reaches line rate only when its translation round trip is shorter than the chunk that it is issuing, so the figures above are for all streams together.
+A single stream has its translations requested at most one chunk ahead of the chunk that it is issuing, or two ahead after a chunk that ends at a page end inside a line, so on its own it reaches line rate only when its translation round trip is shorter than the chunks formed ahead of it, and the figures above are for all streams together.
 
 Power
 -----

@@ -106,7 +106,8 @@ The block cuts each descriptor into chunks at every 4 KB boundary of the source 
 Each chunk needs a source and a destination translation.
 Responses may return in any order, and ``xlat_rsp_tag`` names the request.
 A dropped chunk still sends the translation requests that it has not sent, and after an error or an ABORT their responses are ignored.
-Translations for a stream are requested at most one chunk ahead of the chunk that the stream is issuing, and only for its head descriptor.
+Translations for a stream are requested only for its head descriptor, and at most one chunk ahead of the chunk that the stream is issuing.
+A chunk that ends at a page end of one side inside a line of the other side, and does not end its descriptor, is normally followed at once by the next chunk of the descriptor, and the translations of that following chunk can be requested two chunks ahead.
 Reads are bursts of 1 to 16 beats (``arsize`` 6, ``arburst`` INCR) at line-aligned addresses that never cross a 4 KB boundary.
 Writes are single beats (``awlen`` 0, ``awsize`` 6, ``wlast`` 1) of one 64-byte line, with ``wstrb`` naming the bytes written.
 Every AXI4 transaction uses ID 0, ``cache`` 4'b0011 and ``prot`` 3'b000.
@@ -114,16 +115,20 @@ Every AXI4 transaction uses ID 0, ``cache`` 4'b0011 and ``prot`` 3'b000.
 
 Line rate is one 64-byte line per core cycle.
 It holds for a read latency (AR handshake to first R beat) of up to 96 core cycles, a write latency (W handshake to B) of up to 100 core cycles and a translation latency (request handshake to response) of up to 64 core cycles, with ``axi_arready``, ``axi_awready``, ``axi_wready`` and ``xlat_req_ready`` high.
-A 4 KB page then takes at most 66 core cycles, because a destination boundary inside a source line reads that line twice.
+A 4 KB page then takes at most 66 core cycles, the specification's limit.
+A page spans at most 65 source lines and 65 destination lines, and a line that a chunk shares with its following chunk is normally read once and passes the aligner once, so an unchained misaligned page takes at most 65 R beats and 65 aligner cycles.
+This holds for a following chunk that lies in the shared line alone too, as on a page whose source and destination offsets lie within 64 bytes of each other.
+Where a chunk is not followed at once, or its following chunk is not yet known to the aligner when the chunk ends, the shared source line is read twice or the shared destination line passes the aligner in two parts, and so does a shared destination line that is the last line of its descriptor.
 
 Within one stream, each destination byte is written with the data of its source byte.
-A line that is only partly covered by a chunk (its first or last line) is written with strobes, or held and merged with the next chunk of the same stream first.
+A line that is only partly covered by a chunk (its first or last line) is written with strobes, or completed with the bytes of the next chunk of the same stream first, by a join in the aligner or by a held line and a merge.
 Bytes outside the descriptors are never written.
 
 Held partial lines
 ~~~~~~~~~~~~~~~~~~
 
-The partial last line of a chunk is held while its descriptor continues, or when the descriptor has ``chain`` set.
+A destination line that a chunk and its following chunk share is normally joined in the aligner and written whole, as one full line.
+Otherwise the partial last line of a chunk is held while its descriptor continues, or when the descriptor has ``chain`` set.
 The next chunk of the stream completes it, and the block writes it as one full line.
 A held line is written with its strobes when its stream ends a descriptor without ``chain``, when the stream pauses at a fault, when firmware flushes or aborts the stream, when another stream's line, or a line of the same stream that does not continue it, falls on the same address, or when the stream's next chunk does not start at the held address.
 
@@ -282,7 +287,7 @@ Commands
 ~~~~~~~~
 
 ENABLE lets the scheduler run the stream's descriptors.
-DISABLE stops the scheduler from picking the stream and changes only the enabled bit, and chunks already formed, at most two, are still issued and complete.
+DISABLE stops the scheduler from picking the stream and changes only the enabled bit, and chunks already formed, at most three, are still issued and complete.
 FLUSH writes the stream's held lines with their strobes and leaves it running.
 ABORT discards the stream's queued descriptors, lets its issued chunks complete, writes its held lines, clears its stop byte, pending resume and error, and disables it.
 The stream reads ABORTING until all of this is done and its error page request, if it has one, has been transferred, and for as long as ``prq_valid`` offers a page request of the stream.

@@ -82,6 +82,8 @@ Left out
 * Timing. The five-cycle fault path, the synchronizer latencies and the minimum reset lengths are orders of events, not cycles.
   Each synchronizer is one sampling register, and only one reset is asserted at a time.
   The design's guard on the crossings, extra stages after the receiving synchronizers that hold under a clock condition, is therefore outside the model, which checks the crossings with rules 6 and 7 instead.
+* Following chunks. The design's splitter forms a stream's next chunk at once after a chunk that ends at a page end inside a line of the other side, and that chunk can be the stream's third in the chunk table.
+  The model's descriptors have two chunks and its table holds at most two of a stream, so a stream's third chunk is not modelled.
 * ABORT clears the pending-error bit at once in the model, which drops an error request not yet loaded into the output register, while the design sends that request and stays ABORTING until it has been transferred.
 * ENABLE, DISABLE, status reads and the checkpoint macros.
 

@@ -16,9 +16,9 @@ Read issue turns a translated chunk into AR bursts of up to 16 beats, each issue
 R beats are paired, written into the staging macros on even cycles and read back on odd cycles.
 The aligner rotates each source line by the chunk's relative byte offset and joins it with the bytes carried from the previous line.
 Full destination lines go to the write issue's candidate queue.
-Partial lines go to the held-line unit, which merges the partial last line of one chunk with the partial first line of the next.
+Partial lines go to the held-line unit, which merges the partial last line of one chunk with the partial first line of the next, unless the aligner has joined the two already.
 Every line leaves as a single-beat AXI4 write with strobes.
-At line rate one line moves per cycle, and a 4 KB page takes at most 66 cycles, which is its count of R beats.
+At line rate one line moves per cycle, and an unchained misaligned 4 KB page normally takes at most 65 R beats and 65 aligner cycles, against the specification's limit of 66 cycles (Sizes and margins).
 
 Units
 -----
@@ -82,7 +82,7 @@ Chunks (splitter to read issue)
   Chunks are issued in the order in which they were formed.
 
 Chunk done (aligner to stream table)
-  ``done_valid``, ``done_stream``: one pulse when the last destination line of a chunk leaves the aligner.
+  ``done_valid``, ``done_stream``: one pulse when the line that ends a chunk leaves the aligner, which is the chunk's last destination line, or the joined line of the next chunk (Aligner); ``done_two`` is set with it when that line ends two chunks.
 
 Lines (aligner to held lines and write issue)
   ``line`` of type ``line_t``: stream, destination line address, 512 data bits, 64 mask bits, ``first`` and ``last`` (of its chunk), and the ``desc_last`` and ``chain`` of its chunk.
@@ -146,10 +146,11 @@ The registers of each stream are one clock-gated group.
 
 ABORT moves any state to ABORTING.
 ENABLE and DISABLE change only the enabled bit, except that ENABLE moves an IDLE stream to RUN.
-DISABLE stops the scheduler from picking the stream, and chunks already formed go on.
+DISABLE stops the scheduler from picking the stream and the splitter from forming a following chunk for it, and chunks already formed go on.
 
 Every cycle the scheduler looks at the streams in round-robin order from the one after its last choice.
-It picks the first stream that is enabled and in RUN without a stop byte, has bytes of its head descriptor not yet formed into chunks, and has fewer than two chunks in the chunk table, which keeps translation at most one chunk ahead.
+It picks the first stream that is enabled and in RUN without a stop byte, has bytes of its head descriptor not yet formed into chunks, and has fewer than two chunks in the chunk table.
+Translation therefore runs at most one chunk ahead, or two where the splitter forms a following chunk.
 The choice is registered, and a new choice is made only when the splitter has started the previous one, at most every second cycle.
 
 Page splitter and translation port
@@ -161,6 +162,11 @@ Its length is the least of the bytes left in the descriptor, the bytes to the en
 ``desc_first`` is set when the issue offset is zero, ``desc_last`` when the chunk ends the descriptor, and ``chain`` is copied from it.
 The splitter takes a free chunk table entry, sends the source request and then the destination request (``xlat_req_write`` 1) in consecutive cycles, and advances the issue offset.
 After a ``desc_last`` chunk the stream forms no chunk until that chunk issues, because its slot is freed then and only the head descriptor is translated.
+
+A chunk that ends at a page end of one side inside a line of the other side, and does not end its descriptor, is followed at once.
+In the cycle after the allocation the splitter goes on to the stream's next chunk, without a new choice by the scheduler, so that the two chunks are next to each other in the chunk table and reach read issue and the aligner one after the other.
+This following chunk is formed while the stream is enabled and in RUN without a stop byte and has at most two chunks in the table, the one just allocated included, so it can be the stream's third, and it can itself be followed on the same terms.
+Otherwise the splitter returns to the scheduler's choices, and the stream's next chunk is formed later like any other.
 
 The request register holds one request until ``xlat_req_ready``.
 Bits 3:1 of a tag are the chunk table entry and bit 0 is the side (1 for the destination).
@@ -178,12 +184,15 @@ The stream table counts a stream's chunks in the table only until they are issue
 Read issue and read staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Read issue takes one chunk at a time and reads every source line that the chunk touches.
-It cuts them into bursts of 16 lines from the chunk's first source line, and the last burst takes the 1 to 16 lines that remain.
+Read issue takes one chunk at a time and reads the source lines that the chunk touches.
+A chunk of the same stream and descriptor as the chunk taken just before it, which starts inside the source line where that chunk ended, does not read that line again, because the aligner still carries its bytes.
+A chunk that lies wholly in that line reads nothing.
+Read issue cuts the lines to read into bursts of 16 from the first of them, and the last burst takes the 1 to 16 lines that remain.
 No burst crosses 4 KB, because no chunk crosses a source page.
 A burst is loaded into the AR register only when the free staging credit covers all its beats, and the credit is taken at that moment.
 One AR is issued per cycle at most, and the AR register holds until ``axi_arready``.
-Each chunk also enters the 16-entry chunk queue to the aligner with its rotation, its first and last destination bytes and its source line count, and read issue takes no new chunk while that queue is full.
+Each chunk also enters the 16-entry chunk queue to the aligner with its rotation, its first and last destination bytes, its source line count and two bits: ``cont``, set when its first source line is not read again, and ``join``, set when it is taken just after a chunk of the same stream and descriptor and starts inside the destination line where that chunk ended.
+Read issue takes no new chunk while that queue is full.
 
 Staging captures every R beat in a register at the port, with ``axi_rready`` high whenever the core is out of reset.
 Consecutive beats form a pair, also across burst boundaries, and a beat with no partner for one cycle is stored alone.
@@ -203,7 +212,16 @@ A chunk's first source line can fill no destination line on its own, and its las
 Lines that wait for the output register are kept in two registers, a pending line whose data is the carried line and an older held line with data of its own, and they leave oldest first.
 A source line is taken in every cycle in which its lines fit there, and a pending line moves to the held line before a new carry overwrites its data.
 While ``full_afull`` or ``part_afull`` is set the output stage holds, and the hold reaches back to the staging output.
-``done_valid`` pulses with a chunk's last destination line.
+A chunk with ``cont`` starts at its second source line, because the carried line already holds the bytes of its first, left there by the last source line of the chunk before.
+A chunk with ``cont`` that lies wholly in that line takes one step without a source line, in which the input stage, which still holds the carried line, is loaded again with the chunk's line events.
+
+A chunk that ends at a source page end inside a destination line normally does not send that line in two parts.
+Where the next chunk in the chunk queue has ``join`` and is already there when the chunk's last source line is taken, the partial last line is not sent, provided it starts at the line's first byte and the joined line would not be the last line of a descriptor, which goes to the held unit.
+The next chunk's first source line is joined with the carried bytes instead, and its first destination line leaves whole, as a full line to the candidate queue, which also ends the chunk before.
+If that line is the next chunk's only line, it ends both chunks, and ``done_two`` goes with its ``done_valid``.
+In every other case, such as a following chunk that was dropped or reached the chunk queue late, the line leaves in two parts and the held unit takes them as under Held lines.
+
+``done_valid`` pulses with the line that ends a chunk, its last destination line or the joined line.
 A destination line that holds a byte of an R beat with an error response is written like any other, and ``rd_err_valid`` pulses as it leaves.
 
 Held lines
@@ -338,7 +356,7 @@ ABORT moves the stream to ABORTING, discards its queued descriptors, clears the 
 The stream table sends a flush at once and, if a chunk of the stream was in flight at or after the ABORT, once more when its count of issued chunks is zero and ``wr_busy`` is still high, because such a chunk can leave a partial line held after the first flush.
 The flush's own pending state also shows in ``wr_busy``, so no third flush is sent.
 The stream enters IDLE once its count of issued chunks is zero, ``wr_busy`` is low, the chunk table holds none of its chunks, and neither its pending-error bit nor the output register holds a page request of the stream.
-A chunk leaves the count in the third cycle after its last line leaves the aligner, which is the first cycle in which the stream table's registered copy of ``wr_busy`` shows that line, so the count and ``wr_busy`` are never both clear while the line is on its way to the write port.
+A chunk leaves the count in the third cycle after the line that ends it leaves the aligner (two chunks with ``done_two``), which is the first cycle in which the stream table's registered copy of ``wr_busy`` shows that line, so the count and ``wr_busy`` are never both clear while the line is on its way to the write port.
 The same drain condition decides the pause in STOPPING.
 Descriptors taken after the ABORT are queued as usual.
 
@@ -406,12 +424,12 @@ An assertion beside each bank (its name ends in ``gate_open``) checks in every t
    ``u_stage.u_gather_gate`` | ``g_data``, ``g_error`` | 513 | ``r_valid`` | the R capture register holds a beat
    ``u_stage.u_third_gate`` | ``x_data``, ``x_error`` | 513 | ``m_count`` not zero | the macro outputs hold lines of a read
    ``u_stage.u_output_gate`` | ``o_data``, ``o_error`` | 513 | ``x_valid``, or ``m_count`` not zero | the third line register or the macro outputs hold a line
-   ``u_align.u_input_gate`` | ``a_data``, ``a_rotate`` and the line descriptions ``a_f`` and ``a_s`` | 657 | ``src_valid`` | the staging output register holds a source line
-   ``u_align.u_carry_gate`` | ``carry_data``, ``carry_error``, ``hold_data`` and the held line's description ``hold`` | 1,099 | ``a_valid`` | the first stage holds a rotated line
+   ``u_align.u_input_gate`` | ``a_data``, ``a_rotate`` and the line descriptions ``a_f`` and ``a_s`` | 659 | ``src_valid`` | the staging output register holds a source line
+   ``u_align.u_carry_gate`` | ``carry_data``, ``carry_error``, ``hold_data`` | 1,025 | ``a_valid`` | the first stage holds a rotated line
    ``u_align.u_out_gate`` | ``out_line`` | 631 | ``a_valid``, ``pend_valid`` or ``hold_valid`` | the first stage, the pending line description or the held line holds a line
    ``u_wr_issue.u_candidate_gate`` | ``cand_addr``, ``cand_data`` and ``cand_stream`` of the four slots | 2,252 | ``full_valid`` | the aligner's output register holds a full line
    ``u_wr_issue.u_write_gate`` | ``aw_addr_q``, ``w_data_q``, ``w_strb_q``, ``issue_stream_q`` | 633 | a live candidate slot or ``prio_valid`` | the candidate queue or the priority queue offers a line
-   ``u_rd_issue.u_queue_gate`` | the 16 entries of the chunk queue | 1,248 | ``chunk_valid``, while no chunk is current or the current one is on its last burst | the translation port offers a chunk that read issue can take
+   ``u_rd_issue.u_queue_gate`` | the 16 entries of the chunk queue, and the stream, last source and destination lines and end offsets of the chunk taken last | 1,389 | ``chunk_valid``, while no chunk is current or the current one is on its last burst | the translation port offers a chunk that read issue can take
    ``u_xlat.u_table_gate`` | chunk fields and page numbers of the eight entries | 1,592 | the splitter's phase not idle, or a response in the skid buffer | the splitter forms the chunk before its allocation, and a response waits in the skid buffer before it writes its page number
    ``u_stream_table.u_data_gate`` | ``issue_offset``, ``stop_offset``, ``head_desc_id`` of every stream | 1,280 | the splitter's phase not idle, ``check_valid``, the descriptor intake's second row decided, or the resume phase APPLY | a chunk is formed, a fault is compared with the stop byte, a descriptor's last row is written, or a resume loads the issue offset
 
@@ -621,7 +639,7 @@ Timing budgets at SS, with 5% derate, assume a flip-flop setup of about 25 ps.
    candidate and input queues | 4 lines each | The almost-full flag is registered and the aligner's output stage has one line in flight, so two free entries are kept. The other two absorb a match stall and the two macro cycles of a merge.
    priority queue | 2 lines, 16-cycle wait at the head, 47 cycles at most | A line forced after 16 cycles takes a slot from the candidates only while they hold at most one line, so it never raises ``full_afull``. At full load the aligner has no spare cycle, so each cycle that it stops costs a read slot. Only the head line ages, so a priority line waits at most 95 cycles for the write port.
    chunk queue to the aligner | 16 chunks | At full load about 128 lines are in flight, about six chunks of 22 lines.
-   page time | 66 cycles | the R beats of a misaligned 4 KB page, 64 lines plus two read twice
+   page time | 66 cycles | The specification's limit. An unchained misaligned 4 KB page spans at most 65 source and 65 destination lines. A line that a chunk shares with its following chunk is normally read once and leaves the aligner once, also where one of the chunks lies in that line alone, so the page takes at most 65 R beats and 65 aligner cycles, a cycle under the limit.
 
 Floorplan
 ---------

@@ -67,6 +67,30 @@ proc repair_limits {} {
 }
 repair_limits
 
+# Far loads of a long net, listed in far_loads.txt beside this script with the buffer that is to drive them, get that
+# buffer of their own at their centre. This stage reads no wire resistance into a load's slew, so on a long net it
+# can read half of sign-off's slew at the far loads (165 against 347 ps at the scan enable pins of write issue's data
+# register in record run 9, against a limit of 320 ps).
+set far_loads [open [file join [file dirname [info script]] far_loads.txt]]
+set far_index 0
+foreach line [split [read $far_loads] \n] {
+  if {[llength $line] < 2 || [string index $line 0] eq "#"} continue
+  set pins [lrange $line 1 end]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[$block findITerm $pin] getAvgXY] found pin_x pin_y
+    if {!$found} { error "far load $pin has no place" }
+    set x [expr {$x + $pin_x / 1000.0 / [llength $pins]}]
+    set y [expr {$y + $pin_y / 1000.0 / [llength $pins]}]
+  }
+  insert_buffer -buffer_cell [lindex $line 0] -load_pins [get_pins [lmap pin $pins { string map {[ \\[ ] \\]} $pin }]] -location [list $x $y] \
+    -buffer_name far_load_$far_index -net_name far_load_$far_index
+  incr far_index
+}
+close $far_loads
+puts "eco: $far_index groups of far loads buffered"
+
 # the layout tool's own options for an ECO and for hold
 set eco_options [expr {[info exists ::env(ECO_ARGS)] ? $::env(ECO_ARGS) : {}}]
 set hold_options [expr {[info exists ::env(HOLD_ARGS)] ? $::env(HOLD_ARGS) : {}}]

@@ -170,6 +170,7 @@ module dru
   logic [NUM_STREAMS-1:0][1:0] stop_side;
   logic [NUM_STREAMS-1:0][15:0] head_desc_id;
   logic [NUM_STREAMS-1:0] eligible;
+  logic [NUM_STREAMS-1:0] followable;
   logic [NUM_STREAMS-1:0] refresh;
   logic stream_table_busy;
 
@@ -253,6 +254,8 @@ module dru
   logic [12:0] info_len;
   logic info_desc_last;
   logic info_chain;
+  logic info_cont;
+  logic info_join;
   logic src_valid;
   logic src_ready;
   logic [LINE_BITS-1:0] src_data;
@@ -263,6 +266,7 @@ module dru
   logic part_valid;
   logic part_afull;
   logic done_valid;
+  logic done_two;
   logic [STREAM_BITS-1:0] done_stream;
   logic rd_err_valid;
   logic [STREAM_BITS-1:0] rd_err_stream;
@@ -466,6 +470,7 @@ module dru
     .pop_dispatched(pop_dispatched),
     .pop_last(pop_last),
     .done_valid(done_valid),
+    .done_two(done_two),
     .done_stream(done_stream),
     .wr_busy(wr_busy),
     .rd_err_valid(rd_err_valid),
@@ -505,6 +510,7 @@ module dru
     .stop_side(stop_side),
     .head_desc_id(head_desc_id),
     .eligible(eligible),
+    .followable(followable),
     .refresh(refresh),
     .split_pending(split_busy),
     .stop_pending(check_valid),
@@ -536,6 +542,7 @@ module dru
     .pick_stream(pick_stream),
     .pick_take(pick_take),
     .eligible(eligible),
+    .followable(followable),
     .refresh(refresh),
     .queue_head(queue_head),
     .issue_offset(issue_offset),
@@ -727,6 +734,8 @@ module dru
     .info_len(info_len),
     .info_desc_last(info_desc_last),
     .info_chain(info_chain),
+    .info_cont(info_cont),
+    .info_join(info_join),
     .busy(rd_issue_busy)
   );
 
@@ -763,12 +772,15 @@ module dru
     .info_len(info_len),
     .info_desc_last(info_desc_last),
     .info_chain(info_chain),
+    .info_cont(info_cont),
+    .info_join(info_join),
     .line(line),
     .full_valid(full_valid),
     .full_afull(full_afull),
     .part_valid(part_valid),
     .part_afull(part_afull),
     .done_valid(done_valid),
+    .done_two(done_two),
     .done_stream(done_stream),
     .rd_err_valid(rd_err_valid),
     .rd_err_stream(rd_err_stream),

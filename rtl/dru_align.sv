@@ -21,6 +21,8 @@ module dru_align
   input  logic [12:0]               info_len,
   input  logic                      info_desc_last,
   input  logic                      info_chain,
+  input  logic                      info_cont,
+  input  logic                      info_join,
 
   // destination lines
   output line_t                     line,
@@ -31,6 +33,7 @@ module dru_align
 
   // chunk done and read errors
   output logic                      done_valid,
+  output logic                      done_two,
   output logic [STREAM_BITS-1:0]    done_stream,
   output logic                      rd_err_valid,
   output logic [STREAM_BITS-1:0]    rd_err_stream,
@@ -52,6 +55,7 @@ module dru_align
     logic                   desc_last;
     logic                   chain;
     logic                   error;
+    logic                   ends_prev;
   } meta_t;
 
   // current chunk, loaded from the chunk queue
@@ -68,6 +72,8 @@ module dru_align
   logic                   cc_flush;
   logic                   cc_desc_last;
   logic                   cc_chain;
+  logic                   cc_joined;
+  logic                   cc_carried;
   logic [5:0]             src_index;
 
   // stage a: word rotation done, line events described
@@ -94,10 +100,14 @@ module dru_align
   logic                   out_full;
   logic                   out_part;
   logic                   out_done;
+  logic                   out_done_two;
   logic                   out_error;
   line_t                  out_line;
 
   logic                   accept;
+  logic                   carried_step;
+  logic                   step;
+  logic                   step_error;
   logic                   src_last_line;
   logic                   chunk_done;
   logic                   cc_load;
@@ -105,6 +115,7 @@ module dru_align
   logic [11:0]            info_dst_end;
   logic [5:0]             info_rotate;
   logic                   info_early;
+  logic                   join_now;
 
   logic [5:0]             f_index;
   logic                   f_first;
@@ -141,7 +152,7 @@ module dru_align
 
   dru_clock_gate u_input_gate (
     .clk(clk),
-    .enable(src_valid),
+    .enable(src_valid || (cc_valid && cc_carried)),
     .test_enable(scan_en),
     .gclk(input_clk)
   );
@@ -161,10 +172,16 @@ module dru_align
   );
 
   // chunk intake
-  assign src_ready = cc_valid && !(a_valid && !consume);
+  assign src_ready = cc_valid && !cc_carried && !(a_valid && !consume);
   assign accept = src_valid && src_ready;
+
+  // A chunk that lies wholly in the source line carried from the chunk before reads nothing: its one step takes the
+  // carried line again, which the input stage still holds, with that line's error.
+  assign carried_step = cc_valid && cc_carried && !(a_valid && !consume);
+  assign step = accept || carried_step;
+  assign step_error = cc_carried ? a_f.error : src_error;
   assign src_last_line = src_index == cc_src_last;
-  assign chunk_done = accept && src_last_line;
+  assign chunk_done = step && src_last_line;
   assign info_ready = !cc_valid || chunk_done;
   assign cc_load = info_valid && info_ready;
 
@@ -172,6 +189,13 @@ module dru_align
   assign info_dst_end = 12'(13'(info_dst_offset) + info_len - 13'd1);
   assign info_rotate = info_dst_offset - info_src_offset;
   assign info_early = info_dst_offset < info_src_offset;
+
+  // The last line of a chunk that holds only carried bytes is not sent when the next chunk goes on in that line
+  // and is already queued: that chunk's first line is then joined whole with the carried bytes, and it also ends
+  // the chunk before. The line must start at its first byte, and it must not be a descriptor's last line, which
+  // goes to the held-line unit.
+  assign join_now = cc_valid && chunk_done && info_valid && info_join && cc_flush
+      && ((cc_dst_last != 6'd0) || (cc_dst_offset == 6'd0)) && ((info_dst_end[11:6] != 6'd0) || !info_desc_last);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -200,12 +224,18 @@ module dru_align
       cc_flush <= (7'(info_dst_end[11:6]) + 7'(info_early)) == (7'(info_src_last) + 7'd1);
       cc_desc_last <= info_desc_last;
       cc_chain <= info_chain;
+      cc_joined <= join_now;
+      cc_carried <= info_cont && (info_src_last == 6'd0);
     end
   end
 
+  // a chunk that continues the one before it in the same source line starts at its second source line: that line's
+  // bytes are in the carried line, left there by the last source line of the chunk before
   always_ff @(posedge clk) begin
     if (rst) begin
       src_index <= '0;
+    end else if (cc_load) begin
+      src_index <= {5'd0, info_cont && (info_src_last != 6'd0)};
     end else if (accept) begin
       src_index <= src_last_line ? 6'd0 : src_index + 6'd1;
     end
@@ -216,7 +246,7 @@ module dru_align
   assign f_index = src_index - 6'(cc_early);
   assign f_first = f_index == 6'd0;
   assign f_last = f_index == cc_dst_last;
-  assign f_low = f_first ? cc_dst_offset : 6'd0;
+  assign f_low = (f_first && !cc_joined) ? cc_dst_offset : 6'd0;
   assign f_high = f_last ? cc_dst_end : 6'd63;
   assign s_first = cc_dst_last == 6'd0;
   assign s_low = s_first ? cc_dst_offset : 6'd0;
@@ -231,7 +261,7 @@ module dru_align
   always_ff @(posedge clk) begin
     if (rst) begin
       a_valid <= 1'b0;
-    end else if (accept) begin
+    end else if (step) begin
       a_valid <= 1'b1;
     end else if (consume) begin
       a_valid <= 1'b0;
@@ -241,6 +271,11 @@ module dru_align
   always_ff @(posedge input_clk) begin
     if (accept) begin
       a_data <= word_rotated;
+    end
+  end
+
+  always_ff @(posedge input_clk) begin
+    if (step) begin
       a_rotate <= cc_rotate;
       a_f_present <= (src_index != 6'd0) || !cc_early;
       a_f_pure <= f_low >= cc_rotate;
@@ -253,8 +288,9 @@ module dru_align
       a_f.last <= f_last;
       a_f.desc_last <= cc_desc_last;
       a_f.chain <= cc_chain;
-      a_f.error <= src_error;
-      a_s_present <= src_last_line && cc_flush;
+      a_f.error <= step_error;
+      a_f.ends_prev <= f_first && cc_joined;
+      a_s_present <= src_last_line && cc_flush && !join_now;
       a_s.stream <= cc_stream;
       a_s.page <= cc_page;
       a_s.index <= cc_first_index + cc_dst_last;
@@ -264,7 +300,8 @@ module dru_align
       a_s.last <= 1'b1;
       a_s.desc_last <= cc_desc_last;
       a_s.chain <= cc_chain;
-      a_s.error <= src_error;
+      a_s.error <= step_error;
+      a_s.ends_prev <= 1'b0;
     end
   end
 
@@ -367,11 +404,13 @@ module dru_align
       out_full <= 1'b0;
       out_part <= 1'b0;
       out_done <= 1'b0;
+      out_done_two <= 1'b0;
       out_error <= 1'b0;
     end else begin
       out_full <= out_load && out_route_full;
       out_part <= out_load && !out_route_full;
-      out_done <= out_load && out_meta.last;
+      out_done <= out_load && (out_meta.last || out_meta.ends_prev);
+      out_done_two <= out_load && out_meta.last && out_meta.ends_prev;
       out_error <= out_load && out_meta.error;
     end
   end
@@ -395,6 +434,7 @@ module dru_align
   assign full_valid = out_full;
   assign part_valid = out_part;
   assign done_valid = out_done;
+  assign done_two = out_done_two;
   assign done_stream = out_line.stream;
   assign rd_err_valid = out_error;
   assign rd_err_stream = out_line.stream;
@@ -402,13 +442,15 @@ module dru_align
   assign busy = cc_valid || a_valid || pend_valid || hold_valid || out_full || out_part;
 
   // a bank loads only under its open gate
-  input_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !accept || src_valid);
+  input_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !step || src_valid || (cc_valid && cc_carried));
   carry_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !consume || a_valid);
   out_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !out_load || a_valid || pend_valid || hold_valid);
   hold_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(hold_from_pend || hold_from_lead) || a_valid);
 
   // invariants
   one_route: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_full && out_part));
+  cont_carried: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cc_load && info_cont) || (info_early && (info_dst_offset == 6'd0)));
+  joined_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_load && out_meta.ends_prev) || out_route_full);
   index_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) !cc_valid || src_index <= cc_src_last);
 
 endmodule

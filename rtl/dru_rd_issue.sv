@@ -34,6 +34,8 @@ module dru_rd_issue
   output logic [12:0]               info_len,
   output logic                      info_desc_last,
   output logic                      info_chain,
+  output logic                      info_cont,
+  output logic                      info_join,
 
   output logic                      busy
 );
@@ -41,7 +43,7 @@ module dru_rd_issue
   localparam int STAGE_LINES = 128;
   localparam int BURST_LINES = 16;
   localparam int QUEUE_DEPTH = 16;
-  localparam int INFO_BITS = STREAM_BITS + LINE_ADDR_BITS + 6 + 6 + 13 + 2;
+  localparam int INFO_BITS = STREAM_BITS + LINE_ADDR_BITS + 6 + 6 + 13 + 4;
 
   // current chunk being cut into bursts
   logic                      cur_valid;
@@ -74,7 +76,21 @@ module dru_rd_issue
   logic [6:0]                chunk_last_line;
   logic [INFO_BITS-1:0]      chunk_info;
   logic [INFO_BITS-1:0]      head_info;
-  logic                      unused_desc_first;
+
+  // the chunk taken last: its stream, whether its descriptor goes on, and on each side the line of its last byte
+  // and the offset of the byte after it
+  logic                      prev_open;
+  logic [STREAM_BITS-1:0]    prev_stream;
+  logic [LINE_ADDR_BITS-1:0] prev_end_line;
+  logic [5:0]                prev_end_offset;
+  logic [LINE_ADDR_BITS-1:0] prev_dst_end_line;
+  logic [5:0]                prev_dst_end_offset;
+  logic [5:0]                chunk_end_offset;
+  logic [5:0]                chunk_dst_end_offset;
+  logic [6:0]                chunk_dst_last_line;
+  logic                      follows;
+  logic                      cont;
+  logic                      dst_join;
 
   // burst size and issue
   assign burst_lines = (cur_left > 7'(BURST_LINES)) ? 5'(BURST_LINES) : cur_left[4:0];
@@ -89,12 +105,26 @@ module dru_rd_issue
   assign take = chunk_valid && chunk_ready;
 
   assign chunk_last_line = 7'((13'(chunk.src_pa[5:0]) + chunk.len - 13'd1) >> 6);
+  assign chunk_end_offset = 6'(13'(chunk.src_pa[5:0]) + chunk.len);
+
+  assign chunk_dst_end_offset = 6'(13'(chunk.dst_pa[5:0]) + chunk.len);
+  assign chunk_dst_last_line = 7'((13'(chunk.dst_pa[5:0]) + chunk.len - 13'd1) >> 6);
+
+  // A chunk that goes on from the chunk taken just before it, in the same descriptor and inside the source line
+  // where that chunk ended, does not read that line again: the aligner still carries its bytes. One that goes on
+  // inside the destination line where that chunk ended may have that line joined in the aligner. The splitter
+  // forms such a chunk right after the one before it, so the two leave the chunk table one after the other.
+  assign follows = prev_open && (chunk.stream == prev_stream) && !chunk.desc_first;
+  assign cont = follows && (chunk.src_pa[PA_BITS-1:6] == prev_end_line) && (chunk.src_pa[5:0] == prev_end_offset)
+      && (prev_end_offset != 6'd0);
+  assign dst_join = follows && (chunk.dst_pa[PA_BITS-1:6] == prev_dst_end_line) && (chunk.dst_pa[5:0] == prev_dst_end_offset)
+      && (prev_dst_end_offset != 6'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cur_valid <= 1'b0;
     end else if (take) begin
-      cur_valid <= 1'b1;
+      cur_valid <= !cont || (chunk_last_line != 7'd0);
     end else if (issue && last_burst) begin
       cur_valid <= 1'b0;
     end
@@ -102,8 +132,8 @@ module dru_rd_issue
 
   always_ff @(posedge clk) begin
     if (take) begin
-      cur_line <= chunk.src_pa[PA_BITS-1:6];
-      cur_left <= chunk_last_line + 7'd1;
+      cur_line <= chunk.src_pa[PA_BITS-1:6] + LINE_ADDR_BITS'(cont);
+      cur_left <= chunk_last_line + 7'(!cont);
     end else if (issue) begin
       cur_line <= cur_line + LINE_ADDR_BITS'(BURST_LINES);
       cur_left <= cur_left - 7'(BURST_LINES);
@@ -167,9 +197,7 @@ module dru_rd_issue
   assign axi_arprot = 3'b000;
 
   // chunk queue
-  assign chunk_info = {chunk.stream, chunk.dst_pa[PA_BITS-1:6], chunk.src_pa[5:0], chunk.dst_pa[5:0], chunk.len, chunk.desc_last, chunk.chain};
-
-  assign unused_desc_first = chunk.desc_first;
+  assign chunk_info = {chunk.stream, chunk.dst_pa[PA_BITS-1:6], chunk.src_pa[5:0], chunk.dst_pa[5:0], chunk.len, chunk.desc_last, chunk.chain, cont, dst_join};
 
   assign pop = info_valid && info_ready;
 
@@ -187,6 +215,24 @@ module dru_rd_issue
   always_ff @(posedge queue_clk) begin
     if (take) begin
       queue[write_pointer] <= chunk_info;
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    if (take) begin
+      prev_stream <= chunk.stream;
+      prev_end_line <= chunk.src_pa[PA_BITS-1:6] + LINE_ADDR_BITS'(chunk_last_line);
+      prev_end_offset <= chunk_end_offset;
+      prev_dst_end_line <= chunk.dst_pa[PA_BITS-1:6] + LINE_ADDR_BITS'(chunk_dst_last_line);
+      prev_dst_end_offset <= chunk_dst_end_offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prev_open <= 1'b0;
+    end else if (take) begin
+      prev_open <= !chunk.desc_last;
     end
   end
 
@@ -217,11 +263,12 @@ module dru_rd_issue
   assign head_info = queue[read_pointer];
 
   assign info_valid = queue_count != 5'd0;
-  assign {info_stream, info_dst_line, info_src_offset, info_dst_offset, info_len, info_desc_last, info_chain} = head_info;
+  assign {info_stream, info_dst_line, info_src_offset, info_dst_offset, info_len, info_desc_last, info_chain, info_cont, info_join} = head_info;
 
   // busy
   assign busy = cur_valid || ar_valid || skid_valid || (queue_count != 5'd0) || (credit != 8'(STAGE_LINES));
 
+  cont_line: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(take && cont) || (chunk.src_pa[5:0] != 6'd0));
   queue_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !take || !cur_valid || last_burst);
 
   // invariants

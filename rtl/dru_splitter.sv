@@ -13,6 +13,7 @@ module dru_splitter
 
   // stream table views
   input  logic [NUM_STREAMS-1:0]         eligible,
+  input  logic [NUM_STREAMS-1:0]         followable,
   input  logic [NUM_STREAMS-1:0]         refresh,
   input  logic [NUM_STREAMS-1:0][1:0]    queue_head,
   input  logic [NUM_STREAMS-1:0][31:0]   issue_offset,
@@ -69,7 +70,8 @@ module dru_splitter
     SPLIT_FORM1,
     SPLIT_FORM2,
     SPLIT_FORM3,
-    SPLIT_ALLOC
+    SPLIT_ALLOC,
+    SPLIT_NEXT
   } split_phase_t;
 
   split_phase_t                   phase;
@@ -116,6 +118,8 @@ module dru_splitter
   logic                           src_below_dst;
   logic                           src_below_remain;
   logic                           dst_below_remain;
+  logic                           cut_in_line;
+  logic                           next_take;
 
   assign pick_index = pick_stream[STREAM_INDEX_BITS-1:0];
   assign stream_index = split_stream[STREAM_INDEX_BITS-1:0];
@@ -136,12 +140,23 @@ module dru_splitter
 
   assign void_any = void_seen | void_now;
 
+  // A chunk that ends at a page end of one side inside a line of the other side is followed at once by the stream's
+  // next chunk, so that the two reach read issue and the aligner one after the other: a source line is then read
+  // once, and a destination line leaves the aligner whole. Such a chunk may be a stream's third in the table.
+  assign cut_in_line = ~last & (((length == dst_room) & ((src_va[5:0] + length[5:0]) != 6'd0))
+      | ((length == src_room) & ((dst_va[5:0] + length[5:0]) != 6'd0)));
+  assign next_take = (phase == SPLIT_NEXT) & followable[stream_index] & ~void_any;
+
   always_ff @(posedge clk) begin
     if (take) begin
       split_stream <= pick_stream;
       slot <= queue_head[pick_index];
       issue <= issue_fresh[pick_index] ? 32'd0 : issue_offset[pick_index];
       form <= eligible[pick_index];
+    end else if (next_take) begin
+      slot <= queue_head[stream_index];
+      issue <= issue_fresh[stream_index] ? 32'd0 : issue_offset[stream_index];
+      form <= 1'b1;
     end
   end
 
@@ -253,8 +268,13 @@ module dru_splitter
         SPLIT_FORM3: begin
           phase <= SPLIT_ALLOC;
         end
+        SPLIT_NEXT: begin
+          phase <= next_take ? SPLIT_CHECK : SPLIT_IDLE;
+        end
         default: begin
-          if (alloc_ready | void_any) begin
+          if (alloc_valid & cut_in_line) begin
+            phase <= SPLIT_NEXT;
+          end else if (alloc_ready | void_any) begin
             phase <= SPLIT_IDLE;
           end
         end

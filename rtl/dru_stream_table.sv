@@ -45,6 +45,7 @@ module dru_stream_table
 
   // aligner and write side
   input  logic                                  done_valid,
+  input  logic                                  done_two,
   input  logic [STREAM_BITS-1:0]                done_stream,
   input  logic [NUM_STREAMS-1:0]                wr_busy,
   input  logic                                  rd_err_valid,
@@ -92,6 +93,7 @@ module dru_stream_table
   output logic [NUM_STREAMS-1:0][1:0]           stop_side,
   output logic [NUM_STREAMS-1:0][15:0]          head_desc_id,
   output logic [NUM_STREAMS-1:0]                eligible,
+  output logic [NUM_STREAMS-1:0]                followable,
   output logic [NUM_STREAMS-1:0]                refresh,
 
   // announcements of the data register loads: a chunk being formed, a checked fault, a descriptor's last row
@@ -141,6 +143,9 @@ module dru_stream_table
   logic                                  pop_event_dispatched;
   logic                                  pop_event_last;
   logic                                  done_event;
+  logic                                  done_event_two;
+  logic                                  done_late_two;
+  logic [NUM_STREAMS-1:0]                done_second;
   logic [STREAM_BITS-1:0]                done_event_stream;
   logic                                  done_late;
   logic [STREAM_BITS-1:0]                done_late_stream;
@@ -258,9 +263,11 @@ module dru_stream_table
     end
     if (done_valid) begin
       done_event_stream <= done_stream;
+      done_event_two <= done_two;
     end
     if (done_event) begin
       done_late_stream <= done_event_stream;
+      done_late_two <= done_event_two;
     end
   end
 
@@ -281,6 +288,7 @@ module dru_stream_table
       pop[i] = pop_event & (pop_event_stream == i[STREAM_BITS-1:0]);
       dispatch[i] = pop[i] & pop_event_dispatched;
       done[i] = done_late & (done_late_stream == i[STREAM_BITS-1:0]);
+      done_second[i] = done[i] & done_late_two;
       stop_write[i] = stop_write_valid & (stop_write_stream == i[STREAM_BITS-1:0]) & ~abort_cmd[i];
       active[i] = (stream_state[i] == ST_RUN) | (stream_state[i] == ST_STOPPING) | (stream_state[i] == ST_PAUSED);
       error_take[i] = ((read_error_valid & (read_error_stream == i[STREAM_BITS-1:0])) | (write_error_valid & (write_error_stream == i[STREAM_BITS-1:0]))) & active[i] & ~abort_cmd[i];
@@ -507,7 +515,7 @@ module dru_stream_table
         head_next[i] = queue_head[i] + {1'b0, advance[i]};
       end
 
-      inflight_next[i] = dispatch[i] ? inflight[i] + 8'd1 : inflight[i] - 8'd1;
+      inflight_next[i] = inflight[i] + {7'd0, dispatch[i]} - {7'd0, done[i]} - {7'd0, done_second[i]};
       table_count_next[i] = alloc[i] ? table_count[i] + 2'd1 : table_count[i] - 2'd1;
 
       if (stop_write_lower) begin
@@ -549,7 +557,7 @@ module dru_stream_table
           queue_count[i] <= count_next[i];
           queue_head[i] <= head_next[i];
         end
-        if (dispatch[i] ^ done[i]) begin
+        if (dispatch[i] | done[i]) begin
           inflight[i] <= inflight_next[i];
         end
         if (alloc[i] ^ pop[i]) begin
@@ -635,7 +643,8 @@ module dru_stream_table
   // work the scheduler may pick
   always_comb begin
     for (int i = 0; i < NUM_STREAMS; i++) begin
-      eligible[i] = enabled[i] & (stream_state[i] == ST_RUN) & (queue_count[i] != 3'd0) & (table_count[i] != 2'd2) & ~stop_valid[i] & ~last_formed[i];
+      eligible[i] = enabled[i] & (stream_state[i] == ST_RUN) & (queue_count[i] != 3'd0) & ~table_count[i][1] & ~stop_valid[i] & ~last_formed[i];
+      followable[i] = enabled[i] & (stream_state[i] == ST_RUN) & (queue_count[i] != 3'd0) & (table_count[i] != 2'd3) & ~stop_valid[i] & ~last_formed[i];
       refresh[i] = id_stale[i] & ~last_formed[i];
     end
   end
@@ -736,10 +745,10 @@ module dru_stream_table
     a_data_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       ~(alloc[i] | resume_apply[i] | stop_write[i] | push_to_head[i] | head_id_write[i])
       | split_pending | stop_pending | push_pending | (resume_phase == RESUME_APPLY));
-    a_done_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~done[i] | dispatch[i] | (inflight[i] != 8'd0));
+    a_done_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~done[i] | ((9'(inflight[i]) + 9'(dispatch[i])) >= (9'd1 + 9'(done_second[i]))));
     a_pop_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~pop[i] | alloc[i] | (table_count[i] != 2'd0));
     a_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~push[i] | advance[i] | abort_cmd[i] | (queue_count[i] != 3'd4));
-    a_table_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) table_count[i] != 2'd3);
+    a_table_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~alloc[i] | pop[i] | (table_count[i] != 2'd3));
     a_queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count[i] <= 3'd4);
   end
 

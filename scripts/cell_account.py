@@ -44,6 +44,7 @@ ADDED = (
     ("wire buffers", re.compile(r"^wire\d+$")),
     ("remapped logic", re.compile(r"^remap\d+$")),
     ("scan enable root", re.compile(r"^scan_en_root\d*$")),
+    ("far-load buffers", re.compile(r"^far_load_\d+$")),
 )
 ADDED_ROWS = [row for row, _ in ADDED] + ["tie cells"]
 

@@ -18,24 +18,31 @@ module dru_prq_sink (
 
   assign prq_ready = ready_q & rst_n;
 
-  // a fault request takes the oldest unmatched fault response of its page; a later
-  // index than the previous match keeps arrival order
+  // A fault request takes the oldest unmatched fault response of its page after the last match, which keeps arrival
+  // order. A fault on a chunk beyond its stream's stop byte raises no request and stays unmatched, so an older
+  // unmatched response of the page counts only when no later one is there.
   task automatic match_fault(prq_t p);
     int found;
+    int older;
     string why;
     found = -1;
+    older = -1;
     for (int i = 0; i < fault_log.size(); i++) begin
       if (!fault_log[i].matched && fault_log[i].vpn == (p.address >> 12) && fault_log[i].write == p.write) begin
-        found = i;
-        break;
+        if (i > last_fault_index) begin
+          found = i;
+          break;
+        end
+        if (older < 0) older = i;
       end
     end
-    if (found < 0) begin
+    if (found < 0 && older < 0) begin
       mismatch($sformatf("page request without a faulting translation: %s", prq_text(p)));
       return;
     end
-    if (found < last_fault_index) begin
+    if (found < 0) begin
       mismatch($sformatf("page request out of fault order: %s", prq_text(p)));
+      found = older;
     end
     last_fault_index = found;
     fault_log[found].matched = 1;

@@ -339,9 +339,17 @@ module dru_tb;
       "reset_sweep": test_reset_sweep();
       "registers": test_registers();
       "mixed": test_mixed();
+`ifdef DRU_REPAIR_RUNS
       "abort_last_chunk": test_abort_last_chunk();
       "full_load_misaligned": test_full_load_misaligned();
+      "full_load_near": test_full_load_near();
       "abort_reflush": test_abort_reflush();
+      "follow_faults": test_follow_faults();
+      "follow_errors": test_follow_errors();
+      "follow_abort": test_follow_abort();
+      "follow_disable": test_follow_disable();
+      "follow_near": test_follow_near();
+`endif
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "idle" || test_name == "quarter_load") report_macro_enables(test_name == "idle");
@@ -359,6 +367,12 @@ module dru_tb;
       "mixed": watchdog_ns = 60000.0;
       "abort_last_chunk": watchdog_ns = 600000.0;
       "full_load_misaligned": watchdog_ns = 100000.0;
+      "full_load_near": watchdog_ns = 100000.0;
+      "follow_faults": watchdog_ns = 200000.0;
+      "follow_errors": watchdog_ns = 200000.0;
+      "follow_abort": watchdog_ns = 600000.0;
+      "follow_disable": watchdog_ns = 600000.0;
+      "follow_near": watchdog_ns = 1500000.0;
       default: watchdog_ns = 40000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -369,7 +383,11 @@ module dru_tb;
     $finish;
   end
 
-  // kept after the run selection, so that the processes above draw the same random numbers as before
+  // kept after the run selection, so that the processes above draw the same random numbers as before; the repair
+  // runs are built only where they run, since they double the sign-off bench's compile time
+`ifdef DRU_REPAIR_RUNS
   `include "dru_tb_repairs.svh"
+  `include "dru_tb_follow.svh"
+`endif
 
 endmodule

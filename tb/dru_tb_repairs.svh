@@ -156,9 +156,34 @@
                      dst_at(42, stream) + longint'(index) * 'h2000 + dst_offset, PAGE);
   endfunction
 
+  // Source and destination 1 to 63 bytes apart, either way round, so that the middle chunk of the page lies in one
+  // source line and one destination line.
+  function automatic desc_t near_desc(int stream, int index);
+    int src_offset;
+    int dst_offset;
+    int distance;
+    do begin
+      src_offset = int'($urandom % PAGE);
+      distance = 1 + int'($urandom % (LINE - 1));
+      dst_offset = $urandom_range(1, 0) ? src_offset + distance : src_offset - distance;
+    end while (src_offset % LINE == 0 || dst_offset <= 0 || dst_offset >= PAGE || dst_offset % LINE == 0);
+    return make_desc(stream, src_at(42, stream) + longint'(index) * 'h2000 + src_offset,
+                     dst_at(42, stream) + longint'(index) * 'h2000 + dst_offset, PAGE);
+  endfunction
+
+  task automatic test_full_load_misaligned();
+    full_load_pages(0);
+  endtask
+
+  task automatic test_full_load_near();
+    full_load_pages(1);
+  endtask
+
   // Each stream is kept three descriptors ahead of the pages it has written, and the page figure is taken over a
   // window that ends while every stream still has work.
-  task automatic test_full_load_misaligned();
+  task automatic full_load_pages(bit near);
+    string what;
+    string figure;
     int seed;
     int window_pages;
     int sent[32];
@@ -180,6 +205,8 @@
     longint hi_bytes;
     longint hi_beats;
     real page_cycles;
+    what = near ? "full load near" : "full load misaligned";
+    figure = near ? "near_page_cycles" : "misaligned_page_cycles";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     startup();
@@ -224,7 +251,7 @@
       end
       foreach (streams[i]) begin
         while (feeding && sent[i] - written[i] / PAGE < 3) begin
-          d = scattered_desc(i, sent[i]);
+          d = near ? near_desc(i, sent[i]) : scattered_desc(i, sent[i]);
           stream_of_page[ppn_of(d.dst_va >> 12)] = i;
           stream_of_page[ppn_of((d.dst_va >> 12) + 1)] = i;
           void'(push_desc(d));
@@ -232,14 +259,14 @@
         end
       end
       if (cyc - start > 60000) begin
-        mismatch($sformatf("full load misaligned: %0d bytes written in %0d cycles", bytes_written, cyc - start));
+        mismatch($sformatf("%s: %0d bytes written in %0d cycles", what, bytes_written, cyc - start));
         break;
       end
       @(posedge core_clk);
     end
 
     if (hi_cycle < 0) begin
-      mismatch("full load misaligned: no sustained window");
+      mismatch($sformatf("%s: no sustained window", what));
     end else begin
       least = PAGE;
       most = 0;
@@ -250,18 +277,18 @@
         if (count > most) most = count;
       end
       page_cycles = real'(hi_cycle - lo_cycle) * PAGE / real'(hi_bytes - lo_bytes);
-      $display("full load misaligned: %0d bytes in %0d cycles, %0.2f cycles per 4 KB", hi_bytes - lo_bytes,
+      $display("%s: %0d bytes in %0d cycles, %0.2f cycles per 4 KB", what, hi_bytes - lo_bytes,
                hi_cycle - lo_cycle, page_cycles);
-      $display("full load misaligned: %0.2f R beats per 4 KB written, R busy in %0.1f%% of the cycles",
+      $display("%s: %0.2f R beats per 4 KB written, R busy in %0.1f%% of the cycles", what,
                real'(hi_beats - lo_beats) * PAGE / real'(hi_bytes - lo_bytes),
                100.0 * real'(hi_beats - lo_beats) / real'(hi_cycle - lo_cycle));
-      $display("full load misaligned: %0d to %0d descriptors completed per stream in the window, %0d sent in all",
+      $display("%s: %0d to %0d descriptors completed per stream in the window, %0d sent in all", what,
                least, most, next_id - 1);
-      $display("FIGURE misaligned_page_cycles %0.2f", page_cycles);
-      if (page_cycles > 66.0) mismatch($sformatf("full load misaligned: %0.2f cycles per 4 KB, limit 66", page_cycles));
+      $display("FIGURE %s %0.2f", figure, page_cycles);
+      if (page_cycles > 66.0) mismatch($sformatf("%s: %0.2f cycles per 4 KB, limit 66", what, page_cycles));
     end
     wait_streams_done(streams, 20000);
-    foreach (streams[i]) expect_settled(streams[i], "full load misaligned end");
+    foreach (streams[i]) expect_settled(streams[i], {what, " end"});
     port_log_on = 0;
   endtask
 

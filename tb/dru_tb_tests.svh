@@ -583,6 +583,54 @@
     w_ready_pct = 100;
     held_addresses();
     review_ordering();
+    held_halves(0);
+    held_halves(1);
+  endtask
+
+  // held lines of every stream, half of them with bytes only in the upper half of the line and
+  // half only in the lower, the upper ones held first in round 0 and last in round 1; the
+  // chains then go on in round 0 and are flushed in round 1, so each held line is read back
+  // after other streams' lines were merged
+  task automatic held_halves(int round, int region = 30);
+    longint unsigned line;
+    desc_t first[32];
+    desc_t rest[32];
+    int streams[$];
+    bit upper;
+    for (int s = 0; s < num_streams; s++) begin
+      cmd(OP_ENABLE, s);
+      streams.push_back(s);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < num_streams; s++) begin
+        upper = (s % 2 == 0);
+        if (upper != ((pass == 0) ^ (round == 1))) continue;
+        line = dst_at(region, s) + round * 'h1000 + 'h80;
+        if (upper) begin
+          first[s] = make_desc(s, src_at(region, s) + round * 'h1000 + 'h13, line + 'h28, 'h10, 1);
+          rest[s] = make_desc(s, src_at(region, s) + round * 'h1000 + 'h417, line + 'h38, 'h48);
+        end else begin
+          first[s] = make_desc(s, src_at(region, s) + round * 'h1000 + 'h25, line + 'h8, 'h10, 1);
+          rest[s] = make_desc(s, src_at(region, s) + round * 'h1000 + 'h439, line + 'h18, 'h30);
+        end
+        void'(push_desc(first[s]));
+      end
+      wait_link_empty();
+      wait_quiet(64);
+    end
+    foreach (streams[i]) expect_unwritten(first[streams[i]], 0, 'h10, "held half line");
+    if (round == 0) begin
+      foreach (streams[i]) void'(push_desc(rest[streams[i]]));
+    end else begin
+      foreach (streams[i]) cmd(OP_FLUSH, streams[i]);
+      wait_quiet(64);
+      foreach (streams[i]) void'(push_desc(rest[streams[i]]));
+    end
+    wait_streams_done(streams);
+    foreach (streams[i]) begin
+      expect_written(first[streams[i]], 0, 'h10, $sformatf("held half line, round %0d", round));
+      expect_written(rest[streams[i]], 0, rest[streams[i]].length, $sformatf("after a held half line, round %0d", round));
+    end
   endtask
 
   // every stream holds a chained line and continues it once the line is held, in frames with
@@ -827,6 +875,9 @@
     rd_latency = 30;
     for (int s = 0; s < num_streams; s++) abort_in_translation(s);
     abort_held(7);
+    for (int point = 0; point < 4; point++) abort_waiting_chunks(13, 28, point);
+    held_halves(0, 31);
+    held_halves(1, 31);
   endtask
 
   // ABORT while a one-chunk descriptor is read: nothing of it is written once the stream reads IDLE
@@ -879,6 +930,61 @@
     cmd(OP_ENABLE, stream);
     wait_streams_done('{stream});
     expect_settled(stream, "after an abort in translation");
+  endtask
+
+  // reads and translation responses seen during one abort point, by physical page
+  longint abort_read_cycle[longint unsigned];
+  longint abort_rsp_cycle[longint unsigned];
+  bit abort_watch;
+
+  // ABORT while the first page of a long descriptor is read and the chunks behind it wait for
+  // their source translations; those chunks are dropped, so their source pages are never read
+  // and their destination bytes never written
+  task automatic abort_waiting_chunks(int stream, int region, int point);
+    desc_t d;
+    longint start;
+    longint abort_cycle;
+    longint unsigned page;
+    string what;
+    what = $sformatf("abort with chunks waiting, stream %0d, point %0d", stream, point);
+    d = make_desc(stream, src_at(region, stream) + point * 'h10000 + 'h40, dst_at(region, stream) + point * 'h10000 + 'h40,
+                  'h5000);
+    for (int i = 1; i <= 5; i++) delay_xlat(d.src_va + i * 'h1000, 0, 500);
+    abort_read_cycle.delete();
+    abort_rsp_cycle.delete();
+    abort_watch = 1;
+    fork
+      while (abort_watch) begin
+        @(posedge core_clk);
+        if (axi_arvalid && axi_arready && !abort_read_cycle.exists(axi_araddr >> 12)) abort_read_cycle[axi_araddr >> 12] = cyc;
+        if (xlat_rsp_valid && xlat_rsp_ready && !abort_rsp_cycle.exists(xlat_rsp_ppn)) abort_rsp_cycle[xlat_rsp_ppn] = cyc;
+      end
+    join_none
+
+    cmd(OP_ENABLE, stream);
+    void'(push_desc(d, PARTIAL));
+    start = cyc;
+    while (rd_bursts_open == 0 && cyc - start < 2000) @(posedge core_clk);
+    wait_cycles(point * 12);
+    cmd(OP_ABORT, stream);
+    abort_cycle = cyc;
+    wait_state(stream, STATE_IDLE);
+    wait_quiet(64);
+    abort_watch = 0;
+    wait_cycles(1);
+
+    // a page answered after the ABORT had no chunk issued before it
+    for (int i = 1; i <= 5; i++) begin
+      page = ppn_of((d.src_va >> 12) + i);
+      if (abort_rsp_cycle.exists(page) && abort_rsp_cycle[page] <= abort_cycle + 4) continue;
+      if (abort_read_cycle.exists(page)) begin
+        mismatch($sformatf("%s: source page %0d read at cycle %0d after the ABORT at cycle %0d", what, i,
+                           abort_read_cycle[page], abort_cycle));
+      end
+      expect_unwritten(d, i * 'h1000 - 'h40, (i * 'h1000 + 'hFC0 < d.length) ? i * 'h1000 + 'hFC0 : d.length, what);
+    end
+    expect_status(stream, what, STATE_IDLE, 0, 0, 0, -1, 0, 0, 0);
+    for (int i = 1; i <= 5; i++) xlat_extra.delete(page_key((d.src_va >> 12) + i, 0));
   endtask
 
   // ABORT while a chunk that ends in a held line is still in flight
