@@ -276,8 +276,8 @@ module dru
 
   // write path
   logic held_flush_ready;
-  logic [3:0] age_older;
-  logic [3:0] age_live;
+  logic [CAND_SLOTS-1:0] age_older;
+  logic [CAND_SLOTS-1:0] age_live;
   logic match_valid;
   logic [LINE_ADDR_BITS-1:0] match_addr;
   logic match_hit;

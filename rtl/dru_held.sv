@@ -12,8 +12,8 @@ module dru_held
   output logic                      part_afull,
 
   // candidate queue slots holding an older line at the arriving address
-  input  logic [3:0]                age_older,
-  input  logic [3:0]                age_live,
+  input  logic [CAND_SLOTS-1:0]     age_older,
+  input  logic [CAND_SLOTS-1:0]     age_live,
 
   // ordering match
   input  logic                      match_valid,
@@ -61,7 +61,7 @@ module dru_held
   logic [SLOTS-1:0]             queue_last;
   logic [SLOTS-1:0]             queue_keep;
   logic [SLOTS-1:0]             queue_full;
-  logic [SLOTS-1:0][3:0] queue_older;
+  logic [SLOTS-1:0][CAND_SLOTS-1:0] queue_older;
   logic [SLOTS-1:0][ENTRIES-1:0] queue_conflict;
   logic [SLOTS-1:0][SLOTS-1:0] queue_same;
   logic [SLOTS-1:0]             queue_live;

@@ -15,8 +15,8 @@ module dru_wr_issue
   output logic                      full_afull,
 
   // candidate slots against a line arriving at the held unit
-  output logic [3:0]                age_older,
-  output logic [3:0]                age_live,
+  output logic [CAND_SLOTS-1:0]     age_older,
+  output logic [CAND_SLOTS-1:0]     age_live,
 
   // ordering match
   output logic                      match_valid,
@@ -66,7 +66,7 @@ module dru_wr_issue
 );
 
   localparam int STREAM_INDEX_BITS = $clog2(NUM_STREAMS);
-  localparam int SLOTS = 4;
+  localparam int SLOTS = CAND_SLOTS;
   localparam int RUNS = 32;
   localparam int RUN_BITS = $clog2(RUNS);
   localparam int MAX_OUTSTANDING = 128;
@@ -76,8 +76,8 @@ module dru_wr_issue
   logic [SLOTS-1:0][LINE_BITS-1:0] cand_data;
   logic [SLOTS-1:0][STREAM_BITS-1:0] cand_stream;
   logic [SLOTS-1:0]          cand_live;
-  logic [1:0]                cand_write;
-  logic [1:0]                cand_read;
+  logic [2:0]                cand_write;
+  logic [2:0]                cand_read;
   logic [2:0]                cand_count;
   logic                      afull_q;
   logic [LINE_ADDR_BITS-1:0] head_addr;
@@ -111,12 +111,11 @@ module dru_wr_issue
   logic                      cand_present;
   logic                      port_free;
   logic                      track_ok;
-  logic [4:0]                urgent_wait;
-  logic                      prio_force;
   logic                      prio_pick;
   logic                      cand_pick;
   logic                      issue;
-  logic [1:0]                next_read;
+  logic [2:0]                next_read;
+  logic [2:0]                next_write;
 
   // data bank clocks
   // The candidate slots open on a full line from the aligner, the write registers while a line can be issued.
@@ -140,7 +139,8 @@ module dru_wr_issue
   // candidate queue
   assign cand_push = full_valid;
   assign cand_present = |cand_live;
-  assign next_read = cand_read + 2'd1;
+  assign next_read = (cand_read == 3'(SLOTS - 1)) ? 3'd0 : cand_read + 3'd1;
+  assign next_write = (cand_write == 3'(SLOTS - 1)) ? 3'd0 : cand_write + 3'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -151,20 +151,20 @@ module dru_wr_issue
       afull_q <= 1'b0;
     end else begin
       for (int j = 0; j < SLOTS; j++) begin
-        if (cand_push & (cand_write == 2'(j))) begin
+        if (cand_push & (cand_write == 3'(j))) begin
           cand_live[j] <= 1'b1;
-        end else if (cand_pop & (cand_read == 2'(j))) begin
+        end else if (cand_pop & (cand_read == 3'(j))) begin
           cand_live[j] <= 1'b0;
         end
       end
       if (cand_push) begin
-        cand_write <= cand_write + 2'd1;
+        cand_write <= next_write;
       end
       if (cand_pop) begin
         cand_read <= next_read;
       end
       cand_count <= cand_count + 3'(cand_push) - 3'(cand_pop);
-      afull_q <= (cand_count + 3'(cand_push) - 3'(cand_pop)) >= 3'd3;
+      afull_q <= (cand_count + 3'(cand_push) - 3'(cand_pop)) >= 3'(SLOTS - 1);
     end
   end
 
@@ -172,7 +172,7 @@ module dru_wr_issue
 
   always_ff @(posedge cand_clk) begin
     for (int j = 0; j < SLOTS; j++) begin
-      if (cand_push & (cand_write == 2'(j))) begin
+      if (cand_push & (cand_write == 3'(j))) begin
         cand_addr[j] <= line.addr;
         cand_data[j] <= line.data;
         cand_stream[j] <= line.stream;
@@ -206,24 +206,9 @@ module dru_wr_issue
                   & (9'(outstanding) + 9'(issue_valid_q) < 9'(MAX_OUTSTANDING));
   assign port_free = run_q & (~aw_valid_q | axi_awready) & (~w_valid_q | axi_wready) & track_ok;
 
-  // a line waiting too long goes ahead of the candidates only while they hold at most
-  // one slot, so that it does not raise the almost-full flag and stop the aligner;
-  // after 31 more cycles it goes ahead regardless
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      urgent_wait <= '0;
-    end else if (~prio_urgent | prio_ready) begin
-      urgent_wait <= '0;
-    end else if (~&urgent_wait) begin
-      urgent_wait <= urgent_wait + 5'd1;
-    end
-  end
-
-  assign prio_force = prio_urgent & ((cand_count <= 3'd1) | (&urgent_wait));
-
-  // a stalled candidate, an empty queue or a forced line gives the port to the priority queue
-  assign prio_pick = prio_valid & (~cand_present | match_hit | prio_force);
-  assign cand_pick = cand_present & ~match_hit & ~(prio_valid & prio_force);
+  // a stalled candidate, an empty queue or a line waiting too long gives the port to the priority queue
+  assign prio_pick = prio_valid & (~cand_present | match_hit | prio_urgent);
+  assign cand_pick = cand_present & ~match_hit & ~(prio_valid & prio_urgent);
   assign issue = port_free & (prio_pick | cand_pick);
   assign prio_ready = port_free & prio_pick;
   assign cand_pop = port_free & cand_pick;
