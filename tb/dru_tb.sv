@@ -349,6 +349,7 @@ module dru_tb;
       "follow_abort": test_follow_abort();
       "follow_disable": test_follow_disable();
       "follow_near": test_follow_near();
+      "prio_wait": test_prio_wait();
 `endif
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
@@ -373,6 +374,7 @@ module dru_tb;
       "follow_abort": watchdog_ns = 600000.0;
       "follow_disable": watchdog_ns = 600000.0;
       "follow_near": watchdog_ns = 1500000.0;
+      "prio_wait": watchdog_ns = 200000.0;
       default: watchdog_ns = 40000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));

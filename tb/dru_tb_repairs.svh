@@ -372,3 +372,175 @@
     wait_state(stream, STATE_IDLE, 2000);
     expect_status(stream, "abort reflush, after the request", STATE_IDLE, 0, 0, 0, -1, 0, 0, 0, 0);
   endtask
+
+  // priority line wait under full lines at line rate
+
+  typedef struct {
+    longint unsigned source;
+    logic [63:0] strb;
+    int ahead;
+  } prio_line_t;
+
+  // Six streams copy 1 MB each between page-aligned addresses, so they give only full lines at line rate. A seventh
+  // takes a descriptor of 1 to 40 bytes inside one source and one destination line 300 to 600 cycles after the link
+  // took its previous one, and each gives a partial first line that the held unit writes at once.
+  //
+  // A later line is a full line whose R beat follows the partial line's. Lines leave the aligner in R order, one a
+  // cycle. A partial line that leaves it at cycle t is decided at t+1, read at t+2, in the merge register at t+3 and
+  // at the head of the priority queue from t+4, alone, where it turns urgent at t+19. Later lines can issue from t+2,
+  // and from t+19 every cycle with the write port free is the partial line's, so at most 17 go ahead (t+2 to t+18).
+  // Cycles with axi_wready low issue nothing, and later lines still in the candidate queue at t+19 wait behind the
+  // partial line, so neither the port's stalls nor the queue's six slots raise the bound.
+  task automatic test_prio_wait();
+    localparam int AHEAD_LIMIT = 17;
+    int seed;
+    int window;
+    int streams[$];
+    int full_streams;
+    int small_stream;
+    int sent;
+    int measured;
+    int worst_ahead;
+    int worst_cycles;
+    int over;
+    longint ahead_sum;
+    longint start;
+    longint next_small;
+    desc_rec offered;
+    longint window_end;
+    longint window_lines;
+    longint unsigned source_page[longint unsigned];
+    int stream_of_page[longint unsigned];
+    longint written[32];
+    prio_line_t waiting[longint unsigned];
+    int scan;
+    desc_t d;
+    longint unsigned line;
+    longint unsigned source;
+    longint beat;
+    int src_offset;
+    int dst_offset;
+    int length;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    window = 60000;
+    void'($value$plusargs("prio_window=%d", window));
+    startup();
+    rd_latency = 8;
+    wr_latency = 8;
+    xlat_latency = 4;
+    w_ready_pct = 95;
+    port_log_on = 1;
+    full_streams = 6;
+    small_stream = full_streams;
+    for (int s = 0; s <= small_stream; s++) begin
+      cmd(OP_ENABLE, s);
+      streams.push_back(s);
+    end
+
+    // full streams, with the source page of each destination page
+    for (int s = 0; s < full_streams; s++) begin
+      d = make_desc(s, src_at(44, s), dst_at(44, s), 256 * PAGE);
+      for (longint unsigned page = 0; page < 256; page++) begin
+        source_page[ppn_of((d.dst_va >> 12) + page)] = ppn_of((d.src_va >> 12) + page);
+        stream_of_page[ppn_of((d.dst_va >> 12) + page)] = s;
+      end
+      written[s] = 0;
+      void'(push_desc(d));
+    end
+
+    scan = port_writes.size();
+    sent = 0;
+    measured = 0;
+    worst_ahead = 0;
+    worst_cycles = 0;
+    ahead_sum = 0;
+    over = 0;
+    window_lines = 0;
+    start = cyc;
+    next_small = start + $urandom_range(600, 300);
+    offered = null;
+    window_end = start + window;
+    while (cyc < window_end || waiting.size() > 0) begin
+      if (offered != null && offered.accepted) begin
+        next_small = cyc + $urandom_range(600, 300);
+        offered = null;
+      end
+      if (offered == null && cyc >= next_small && cyc < window_end) begin
+        length = $urandom_range(40, 1);
+        src_offset = $urandom_range(LINE - length, 0);
+        dst_offset = $urandom_range(LINE - length, 1);
+        d = make_desc(small_stream, src_at(44, small_stream) + longint'(sent) * LINE + src_offset,
+                      dst_at(44, small_stream) + longint'(sent) * LINE + dst_offset, length);
+        waiting[line_of(d.dst_va)] = '{source: line_of(d.src_va), strb: byte_mask(dst_offset, dst_offset + length - 1),
+                                       ahead: 0};
+        offered = push_desc(d);
+        if (verbose) $display("prio wait: %s sent at %0d", desc_text(d), cyc);
+        sent++;
+      end
+
+      while (scan < port_writes.size()) begin
+        line = port_writes[scan].line;
+        if (waiting.exists(line)) begin
+          if (port_writes[scan].strb != waiting[line].strb || !port_last_beat.exists(waiting[line].source)) begin
+            mismatch($sformatf("prio wait: line at pa 0x%0h written with strobes %016h, expected %016h after its R beat",
+                               line * 64, port_writes[scan].strb, waiting[line].strb));
+          end else begin
+            beat = port_last_beat[waiting[line].source];
+            if (verbose) $display("prio wait: line 0x%0h R beat %0d written %0d, %0d ahead", line * 64, beat,
+                                  port_writes[scan].cycle, waiting[line].ahead);
+            measured++;
+            ahead_sum += waiting[line].ahead;
+            if (waiting[line].ahead > worst_ahead) worst_ahead = waiting[line].ahead;
+            if (port_writes[scan].cycle - beat > worst_cycles) worst_cycles = int'(port_writes[scan].cycle - beat);
+            if (waiting[line].ahead > AHEAD_LIMIT) begin
+              over++;
+              if (over <= 4) begin
+                mismatch($sformatf("prio wait: partial line at pa 0x%0h written after %0d later full lines, limit %0d, %0d cycles after its R beat",
+                                   line * 64, waiting[line].ahead, AHEAD_LIMIT, port_writes[scan].cycle - beat));
+              end
+            end
+          end
+          waiting.delete(line);
+        end else if (source_page.exists(line >> 6)) begin
+          source = (source_page[line >> 6] << 6) | (line & 63);
+          if (!port_last_beat.exists(source)) begin
+            mismatch($sformatf("prio wait: full line at pa 0x%0h written before its source line was read", line * 64));
+          end else begin
+            foreach (waiting[p]) begin
+              if (port_last_beat.exists(waiting[p].source) && port_last_beat[source] > port_last_beat[waiting[p].source]) begin
+                waiting[p].ahead++;
+              end
+            end
+          end
+          if (port_writes[scan].cycle < window_end) begin
+            written[stream_of_page[line >> 6]]++;
+            window_lines++;
+          end
+        end
+        scan++;
+      end
+
+      if (cyc > window_end + 20000) begin
+        mismatch($sformatf("prio wait: %0d partial lines not written 20000 cycles after the window", waiting.size()));
+        break;
+      end
+      @(posedge core_clk);
+    end
+
+    // every full stream still running at the end of the window
+    for (int s = 0; s < full_streams; s++) begin
+      if (written[s] * LINE >= 256 * PAGE) mismatch($sformatf("prio wait: stream %0d ended inside the window", s));
+    end
+    if (measured < window / 1000) begin
+      mismatch($sformatf("prio wait: %0d partial lines measured of %0d descriptors", measured, sent));
+    end
+    $display("prio wait: window of %0d cycles, %0d full lines written, %0.3f a cycle", window, window_lines,
+             real'(window_lines) / real'(window));
+    $display("prio wait: %0d partial lines on %0d streams, later lines written ahead at most %0d (limit %0d), mean %0.2f, at most %0d cycles from R beat to write",
+             measured, num_streams, worst_ahead, AHEAD_LIMIT, (measured > 0) ? real'(ahead_sum) / real'(measured) : 0.0,
+             worst_cycles);
+    wait_streams_done(streams, 80000);
+    foreach (streams[i]) expect_settled(streams[i], "prio wait end");
+    port_log_on = 0;
+  endtask
