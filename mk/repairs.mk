@@ -3,12 +3,15 @@
 # first two run on builds of 16 and 32 streams. The follow runs put the chunks that follow a page cut inside a line
 # against translation faults, read errors, ABORT and DISABLE, on both builds. Full load and the follow cases are run
 # again with source and destination 1 to 63 bytes apart, so that the middle chunk of a page lies inside one line. The
-# sign-off bench takes twelve runs at most, so these stand on their own.
+# priority wait run, on both builds, puts partial first lines of small descriptors against six aligned streams at line
+# rate and bounds the later full lines written ahead of each. The sign-off bench takes twelve runs at most, so these
+# stand on their own.
 
 REPAIRS_DIR = $(CHECKS_DIR)/repairs
 REPAIRS_RUNS := abort_last_chunk:16 abort_last_chunk:32 full_load_misaligned:16 full_load_misaligned:32 abort_reflush:16 \
   follow_faults:16 follow_faults:32 follow_errors:16 follow_errors:32 follow_abort:16 follow_abort:32 \
-  follow_disable:16 follow_disable:32 full_load_near:16 full_load_near:32 follow_near:16 follow_near:32
+  follow_disable:16 follow_disable:32 full_load_near:16 full_load_near:32 follow_near:16 follow_near:32 \
+  prio_wait:16 prio_wait:32
 REPAIRS_TESTS := abort_last_chunk full_load_misaligned abort_reflush
 
 .PHONY: bench-repairs bench-repairs-netlist bench-repairs-case
@@ -16,7 +19,7 @@ REPAIRS_TESTS := abort_last_chunk full_load_misaligned abort_reflush
 # A run passes only if its log ends with BENCH PASS, so a crash or a time-out fails it.
 repairs_verdict = if tail -1 $$log | grep -q '^BENCH PASS'; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
   echo "$$verdict bench repairs: $$name, $$seconds s, $$log"; \
-  grep -v '%Error' $$log | grep -E 'cycles per 4 KB|points pass|reads after the stream|^follow .*(streams|points)' | sed 's/^/  /'; \
+  grep -v '%Error' $$log | grep -E 'cycles per 4 KB|points pass|reads after the stream|^follow .*(streams|points)|^prio wait: .*later lines' | sed 's/^/  /'; \
   if [ $$verdict = FAIL ]; then grep -m4 '%Error' $$log | sed 's/^/  /'; fi
 
 bench-repairs:
