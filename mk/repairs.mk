@@ -58,11 +58,14 @@ bench-repairs-netlist: $(SYNTH_DIR)/dru.v $(LAYOUT_NETLIST)
 # with an aligner that does not start a continuing chunk at the carried line, or that joins a destination line when
 # the following chunk was dropped by its fault, and with a following chunk formed after DISABLE. The near follow run
 # must fail with an aligner that waits for a source line of its own for a chunk inside the carried line, and with a
-# joined line that ends two chunks but sends one chunk done, so that the stream never pauses at its fault.
+# joined line that ends two chunks but sends one chunk done, so that the stream never pauses at its fault. The
+# priority wait run must fail when an urgent priority line takes the write port only while the candidate queue holds
+# at most one line.
 REPAIRS_CASES := abort_late_pop:abort_last_chunk:dru_stream_table abort_reflush_unarmed:abort_reflush:dru_stream_table \
   split_no_follow:full_load_misaligned:dru_splitter align_cont_unskipped:follow_faults:dru_align \
   join_unqueued:follow_faults:dru_align follow_disabled:follow_disable:dru_stream_table \
-  carried_line_read:follow_near:dru_align joined_one_done:follow_near:dru_align
+  carried_line_read:follow_near:dru_align joined_one_done:follow_near:dru_align \
+  prio_unforced:prio_wait:dru_wr_issue
 
 bench-repairs-case:
 	@mkdir -p $(REPAIRS_DIR)/case
