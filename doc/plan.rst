@@ -97,7 +97,7 @@ Ordering match (write issue and held lines)
   The held unit answers in the same cycle with ``match_hit``, the OR over its held entries, its input queue (lines not marked younger), its merge register and its priority queue.
   On a hit the candidate stalls and the held unit writes the matching lines through its priority queue.
   The priority queue offers lines (``prio_valid``, ``prio_ready``, address, data, strobes, stream).
-  The write issue takes them when the candidate queue is empty, when the candidate is stalled by a match, or when the line at the head of the priority queue has waited there 16 cycles while the candidate queue holds at most one line, or 47 cycles.
+  The write issue takes them when the candidate queue is empty, when the candidate is stalled by a match, or when the line at the head of the priority queue has waited there 16 cycles.
 
 Flush (stream table to held lines)
   ``flush_valid``, ``flush_ready``, ``flush_stream``: write every held line of the stream with its strobes.
@@ -281,7 +281,7 @@ The AW and W registers load together with one line when both are empty or emptyi
 A line has issued when both its AW and W transfers have taken place.
 In each cycle in which they can load, the source is chosen in this order:
 
-#. the line at the head of the priority queue, if it has been offered there for 16 cycles and the candidate queue holds at most one line, or for 47 cycles,
+#. the line at the head of the priority queue, if it has been offered there for 16 cycles,
 #. the head of the candidate queue, if ``match_hit`` is low,
 #. the oldest priority line.
 
@@ -636,8 +636,9 @@ Timing budgets at SS, with 5% derate, assume a flip-flop setup of about 25 ps.
    tags | 16 | 8 chunk entries times 2 sides. At full load a page gives at most three chunks in 66 cycles, so an entry is needed every 22 cycles, and eight entries cover a translation round trip of about 150 cycles besides the wait for read issue.
    fault queue | 16 entries | one per tag, and a faulted tag is not reused before its page request has left, so the queue cannot overflow
    held entries | 64 | 2 per stream at 32 streams, the macro depth. The head entry merges while the tail entry takes the chunk's new last line, so a chunk of one or two lines never waits.
-   candidate and input queues | 4 lines each | The almost-full flag is registered and the aligner's output stage has one line in flight, so two free entries are kept. The other two absorb a match stall and the two macro cycles of a merge.
-   priority queue | 2 lines, 16-cycle wait at the head, 47 cycles at most | A line forced after 16 cycles takes a slot from the candidates only while they hold at most one line, so it never raises ``full_afull``. At full load the aligner has no spare cycle, so each cycle that it stops costs a read slot. Only the head line ages, so a priority line waits at most 95 cycles for the write port.
+   held input queue | 4 lines | The almost-full flag is registered and the aligner's output stage has one line in flight, so two free entries are kept. The other two absorb a match stall and the two macro cycles of a merge.
+   candidate queue | 6 lines | Two free entries are kept as in the held input queue. At full load the write port has no spare cycle, so each forced priority line leaves one more line in the candidate queue until the aligner next sends a partial line, and a forced line can follow before that. With four lines such a take raised ``full_afull``, and each cycle that the aligner stops costs a read slot. With six the queue held at most four lines at full load of unchained misaligned pages.
+   priority queue | 2 lines, 16-cycle wait at the head | Only the head line ages, so forced lines are at least 17 cycles apart. A priority line therefore waits at most 33 cycles for the write port.
    chunk queue to the aligner | 16 chunks | At full load about 128 lines are in flight, about six chunks of 22 lines.
    page time | 66 cycles | The specification's limit. An unchained misaligned 4 KB page spans at most 65 source and 65 destination lines. A line that a chunk shares with its following chunk is normally read once and leaves the aligner once, also where one of the chunks lies in that line alone, so the page takes at most 65 R beats and 65 aligner cycles, a cycle under the limit.
 
@@ -831,7 +832,7 @@ The testbench is written from the interface specification alone.
    ``+test=full_load`` | every stream with worst-case offsets (such as source 0x020, destination 0x840), AXI4 models at 96 and 100 cycles, printing ``FIGURE page_cycles N`` (at most 66) and records activity for power
    ``+test=full_load +rd_latency=0 +wr_latency=0 +xlat_latency=0`` | the full-load traffic with the read, write and translation models at zero latency, so that a response arrives in the cycle after its request and its capture register must take it at the first edge, run by ``make bench-latency`` on the RTL and on the synthesized and layout netlists
    ``+test=quarter_load``, ``+test=idle`` | the power workloads above, with data and register checks
-   ``+test=ordering`` | streams sharing lines, flushes, back-to-back and chained descriptors, four 8-byte descriptors in one line, a full line followed by a partial line of the same address with ``axi_wready`` low, a merged line in the priority queue with another stream's full line behind it, and aligned streams at line rate beside a misaligned one, with a check that no priority line waits more than 95 cycles for the write port
+   ``+test=ordering`` | streams sharing lines, flushes, back-to-back and chained descriptors, four 8-byte descriptors in one line, a full line followed by a partial line of the same address with ``axi_wready`` low, a merged line in the priority queue with another stream's full line behind it, and aligned streams at line rate beside a misaligned one, with each partial last line written within 200 cycles of its last R beat
    ``+test=faults`` | faults on the prefetched source and destination pages of one chunk in both orders, source 0x1000 to destination 0x8020 for 8192 bytes with the source page at 0x2000 faulting, RESUME in every cycle from the fault to the pause, and the five-cycle fault path
    ``+test=prq_backpressure`` | ``prq_ready`` held low through 16 faults and an error
    ``+test=errors`` | R and B error responses in every state, ABORT, error kinds
@@ -839,9 +840,14 @@ The testbench is written from the interface specification alone.
    ``+test=registers`` | register map, reset values, unmapped addresses, ERROR responses while the core is in reset, commands on streams out of range
    ``+test=abort_last_chunk`` | ABORT written in each of the 120 cycles after the source translation request of the head descriptor's last chunk (every latency 4 cycles, that request answered after 60), then ENABLE and a new descriptor; the queue must read empty with head ``desc_id`` 0 after ABORTING, and only the new descriptor may be translated, read and written, at 16 and 32 streams
    ``+test=full_load_misaligned`` | every stream kept three unchained 4 KB descriptors ahead, at random source and destination offsets that are misaligned and differ within the line, one descriptor every two cycles on the link, latencies 22, 52 and 39 cycles, with the page figure over about 21,000 cycles held to at most 66.0, at 16 and 32 streams
+   ``+test=full_load_near`` | as ``full_load_misaligned`` with source and destination offsets 1 to 63 bytes apart, so that the middle chunk of a page lies inside one line, at 16 and 32 streams
    ``+test=abort_reflush`` | a stream in ERROR with its page request held back by ``prq_ready``, aborted, and its STREAM_STATUS read 24 times, with bit 12 clear in every read after its lines are written
+   ``+test=follow_faults``, ``+test=follow_errors`` | translation faults and read errors on the chunks that follow a page cut inside a line, with every pause at the first faulting chunk and every line before a failing source line written, at 16 and 32 streams
+   ``+test=follow_abort``, ``+test=follow_disable`` | ABORT and DISABLE swept over the forming and issue of following chunks, at 16 and 32 streams
+   ``+test=follow_near`` | following chunks that lie inside one line, with the shared source line read once, at 16 and 32 streams
+   ``+test=prio_wait`` | six streams with one 1 MB page-aligned descriptor each at line rate beside a seventh given descriptors of 1 to 40 bytes inside one line, latencies 8, 8 and 4 cycles and ``axi_wready`` low in one cycle of twenty, over 60,000 cycles; no partial line may be written after more than 17 full lines whose R beats came after its own, the 16 cycles at the head of the priority queue and the cycle in which a later line can first reach the candidate queue, at 16 and 32 streams
 
-The last three runs are outside the sign-off bench, which takes twelve runs at most, and ``make bench-repairs`` runs them on the RTL (``make bench-repairs-netlist`` on the synthesized and layout netlists).
+The runs from ``abort_last_chunk`` on are outside the sign-off bench, which takes twelve runs at most, and ``make bench-repairs`` runs them on the RTL (``make bench-repairs-netlist`` runs ``abort_last_chunk``, ``full_load_misaligned`` and ``abort_reflush`` on the synthesized and layout netlists).
 
 ``make model`` checks two Murphi models before the RTL of the fault path and the held lines.
 The message model has one stream with two chunks and four tags, faults and responses in any order, a nondeterministic ``prq_ready``, one error, and RESUME and ABORT at any time.
