@@ -100,3 +100,15 @@ picture: $(FLOW_DIR)/9_groute.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/8_repair.def CONGESTION_CSV=$(FLOW_DIR)/reports/congestion.csv \
 	  LAYOUT_PNG=doc/layout.png CONGESTION_PNG=doc/congestion.png \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# input pins within 20 ps of the slew limit on the routed layout, by net, from which flow/far_loads.txt is kept
+FAR_LOADS_DIR = $(BUILD)/far_loads
+.PHONY: far-loads
+far-loads: $(FLOW_DIR)/11_route.odb
+	@mkdir -p $(FAR_LOADS_DIR)
+	@echo "flow/far_loads.tcl > $(FAR_LOADS_DIR)/far_loads.log"
+	@FAR_LOADS_LEFS="$(GDS_LEFS)" FAR_LOADS_DEF=$(FLOW_DIR)/11_route.def FAR_LOADS_OUT=$(FAR_LOADS_DIR)/far_loads.rpt \
+	  openroad -no_init -no_splash -threads 4 -exit flow/far_loads.tcl > $(FAR_LOADS_DIR)/far_loads.log 2>&1 \
+	  || { tail -20 $(FAR_LOADS_DIR)/far_loads.log; exit 1; }
+	@grep '^far loads:' $(FAR_LOADS_DIR)/far_loads.log
+	@cat $(FAR_LOADS_DIR)/far_loads.rpt
