@@ -585,12 +585,18 @@
     review_ordering();
     held_halves(0);
     held_halves(1);
+    held_halves(2);
+    held_halves(3);
   endtask
 
   // held lines of every stream, half of them with bytes only in the upper half of the line and
-  // half only in the lower, the upper ones held first in round 0 and last in round 1; the
-  // chains then go on in round 0 and are flushed in round 1, so each held line is read back
+  // half only in the lower, the upper ones held first in even rounds and last in odd ones; the
+  // chains then go on in even rounds and are flushed in odd ones, so each held line is read back
   // after other streams' lines were merged
+  // A continued chain moves the stream's tail to its other entry and a flush does not, so rounds
+  // 2 and 3 hold each line in the entry that rounds 0 and 1 left unused. Only the lines held first
+  // see other entries written in the other half before they are read, and after four rounds every
+  // entry has been such a line.
   task automatic held_halves(int round, int region = 30);
     longint unsigned line;
     desc_t first[32];
@@ -604,7 +610,7 @@
     for (int pass = 0; pass < 2; pass++) begin
       for (int s = 0; s < num_streams; s++) begin
         upper = (s % 2 == 0);
-        if (upper != ((pass == 0) ^ (round == 1))) continue;
+        if (upper != ((pass == 0) ^ (round % 2 == 1))) continue;
         line = dst_at(region, s) + round * 'h1000 + 'h80;
         if (upper) begin
           first[s] = make_desc(s, src_at(region, s) + round * 'h1000 + 'h13, line + 'h28, 'h10, 1);
@@ -619,7 +625,7 @@
       wait_quiet(64);
     end
     foreach (streams[i]) expect_unwritten(first[streams[i]], 0, 'h10, "held half line");
-    if (round == 0) begin
+    if (round % 2 == 0) begin
       foreach (streams[i]) void'(push_desc(rest[streams[i]]));
     end else begin
       foreach (streams[i]) cmd(OP_FLUSH, streams[i]);
