@@ -12,16 +12,19 @@ The picture is the final layout of release 1.4 after the ECO stage, drawn from i
 
 ## Status
 
-Release 1.5, which mends full load of unchained misaligned 4 KB pages (65.07 and 65.08 cycles a page at 16 and 32 streams against at most 66, 66.32 and 66.28 on release 1.4), is **not landed** on the main branch: its RTL, testbench, flow and documents stand as one patch, `runs/release-15.diff`, which applies to commit 2edd004 and to this branch (`git apply runs/release-15.diff`, then `make gds views picture-routed` for the views and pictures that the patch leaves out).
-Its change and runs are recorded in `runs/follow-15.rst` (the mend and its page figures), `runs/record-9.rst` (the whole `--record` run on its first layout, SIGNOFF FAIL with 27 checks passed, electrical and mutants failed), `runs/far-load-15.rst` (the ECO stage's far-load buffer that mends the 15 slew pins, and the sign-off command's 18 layout checks passing on the final layout) and `runs/mutants.rst` (section Release 1.5).
-The commits that those records name are on the branch from which the patch was made, not on the main branch.
-It did not land because the mutants check, which CI runs, catches 25 of 30 of its draw against a bar of 26 (`release-15-mutants` in `signoff/pending`); two new bench phases catch mutant 22, and mutant 28 survives because the check runs it on a bench run of its own choice that moved between runs.
-The main branch builds release 1.4 unchanged, and the rest of this section is release 1.4's.
+The main branch holds release 1.5's RTL, testbench, flow and documents, and its layout is **not signed off**: no run of the sign-off command has been made on it (`release-15-signoff` in `signoff/pending`).
+Release 1.5 mends full load of unchained misaligned 4 KB pages: the splitter forms a stream's next chunk at once after a page cut inside a line, read issue skips the shared source line and the aligner joins the shared destination line (`runs/follow-15.rst`, applied from `runs/release-15.diff` as commit 07aca90).
+It also restores the forced take of a priority line after 16 cycles at the head of its queue, so a priority line waits at most 33 cycles for the write port again, and gives the candidate queue six slots so that those takes do not stop the aligner (`runs/prio-29.rst`).
+On the RTL of f1e9637, `make bench-repairs` measures 65.05 / 65.06 cycles per 4 KB in `+test=full_load_misaligned` and 65.52 / 65.53 in `+test=full_load_near` at 16 / 32 streams against at most 66 (66.32 / 66.28 and 66.64 / 69.67 on release 1.4), and `+test=prio_wait` at most 16 later lines written ahead of a priority line against 17 (47 on release 1.4); all 19 repair runs pass.
+The sign-off bench passed its lock, design, bench and coverage checks on f1e9637 (`make ci-bench`), and the mutants check caught 26 of 30 and 19 of 20 with the ordering run's two new held-line rounds (`runs/mutants.rst`, section Release 1.5).
+The layout of this RTL was built to GDS with the flow's own timing at setup +58.4 ps at SS and hold +2.1 ps at FF after the ECO stage, 71,502 synthesized cells; its whole `--record` run, the table below at release 1.5 and the release run are still to be made.
+The commits that `runs/follow-15.rst`, `runs/record-9.rst` and `runs/far-load-15.rst` name were on the branch from which the patch was made and are not in this repository.
+The table and the rest of this section are release 1.4's, whose record run 8 ended SIGNOFF PASS.
 
 
 Release 1.4 (release commit 516329d) mends three defects of the RTL (section Release 1.4) in a new layout, whose whole `--record` run of the sign-off command, `make signoff SIGNOFF_FLAGS=--record` (record run 8, `runs/record-8.rst`), ended **SIGNOFF PASS** with 29 checks passed; its figures are the record of the release commit, and the table below is release 1.4's.
 The release run of release 1.4 on a clean checkout of its release commit was not made (`release-1.4-runs`); release 1.3 (258841d) is the last release with one (`runs/release-4.rst`).
-Open in `signoff/pending`, none judged by the sign-off command: the release run of release 1.4; full load of unchained misaligned 4 KB pages at 66.32 cycles a page against 66.0 (`full-load-misaligned`, whose run reads MISS); the mean clock arrival 26 ps below release 1.3's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's hold cell and tree bars, missed further on release 1.4's tree (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's 2.1 ps hold margin against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; and five surviving mutants (`mutant-survivors`).
+Open in `signoff/pending`, none judged by the sign-off command: the release run of release 1.4; the mean clock arrival 26 ps below release 1.3's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's hold cell and tree bars, missed further on release 1.4's tree (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's 2.1 ps hold margin against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; four surviving mutants of release 1.5's draw (`mutant-survivors`); and the sign-off of release 1.5's layout (`release-15-signoff`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -40,7 +43,7 @@ Open in `signoff/pending`, none judged by the sign-off command: the release run 
 | Flip-flops behind clock gates | at least 90% | 99.8% of 21,219 | `make check-gating`, `record-8`, 516329d |
 | Utilization at floorplan | 50% | 50.9% | `make check-floorplan`, CI of 1011cd4 |
 | Cycles per 4 KB page at full load | at most 66 | 66 | bench `+test=full_load`, `record-8`, 516329d |
-| Cycles per 4 KB page, unchained misaligned pages | at most 66.0 | **66.32 at 16 streams, 66.28 at 32, open** | `make bench-repairs` (`+test=full_load_misaligned`, reads MISS), 1011cd4 |
+| Cycles per 4 KB page, unchained misaligned pages | at most 66.0 | **66.32 at 16 streams, 66.28 at 32** on release 1.4; 65.05 / 65.06 on release 1.5's RTL | `make bench-repairs` (`+test=full_load_misaligned`), 1011cd4 and f1e9637 |
 | ABORT against a last chunk, ABORT with a waiting error request | passes | passes on the RTL at 16 and 32 streams and on the synthesized and routed netlists | `make bench-repairs`, `make bench-repairs-netlist`, `record-8`, 516329d |
 | Fault response to page request | 5 cycles | 4 | bench `+test=faults`, `record-8`, 516329d |
 | Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `record-8`, 516329d |
