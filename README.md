@@ -7,7 +7,7 @@ The block is flat, in ASAP7, with a 1.06 GHz core clock and a 500 MHz AHB-Lite c
 
 <img src="doc/layout_routed.png" width="360" alt="routed layout: M1 of the cells in grey, the eleven macros black, the 2 um M9 supply straps drawn hollow over them">
 
-The picture is the final layout of release 1.4 after the ECO stage, drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
+The picture is the final layout of release 1.5 after the ECO stage (not signed off), drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
 `doc/ir_map.png` is the IR map at 1.25 times full load and `doc/congestion.png` the global route congestion of the placement.
 
 ## Status
