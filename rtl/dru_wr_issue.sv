@@ -116,6 +116,12 @@ module dru_wr_issue
   logic                      issue;
   logic [2:0]                next_read;
   logic [2:0]                next_write;
+  // slot reads by pointer; a pointer value past the last slot reads zero
+  logic [LINE_ADDR_BITS-1:0] read_addr;
+  logic [LINE_BITS-1:0]      read_data;
+  logic [STREAM_BITS-1:0]    read_stream;
+  logic [LINE_ADDR_BITS-1:0] next_addr;
+  logic                      write_live;
 
   // data bank clocks
   // The candidate slots open on a full line from the aligner, the write registers while a line can be issued.
@@ -180,10 +186,31 @@ module dru_wr_issue
     end
   end
 
+  always_comb begin
+    read_addr = '0;
+    read_data = '0;
+    read_stream = '0;
+    next_addr = '0;
+    write_live = 1'b0;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (cand_read == 3'(j)) begin
+        read_addr = cand_addr[j];
+        read_data = cand_data[j];
+        read_stream = cand_stream[j];
+      end
+      if (next_read == 3'(j)) begin
+        next_addr = cand_addr[j];
+      end
+      if (cand_write == 3'(j)) begin
+        write_live = cand_live[j];
+      end
+    end
+  end
+
   // a copy of the head address keeps the match path free of the slot mux
   always_ff @(posedge clk) begin
     if (cand_pop) begin
-      head_addr <= (cand_count >= 3'd2) ? cand_addr[next_read] : line.addr;
+      head_addr <= (cand_count >= 3'd2) ? next_addr : line.addr;
     end else if (~cand_present) begin
       head_addr <= line.addr;
     end
@@ -229,10 +256,10 @@ module dru_wr_issue
 
   always_ff @(posedge write_clk) begin
     if (issue) begin
-      aw_addr_q <= prio_pick ? {prio_addr, 6'd0} : {cand_addr[cand_read], 6'd0};
-      w_data_q <= prio_pick ? prio_data : cand_data[cand_read];
+      aw_addr_q <= prio_pick ? {prio_addr, 6'd0} : {read_addr, 6'd0};
+      w_data_q <= prio_pick ? prio_data : read_data;
       w_strb_q <= prio_pick ? prio_strb : '1;
-      issue_stream_q <= prio_pick ? prio_stream : cand_stream[cand_read];
+      issue_stream_q <= prio_pick ? prio_stream : read_stream;
     end
   end
 
@@ -367,7 +394,7 @@ module dru_wr_issue
   // assertions
   a_write_gate_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !issue | cand_present | prio_valid);
   a_cand_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(cand_push & cand_live[cand_write]));
+    !(cand_push & write_live));
 
   a_full_mask: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(full_valid & ~&line.mask));
