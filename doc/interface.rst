@@ -193,7 +193,7 @@ An R or B response other than OKAY stops the stream that the transfer belongs to
 The stream's state becomes ERROR, its error kind is recorded, and one page request of that kind is sent.
 Writes already in flight complete, and the stream's held lines stay held until firmware ends the error with ABORT, which writes them.
 The destination bytes of the stream from the failing line onwards are undefined.
-The ``desc_id`` of an error's page request is that of the stream's head descriptor when the request is sent, or, while the queue is empty, that of its last head descriptor.
+The ``desc_id`` of an error's page request is the head ``desc_id`` that STREAM_STATUS would show when the request is sent, or, while the queue is empty, that of its last head descriptor.
 
 Resume
 ~~~~~~
@@ -274,6 +274,7 @@ A stream is IDLE after reset and after an ABORT, and RUN from the next ENABLE, w
 After a fault it reads RUN with bit 11 set until every chunk before the stop byte has been read and has passed the aligner, and then STOPPING while its held lines and writes drain.
 The error kind uses the page request encoding (1 read, 2 write).
 The head ``desc_id`` reads zero while the stream's queue is empty.
+When a descriptor leaves the queue with others behind it, the head ``desc_id`` keeps its tag until the scheduler next picks the stream.
 The queue slot counts descriptors accepted for the stream since reset, modulo 4.
 The checkpoint registers of a stream are undefined until its first fault.
 CKPT_DPTR and CKPT_POFF are written when a fault sets or equals the stop byte, and CKPT_COUNT when the stream pauses.
@@ -286,7 +287,7 @@ DISABLE stops the scheduler from picking the stream and changes only the enabled
 FLUSH writes the stream's held lines with their strobes and leaves it running.
 ABORT discards the stream's queued descriptors, lets its issued chunks complete, writes its held lines, clears its stop byte, pending resume and error, and disables it.
 The stream reads ABORTING until all of this is done and its error page request, if it has one, has been transferred, and for as long as ``prq_valid`` offers a page request of the stream.
-It is then IDLE, or RUN if ENABLE was written while it was ABORTING.
+It is then IDLE, or RUN if it is enabled then.
 Descriptors that enter the stream's queue after the ABORT took effect, those waiting in the skid buffer included, are kept.
 Fault page requests of the stream that wait in the fault queue behind another stream's request can still be sent after ABORTING has ended, and their ``desc_id`` identifies them.
 ABORT wins over a pending RESUME.

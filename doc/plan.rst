@@ -142,7 +142,7 @@ The registers of each stream are one clock-gated group.
    STOPPING | stop byte set, chunks before it done, held lines and writes draining | PAUSED when the pause conditions hold, ERROR on an error
    PAUSED | stopped at its stop byte with ``u_ckpt_count`` written | RUN when a RESUME takes effect, ERROR on an error
    ERROR | an error was recorded and its page request raised | ABORTING on ABORT
-   ABORTING | ABORT taken, issued chunks and writes draining | IDLE when drained, or RUN if ENABLE was written meanwhile
+   ABORTING | ABORT taken, issued chunks and writes draining | IDLE when drained, or RUN if it is enabled then
 
 ABORT moves any state to ABORTING.
 ENABLE and DISABLE change only the enabled bit, except that ENABLE moves an IDLE stream to RUN.
