@@ -243,5 +243,20 @@ the ``errors`` run aborts stream 13 at four points after its first read burst wh
 the ``ordering`` run holds partial lines of all 16 streams, the even ones in the upper half of a line and the odd ones in the lower half, in two orders, continues or flushes them, and checks every byte.
 With mutant 22 applied by hand the ``errors`` run fails (``source page 1 read at cycle 35386 after the ABORT at cycle 34943``, 32 mismatches), with mutant 28 the ``ordering`` run fails (91 mismatches), and both pass on the RTL; every other bench run and its figures are unchanged.
 In ``make ci-mutants`` on commit 54604e1 the check caught 25 of 30 (mutant 22 caught by the ``errors`` run; 28 ran on ``errors``, which did not yet have the held-line phase), and on commit 8cb48e1, whose ``errors`` run ends with the held-line phase too, again 25 of 30: the check then ran mutant 28 on the ``registers`` run.
-The check runs each mutant on one bench run of its own choice, which moved from ``registers`` and ``resets`` to ``errors`` and back to ``registers`` between four runs on the same RTL, so a phase in one or two runs does not make sure of a catch.
+The run that the check's log names for a survivor is only the last one that it ran, which moved between ``registers``, ``resets`` and ``errors``; the reading that the check runs each mutant on one run of its own choice was wrong (below).
 The bar of 26 of 30 is missed, with two of the five survivors equivalent by reading; this is why release 1.5 did not land (README, section Status).
+
+Mutant 28 stands on one entry alone.
+Synthesis unrolls the loop at ``rtl/dru_held.sv:385``, and the check sticks only the compare of entry 5 (stream 2's second entry), not every entry as the hand-made mutant above did.
+With that hand-made mutant the sign-off bench's simulator fails the ``ordering`` and ``errors`` runs too (89 mismatches each).
+The held-line phase catches an entry only when its line is held first in a round and read after another entry has written the other half, which in rounds 0 and 1 covers half of the entries, and entry 5 is not among them.
+A copy of the RTL with a one-entry mutant chosen by a plusarg, built with the sign-off bench's simulator, passed the ``errors`` run with entry 5 and failed the ``ordering`` run for each of entries 0 to 31.
+
+The ``ordering`` run now ends with two more rounds at new addresses, which use the entries that rounds 0 and 1 leave out (commit b54d503); earlier steps and figures are unchanged, and the run takes 21 us of simulated time against its 40 us watchdog.
+The 12 sign-off bench runs took 9.16 s together in the sign-off bench's simulator, against 8.98 s before.
+``signoff run signoff/dru.toml --only mutants -j 8`` on the RTL of f1e9637 with that testbench passed in 1,673 s: 26 of 30 caught against 26, 19 of 20 in control logic against 14, mutant 28 caught by the ``ordering`` run.
+Survivors 4 and 9 are equivalent by reading.
+Survivor 12 lets the scheduler pick again the stream in its output register when it is the only candidate, which changes only the order and timing of chunks between streams; the interface specification does not fix that order, so no check at the ports can judge it.
+Survivor 14 inverts the checkpoint unit's busy flag for its three access terms, which mainly holds the control clock root open while idle, and no port shows it.
+Control survivor 90 (``u_sched.candidate[9]`` stuck at 1) was not looked into.
+

@@ -418,3 +418,13 @@ Each run has a record of the same name beside this table.
      - 0
      - 78,763
      - n/a
+   * - ``prio-29``, forced priority take at 16 cycles and six candidate slots, ``make bench-repairs`` before and after
+     - 4307dbd, 07aca90, f1e9637
+     - RTL: full_load_misaligned 66.97 / 67.00 with the forced take and four slots, 65.05 / 65.06 with six; prio_wait 47 later lines on 4307dbd, 16 on f1e9637 (16 / 32 streams); synthesis of f1e9637
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 71,502 (synthesized)
+     - n/a

@@ -12,10 +12,13 @@ The picture is the final layout of release 1.4 after the ECO stage, drawn from i
 
 ## Status
 
-Release 1.5, which mends full load of unchained misaligned 4 KB pages (65.07 and 65.08 cycles a page at 16 and 32 streams against at most 66, 66.32 and 66.28 on release 1.4), is **not landed** on the main branch: its RTL, testbench, flow and documents stand as one patch, `runs/release-15.diff`, which applies to commit 2edd004 and to this branch (`git apply runs/release-15.diff`, then `make gds views picture-routed` for the views and pictures that the patch leaves out).
-Its change and runs are recorded in `runs/follow-15.rst` (the mend and its page figures), `runs/record-9.rst` (the whole `--record` run on its first layout, SIGNOFF FAIL with 27 checks passed, electrical and mutants failed), `runs/far-load-15.rst` (the ECO stage's far-load buffer that mends the 15 slew pins, and the sign-off command's 18 layout checks passing on the final layout) and `runs/mutants.rst` (section Release 1.5).
-The commits that those records name are on the branch from which the patch was made, not on the main branch.
-It did not land because the mutants check, which CI runs, catches 25 of 30 of its draw against a bar of 26 (`release-15-mutants` in `signoff/pending`); two new bench phases catch mutant 22, and mutant 28 survives because the check runs it on a bench run of its own choice that moved between runs.
+Release 1.5 is **not landed** on the main branch. Its RTL, testbench, flow and documents stand as one patch, `runs/release-15.diff`, which applies to this branch (`git apply runs/release-15.diff`, then `make gds views picture-routed`).
+It mends full load of unchained misaligned 4 KB pages (`runs/follow-15.rst`): 65.05 / 65.06 cycles per 4 KB in `+test=full_load_misaligned` and 65.52 / 65.53 in `+test=full_load_near` at 16 / 32 streams, against at most 66.
+It restores the forced take of a priority line after 16 cycles at the head of its queue, so that a priority line waits at most 33 cycles for the write port, and gives the candidate queue six slots so that those takes do not stop the aligner (`runs/prio-29.rst`; `+test=prio_wait` reads at most 16 later lines written ahead of a priority line against 17, and 47 on release 1.4).
+Its testbench catches 26 of 30 mutants of its draw and 19 of 20 in control logic (`runs/mutants.rst`, section Release 1.5), all 19 repair runs pass, and the sign-off bench passed its lock, design, bench and coverage checks.
+It did not land because the equivalence of its placed netlist with the RTL ended INCONCLUSIVE (`release-15-equivalence` in `signoff/pending`): write issue reads its six-entry candidate arrays with a three-bit index, and synthesis warns that indices 6 and 7 read an undefined value, which the netlist and the reference fill differently, so CI would fail.
+Its layout was built to GDS (flow timing after the ECO stage: setup +58.4 ps at SS, hold +2.1 ps at FF) but has no sign-off run.
+The commits that its records name are on the branch from which the patch was made, not on the main branch.
 The main branch builds release 1.4 unchanged, and the rest of this section is release 1.4's.
 
 
