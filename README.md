@@ -24,7 +24,7 @@ The main branch builds release 1.4 unchanged, and the rest of this section is re
 
 Release 1.4 (release commit 516329d) mends three defects of the RTL (section Release 1.4) in a new layout, whose whole `--record` run of the sign-off command, `make signoff SIGNOFF_FLAGS=--record` (record run 8, `runs/record-8.rst`), ended **SIGNOFF PASS** with 29 checks passed; its figures are the record of the release commit, and the table below is release 1.4's.
 The release run of release 1.4 on a clean checkout of its release commit was not made (`release-1.4-runs`); release 1.3 (258841d) is the last release with one (`runs/release-4.rst`).
-Open in `signoff/pending`, none judged by the sign-off command: the release run of release 1.4; full load of unchained misaligned 4 KB pages at 66.32 cycles a page against 66.0 (`full-load-misaligned`, whose run reads MISS); the mean clock arrival 26 ps below release 1.3's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's hold cell and tree bars, missed further on release 1.4's tree (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's 2.1 ps hold margin against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; and five surviving mutants (`mutant-survivors`).
+Open in `signoff/pending`, none judged by the sign-off command: the release run of release 1.4; full load of unchained misaligned 4 KB pages at 66.32 cycles a page against 66.0 (`full-load-misaligned`, whose run reads MISS); the mean clock arrival 26 ps below release 1.3's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's hold cell and tree bars, missed further on release 1.4's tree (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's 2.1 ps hold margin against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; five surviving mutants (`mutant-survivors`); the priority wait of up to 95 cycles against the 33 stated before release 1.4 (`priority-wait`); and release 1.5's equivalence (`release-15-equivalence`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
