@@ -428,3 +428,13 @@ Each run has a record of the same name beside this table.
      - n/a
      - 71,502 (synthesized)
      - n/a
+   * - ``layout-15b``, release 1.5 with six candidate slots, ``make gds``, flow figures only
+     - f1e9637 (patch)
+     - final layout after the ECO stage; no sign-off run; equivalence inconclusive
+     - +58.4
+     - 0
+     - +2.1 (FF)
+     - n/a
+     - 0
+     - 80,414
+     - 26,179 (cells)
