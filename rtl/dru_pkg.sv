@@ -11,7 +11,7 @@ package dru_pkg;
   localparam int TAG_BITS = 4;
   localparam int STREAM_BITS = 5;
   localparam int AXI_ID_BITS = 4;
-  localparam int CAND_SLOTS = 6;
+  localparam int CAND_SLOTS = 5;
 
   // descriptor fields on desc_data
   localparam int DESC_SRC_LO = 0;
