@@ -28,7 +28,7 @@ The last column gives the result of the covering run on the design as it stands.
    S2 | Priority queue overtaken. A merged line waiting in the priority queue was outside the match, so another stream's full line at its address could be written first. | high | The match also covers the merge register and both priority lines, a hit drains the priority queue up to the matching line, and a partial first line written at once goes through the priority queue. | pipeline model, ``+test=ordering`` with this case | passes
    S3 | Resume waiting on its own tail. Source 0x1000, destination 0x8020, 8192 bytes, with the source page at 0x2000 faulting. The stop byte is 4096, the stream holds bytes 0 to 31 of line 0x9000, its writes never complete, and the resume never takes effect. | high | A stream pausing at its stop byte writes out its held lines with strobes. After the resume the first line at 0x9000 is written at once with the other 32 bytes. | message model, ``+test=faults`` with this case | model passes
    S4 | Early resume. A RESUME that arrived before the stream had paused could restart it at a stale checkpoint and skip data, or be lost. | high | RESUME is held pending until the stream is paused and every write before its stop byte has completed. | message model, ``+test=faults`` with RESUME in every cycle from the fault to the pause | passes
-   S5 | Starved priority queue. Aligned traffic offers a candidate line every cycle, so merged and written-out lines never got the write port and a pausing or aborting stream never drained. | high | The line at the head of the priority queue takes the write port after waiting 16 cycles there, so any priority line is written within 33 cycles. The candidate queue has six lines, so that these takes do not stop the aligner at full load. | ``+test=ordering`` with aligned streams at line rate beside a misaligned one, ``+test=prio_wait``, pipeline model with the wait cut to two cycles | model passes, ``prio_wait`` passes with at most 16 later lines written ahead of a priority line against 17
+   S5 | Starved priority queue. Aligned traffic offers a candidate line every cycle, so merged and written-out lines never got the write port and a pausing or aborting stream never drained. | high | The line at the head of the priority queue takes the write port after waiting 16 cycles there, so any priority line is written within 33 cycles. The candidate queue has five lines, so that these takes do not stop the aligner at full load. | ``+test=ordering`` with aligned streams at line rate beside a misaligned one, ``+test=prio_wait``, pipeline model with the wait cut to two cycles | model passes, ``prio_wait`` passes with at most 17 later lines written ahead of a priority line against 17
    T1 | SRAM enables. The specification says that the testbench checks that no SRAM is enabled in a cycle without an access, but the testbench had no such check, so an enable left high in idle would have passed every run. | medium | The macro models count every enabled edge as a read or a write by instance, ``+test=idle`` and ``+test=quarter_load`` print the counts of all eleven macros, and idle fails on any enable after reset. RTL assertions hold each enable to an access and each read to a stage that takes its data. | ``+test=idle``, ``+test=quarter_load``, ``make sram-enable-case`` | passes, no macro enabled in idle
    T2 | IR map. The own IR map at 1.25 times full load came from a grid model of its own with 10 um bumps and showed about half the drop of the sign-off run on the same grid (4.98% against 9.63% at full load). | medium | The map scales the sign-off run's drop data by 1.25 and fails without it. | ``make ir-map`` after the sign-off run | passes, 2.25% and 2.30% against 3%
    T3 | Workload power without a clock tree. The ratios of 1.4% and 29.4% were measured on the placed netlist with ideal clocks. On the routed netlist the tree below the root gates switches at the full clock rate at quarter load, 9.8 of 17.6 mW, and the quarter-load ratio is 47.4% against 40%. | high | Workload power is measured on the routed netlist with extracted parasitics and the tree, shown apart. Release 1.1 leaves the root enables as they are and adds stage gates below them (U5). | ``make power`` on the final stage | passes, 33.2% in release 1.1

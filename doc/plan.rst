@@ -276,7 +276,7 @@ The priority queue holds two lines and is drained in order.
 Write issue
 ~~~~~~~~~~~
 
-The candidate queue holds four lines in flip-flops.
+The candidate queue holds five lines in flip-flops, and reads a slot through a multiplexer whose unused pointer values read zero.
 The AW and W registers load together with one line when both are empty or emptying, and they empty independently on ``axi_awready`` and ``axi_wready``.
 A line has issued when both its AW and W transfers have taken place.
 In each cycle in which they can load, the source is chosen in this order:
@@ -427,7 +427,7 @@ An assertion beside each bank (its name ends in ``gate_open``) checks in every t
    ``u_align.u_input_gate`` | ``a_data``, ``a_rotate`` and the line descriptions ``a_f`` and ``a_s`` | 659 | ``src_valid`` | the staging output register holds a source line
    ``u_align.u_carry_gate`` | ``carry_data``, ``carry_error``, ``hold_data`` | 1,025 | ``a_valid`` | the first stage holds a rotated line
    ``u_align.u_out_gate`` | ``out_line`` | 631 | ``a_valid``, ``pend_valid`` or ``hold_valid`` | the first stage, the pending line description or the held line holds a line
-   ``u_wr_issue.u_candidate_gate`` | ``cand_addr``, ``cand_data`` and ``cand_stream`` of the four slots | 2,252 | ``full_valid`` | the aligner's output register holds a full line
+   ``u_wr_issue.u_candidate_gate`` | ``cand_addr``, ``cand_data`` and ``cand_stream`` of the five slots | 2,815 | ``full_valid`` | the aligner's output register holds a full line
    ``u_wr_issue.u_write_gate`` | ``aw_addr_q``, ``w_data_q``, ``w_strb_q``, ``issue_stream_q`` | 633 | a live candidate slot or ``prio_valid`` | the candidate queue or the priority queue offers a line
    ``u_rd_issue.u_queue_gate`` | the 16 entries of the chunk queue, and the stream, last source and destination lines and end offsets of the chunk taken last | 1,389 | ``chunk_valid``, while no chunk is current or the current one is on its last burst | the translation port offers a chunk that read issue can take
    ``u_xlat.u_table_gate`` | chunk fields and page numbers of the eight entries | 1,592 | the splitter's phase not idle, or a response in the skid buffer | the splitter forms the chunk before its allocation, and a response waits in the skid buffer before it writes its page number
@@ -637,7 +637,7 @@ Timing budgets at SS, with 5% derate, assume a flip-flop setup of about 25 ps.
    fault queue | 16 entries | one per tag, and a faulted tag is not reused before its page request has left, so the queue cannot overflow
    held entries | 64 | 2 per stream at 32 streams, the macro depth. The head entry merges while the tail entry takes the chunk's new last line, so a chunk of one or two lines never waits.
    held input queue | 4 lines | The almost-full flag is registered and the aligner's output stage has one line in flight, so two free entries are kept. The other two absorb a match stall and the two macro cycles of a merge.
-   candidate queue | 6 lines | Two free entries are kept as in the held input queue. At full load the write port has no spare cycle, so each forced priority line leaves one more line in the candidate queue until the aligner next sends a partial line, and a forced line can follow before that. With four lines such a take raised ``full_afull``, and each cycle that the aligner stops costs a read slot. With six the queue held at most four lines at full load of unchained misaligned pages.
+   candidate queue | 5 lines | Two free entries are kept as in the held input queue. At full load the write port has no spare cycle, so each forced priority line leaves one more line in the candidate queue until the aligner next sends a partial line, and a forced line can follow before that. With four lines such a take raised ``full_afull``, and each cycle that the aligner stops costs a read slot. With eight the queue held at most four lines at full load of unchained misaligned pages, and five keep the page figure within 0.04 cycles of six for 272 um2 less area.
    priority queue | 2 lines, 16-cycle wait at the head | Only the head line ages, so forced lines are at least 17 cycles apart. A priority line therefore waits at most 33 cycles for the write port.
    chunk queue to the aligner | 16 chunks | At full load about 128 lines are in flight, about six chunks of 22 lines.
    page time | 66 cycles | The specification's limit. An unchained misaligned 4 KB page spans at most 65 source and 65 destination lines. A line that a chunk shares with its following chunk is normally read once and leaves the aligner once, also where one of the chunks lies in that line alone, so the page takes at most 65 R beats and 65 aligner cycles, a cycle under the limit.

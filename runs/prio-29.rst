@@ -39,9 +39,15 @@ Figures from the testbench's runs on the RTL (``+seed=1``, 16 / 32 streams):
      - 65.05 / 65.06
      - 65.52 / 65.53
      - 16 / 14.52
+   * - fe19d29, five slots and the mark at four, slots read through a mux with a defined value past the last (eb91e1b)
+     - 65.09 / 65.09
+     - 65.53 / 65.55
+     - 17 / 15.54
 
 In the four-slot run at 16 streams a monitor in a copy of write issue counted ``full_afull`` set in 744 of 25,743 cycles, with 372 of the 766 priority lines forced beside two or more candidate lines.
 With eight slots the queue held at most four lines in the same run and ``full_afull`` never rose, so six slots give the same behaviour there.
+Six slots were laid out, and the floorplan check then read 52.2% utilization at the floorplan against 50% +- 2% (synthesized area 23,141 um2, 597 um2 above release 1.4's); five slots give 22,869 um2, and the queue is five lines in release 1.5.
+The six-slot layout also failed equivalence at first, because write issue read its slots by a three-bit pointer whose values past the last slot read an undefined value; the slots are now read through a multiplexer that reads zero there (eb91e1b), and equivalence of that placed netlist passed.
 
 The new run ``+test=prio_wait`` (``make bench-repairs``, 16 and 32 streams) drives six streams with one 1 MB page-aligned descriptor each beside a seventh given descriptors of 1 to 40 bytes inside one line, at latencies 8, 8 and 4 cycles with ``axi_wready`` low in one cycle of twenty, over 60,000 cycles, and counts for each partial line the full lines with later R beats that were written before it.
 A later line can be written from two cycles after the partial line leaves the aligner, and the partial line is urgent at the head of the priority queue 19 cycles after it leaves, so at most 17 later lines can pass it, and the run fails above 17.
