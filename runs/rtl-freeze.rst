@@ -49,6 +49,18 @@ Changes after the freeze
    * - 34df74f
      - ``dru_wr_issue``
      - the same run: priority lines forced onto the write port after 16 cycles raised the candidate queue's almost-full flag and stopped the aligner
+   * - 07aca90
+     - ``dru``, ``dru_splitter``, ``dru_rd_issue``, ``dru_align``, ``dru_stream_table``
+     - failing bench case ``+test=full_load_misaligned``: 66.32 / 66.28 cycles per 4 KB against at most 66, since a misaligned page read its shared source line twice and sent its shared destination line in two parts (66 R beats a page); the next chunk is formed at once after a page cut inside a line (``runs/follow-15.rst``)
+   * - f1e9637
+     - ``dru``, ``dru_wr_issue``, ``dru_held``, ``dru_pkg``
+     - failing bench case ``+test=prio_wait``: a priority line could wait 95 cycles for the write port against the 33 that the specification stated before release 1.4; the forced take after 16 cycles is restored with a larger candidate queue (``runs/prio-29.rst``)
+   * - eb91e1b
+     - ``dru_wr_issue``
+     - equivalence of the placed netlist ended INCONCLUSIVE: the six candidate slots were read by a three-bit pointer whose values 6 and 7 read an undefined value; the slots are read through a multiplexer that reads zero there
+   * - fe19d29
+     - ``dru_pkg``
+     - floorplan check: 52.2% utilization at the floorplan with six candidate slots against 50% +- 2%; the queue has five slots (51.6%)
 
 Dropped chunks with a response outstanding
 ------------------------------------------
