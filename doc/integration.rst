@@ -21,7 +21,7 @@ The handshakes between them need B\ :sub:`fc` < T\ :sub:`fabric` + T\ :sub:`core
 Both hold at the periods above, and at any other pair of periods for which each bound stays one period of its receiving clock.
 In ``shift`` each clock still enters at its own port.
 
-Insertion delay and skew below are the final layout's own measurement (the ECO stage's report of release 1.5, flow of the RTL of commit 1f62360) with extracted parasitics and 5% on-chip variation, from the clock port to the clock pins of the flip-flops (SRAMs and clock gates left out).
+Insertion delay and skew below are the final layout's own measurement (the ECO stage's report of release 1.5, flow of the RTL of commit fe19d29) with extracted parasitics and 5% on-chip variation, from the clock port to the clock pins of the flip-flops (SRAMs and clock gates left out).
 The late figures are at SS and the early ones at FF.
 Every ``core_clk`` flip-flop but the enable registers and synchronizers is reached through a root gate beside the clock pin, and most of them through a stage gate and a gate inferred from its register enable as well, so the insertion delay holds three gate delays.
 
@@ -29,12 +29,12 @@ Every ``core_clk`` flip-flop but the enable registers and synchronizers is reach
    :header: "Clock", "Flip-flops", "Late insertion, mean (range)", "Late skew", "Early insertion, mean (range)", "Early skew", "Worst slew at a clock pin"
    :delim: |
 
-   ``core_clk`` | 21,272 | 384 ps (369 to 423) | 54 ps | 194 ps (185 to 215) | 29 ps | 53 ps
-   ``fabric_clk`` | 107 | 89 ps (88 to 90) | 3 ps | 44 ps (43 to 45) | 2 ps | 14 ps
+   ``core_clk`` | 21,837 | 394 ps (374 to 428) | 54 ps | 197 ps (186 to 216) | 30 ps | 59.9 ps
+   ``fabric_clk`` | 107 | 88 ps (87 to 89) | 2 ps | 43 ps (42 to 45) | 3 ps | 11.7 ps
 
-Release 1.5's tree is built afresh for its netlist, and its mean arrivals, 384 ps late at SS and 194 ps early at FF, are 34 and 17 ps above release 1.4's (350 and 176 ps) and 9 and 4 ps above release 1.2's (375 and 190 ps).
+Release 1.5's tree is built afresh for its netlist, and its mean arrivals, 394 ps late at SS and 197 ps early at FF, are 44 and 21 ps above release 1.4's (350 and 176 ps) and 18 and 8 ps above release 1.2's (375 and 190 ps).
 A top balanced to an earlier release's arrivals must be balanced again to these, which the timing models of release 1.5 carry.
-The mean arrival of the registers behind each interface lies up to 20 ps before the block's mean at SS and up to 9 ps before it at FF, and that of the four B capture registers 0.6 ps after it at SS (the tree report of the final layout), and the input hold ends absorb that with their own delay cells.
+The mean arrival of the registers behind each interface lies up to 29.5 ps before the block's mean at SS and up to 14.1 ps before it at FF (the W capture registers), and that of the R capture registers 3.9 ps after it at SS and 2.1 ps after it at FF (the tree report of the final layout), and the input hold ends absorb that with their own delay cells.
 
 The timing models carry the insertion delay of each corner as the clock pins' clock tree paths, without on-chip variation.
 Port budgets count from the mean arrival at the block's registers, so the top's registers on these paths are balanced to that arrival.
@@ -168,7 +168,7 @@ Views handed over
    Liberty | ``views/dru_ss.lib``, ``views/dru_tt.lib``, ``views/dru_ff.lib`` | timing model of ``func`` at SS (0.63 V, 100 C), TT and FF, each written alone
 
 Timing is closed at SS and FF with 5% on-chip variation and 10% on the SRAMs.
-Hold inside the block is repaired to 2 ps over the 8 ps uncertainty, the largest difference between the flow's timing and sign-off's plus 1 ps, so a top that times the block flat has about 2 ps of margin at the block's own ends (2.1 ps at FF in the flow's timing of release 1.3).
+Hold inside the block is repaired to 2 ps over the 8 ps uncertainty, the largest difference between the flow's timing and sign-off's plus 1 ps, so a top that times the block flat has about 2 ps of margin at the block's own ends (2.2 ps at FF in the flow's timing of release 1.5).
 That margin is smaller than the difference that the sign-off command's notes on closing (ASAP7, at 20,000 cells and more) give for flat timing at a top: hold inside a block read 4 to 6 ps worse there than with the block timed alone.
 A top that times ``dru`` flat may therefore find hold misses of a few picoseconds at the block's own ends that the block's sign-off does not show; they can only be mended inside the block, by an ECO of its routed layout, so a top that times it flat reports them back as a block issue.
 This is an open weakness of the hand-off, not measured here: no top has been timed with the block.
