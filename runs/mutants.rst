@@ -260,3 +260,6 @@ Survivor 12 lets the scheduler pick again the stream in its output register when
 Survivor 14 inverts the checkpoint unit's busy flag for its three access terms, which mainly holds the control clock root open while idle, and no port shows it.
 Control survivor 90 (``u_sched.candidate[9]`` stuck at 1) was not looked into.
 
+
+The candidate queue then went to six and five slots, read through a multiplexer (commits eb91e1b and fe19d29).
+``signoff run signoff/dru.toml --only mutants -j 4`` on the RTL of fe19d29 passed in 1,877 s with the same draw outcome, 26 of 30 and 19 of 20, and the same survivors 4, 9, 12, 14 and 90; record run 10 gives the figures of the release (``runs/record-10.rst``).
