@@ -7,61 +7,96 @@ The block is flat, in ASAP7, with a 1.06 GHz core clock and a 500 MHz AHB-Lite c
 
 <img src="doc/layout_routed.png" width="360" alt="routed layout: M1 of the cells in grey, the eleven macros black, the 2 um M9 supply straps drawn hollow over them">
 
-The picture is the final layout of release 1.5 after the ECO stage (not signed off), drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
+The picture is the final layout of release 1.5, on which record run 10 was running at landing, drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
 `doc/ir_map.png` is the IR map at 1.25 times full load and `doc/congestion.png` the global route congestion of the placement.
 
 ## Status
 
-The main branch holds release 1.5's RTL, testbench, flow and documents, and its layout is **not signed off**: no run of the sign-off command has been made on it (`release-15-signoff` in `signoff/pending`).
-Release 1.5 mends full load of unchained misaligned 4 KB pages: the splitter forms a stream's next chunk at once after a page cut inside a line, read issue skips the shared source line and the aligner joins the shared destination line (`runs/follow-15.rst`, applied from `runs/release-15.diff` as commit 07aca90).
-It also restores the forced take of a priority line after 16 cycles at the head of its queue, so a priority line waits at most 33 cycles for the write port again, and gives the candidate queue six slots so that those takes do not stop the aligner (`runs/prio-29.rst`).
-On the RTL of f1e9637, `make bench-repairs` measures 65.05 / 65.06 cycles per 4 KB in `+test=full_load_misaligned` and 65.52 / 65.53 in `+test=full_load_near` at 16 / 32 streams against at most 66 (66.32 / 66.28 and 66.64 / 69.67 on release 1.4), and `+test=prio_wait` at most 16 later lines written ahead of a priority line against 17 (47 on release 1.4); all 19 repair runs pass.
-The sign-off bench passed its lock, design, bench and coverage checks on f1e9637 (`make ci-bench`), and the mutants check caught 26 of 30 and 19 of 20 with the ordering run's two new held-line rounds (`runs/mutants.rst`, section Release 1.5).
-The layout of this RTL was built to GDS with the flow's own timing at setup +58.4 ps at SS and hold +2.1 ps at FF after the ECO stage, 71,502 synthesized cells; its whole `--record` run, the table below at release 1.5 and the release run are still to be made.
-The commits that `runs/follow-15.rst`, `runs/record-9.rst` and `runs/far-load-15.rst` name were on the branch from which the patch was made and are not in this repository.
-The table and the rest of this section are release 1.4's, whose record run 8 ended SIGNOFF PASS.
-
-
-Release 1.4 (release commit 516329d) mends three defects of the RTL (section Release 1.4) in a new layout, whose whole `--record` run of the sign-off command, `make signoff SIGNOFF_FLAGS=--record` (record run 8, `runs/record-8.rst`), ended **SIGNOFF PASS** with 29 checks passed; its figures are the record of the release commit, and the table below is release 1.4's.
-The release run of release 1.4 on a clean checkout of its release commit was not made (`release-1.4-runs`); release 1.3 (258841d) is the last release with one (`runs/release-4.rst`).
-Open in `signoff/pending`, none judged by the sign-off command: the release run of release 1.4; the mean clock arrival 26 ps below release 1.3's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's hold cell and tree bars, missed further on release 1.4's tree (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's 2.1 ps hold margin against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; four surviving mutants of release 1.5's draw (`mutant-survivors`); and the sign-off of release 1.5's layout (`release-15-signoff`).
+Release 1.5 mends full load of unchained misaligned 4 KB pages and restores the 33-cycle wait of a priority line for the write port (section Release 1.5) in a new layout, which is **not yet signed off**.
+Its whole `--record` run, `make signoff SIGNOFF_FLAGS=--record` (record run 10, `runs/record-10.rst`) on the layout of commit f5451a8, had passed 24 checks with 2 not applicable when this was landed: every check but the timing audit of `func` at SS, whose checks `constrained`, `exceptions`, `clocks` and `sdc` were still running after about 2 hours 10 minutes of the 240 that `patience = 12` gives them (`release-15-signoff` in `signoff/pending`). No verdict and no figures of it are recorded, so the table's entries marked `record-10` name the checks of that run that had passed, and the record of release 1.4 (runs/signoff.csv) stands.
+The release runs of releases 1.4 and 1.5 were not made; release 1.3 (258841d) is the last release with one (`runs/release-4.rst`).
+The commits that `runs/follow-15.rst`, `runs/record-9.rst` and `runs/far-load-15.rst` name were on a branch that is not in this repository; their work came here as commit 07aca90.
+Open in `signoff/pending`: the sign-off of release 1.5's layout (`release-15-signoff`); the release run of release 1.4; the mean clock arrival 18.3 ps above release 1.2's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's port and SRAM hold cell bars and its tree bars (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's +2.7 ps hold margin at FF against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; four surviving mutants (`mutant-survivors`); and the end of the mixed test at other seeds (`mixed-held-end`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func, SS, routed and extracted | WNS >= 0 | +62.0 ps | `record-8`, 516329d |
-| Hold, func, SS and FF | >= 0 | +7.6 ps at SS, +2.1 ps at FF | `record-8`, 516329d |
-| Setup / hold, shift, SS / FF | >= 0 | +537 / +2.1 ps | `record-8`, 516329d |
-| Clock skew, port skew, clock-pin slew | port skew 47 ps, slew 60 ps | passes (`clocks`, 16 of 16): port skew 17.7 ps at SS, slew 38.0 ps | `record-8`, 516329d |
-| Gate enables, setup at SS | >= 0 | +193 ps at least, 15 root and stage gates | `make gate-enables` on the build of `record-8` |
-| Router violations, DRC, LVS | 0 | 0, pass, pass | `record-8`, 516329d |
-| Static IR drop at full load (3% at 1.25 times) | 2.4% per rail | 1.80% VDD, 1.84% VSS (2.25% and 2.30% at 1.25 times) | `record-8`, 516329d and `make ir-map` |
-| Die area | at most 45,900 um2 | 45,891 um2 (181.008 by 253.53 um, frozen) | `record-8`, 516329d |
-| Cells | about 50,000 | **69,569 synthesized, 78,248 routed, open** | `record-8`, 516329d, `runs/cell-account.rst` |
-| Hold cells, all / port / SRAM / scan / register (release 1.3 bars) | 974 / 674 / 100 / 50 / 150 | **1,574** / 673 / **474** / 4 / **423**, none that reaches no end | `make hold-cells`, `record-8`, 516329d |
-| Lockup latches, core chain lengths | listed, at most 200; within a few flops | 122, listed in `signoff/dru.toml`; 1,407 to 1,408 | `make check-chains`, `record-8`, 516329d |
-| SLVT share of cells | at most 32% | 5.7% routed | `make check-vt`, `record-8`, 516329d |
-| Flip-flops behind clock gates | at least 90% | 99.8% of 21,219 | `make check-gating`, `record-8`, 516329d |
-| Utilization at floorplan | 50% | 50.9% | `make check-floorplan`, CI of 1011cd4 |
-| Cycles per 4 KB page at full load | at most 66 | 66 | bench `+test=full_load`, `record-8`, 516329d |
-| Cycles per 4 KB page, unchained misaligned pages | at most 66.0 | **66.32 at 16 streams, 66.28 at 32** on release 1.4; 65.05 / 65.06 on release 1.5's RTL | `make bench-repairs` (`+test=full_load_misaligned`), 1011cd4 and f1e9637 |
-| ABORT against a last chunk, ABORT with a waiting error request | passes | passes on the RTL at 16 and 32 streams and on the synthesized and routed netlists | `make bench-repairs`, `make bench-repairs-netlist`, `record-8`, 516329d |
-| Fault response to page request | 5 cycles | 4 | bench `+test=faults`, `record-8`, 516329d |
-| Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `record-8`, 516329d |
-| Least-latency run, RTL and netlists | passes | passes on all three (full load) | `make bench-latency`, `record-8`, 516329d |
-| Line and branch coverage | 90% | 99.6%, 99.5% | `record-8`, 516329d |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | `record-8`, 516329d |
-| Macro enables in idle | none | 0 on all eleven macros | bench `+test=idle`, `record-8`, 516329d |
-| Full-load power | none | 118.7 mW, of which about 87 mW SRAM (estimate) | `record-8`, 516329d |
-| Idle standard-cell power | at most 15% of full load | 2.4% (0.92 of 39.02 mW) | `make power`, `record-8`, 516329d |
-| Quarter-load standard-cell power | at most 40% of full load | 33.5% (13.08 of 39.02 mW) | `make power`, `record-8`, 516329d |
-| No control output unknown after reset | none | none | `make check-reset-x`, `record-8`, 516329d |
-| Scan shift through all 16 chains, latches included | all | all | `make check-scan`, `record-8`, 516329d |
-| Timing models against the flat block | 2 ps | within 0.7 ps at every arc and corner | `make handoff`, `record-8`, 516329d |
+| Setup, func, SS, routed and extracted | WNS >= 0 | +69.5 ps | `record-10`, f5451a8 |
+| Hold, func, SS and FF | >= 0 | +5.8 ps at SS, +2.7 ps at FF | `record-10`, f5451a8 |
+| Setup / hold, shift, SS / FF | >= 0 | +487 / +2.7 ps | `record-10`, f5451a8 |
+| Clock skew, port skew, clock-pin slew | port skew 47 ps, slew 60 ps | not yet judged: the clocks check is part of the timing audit, which had not ended at landing; the flow's ECO report reads 59.9 ps worst slew at a register clock pin | `record-10`, f5451a8 |
+| Gate enables, setup at SS | >= 0 | +317.8 ps at least, 15 root and stage gates | `make gate-enables` on the build of `record-10` |
+| Router violations, DRC, LVS | 0 | 0, pass, pass | `record-10`, f5451a8 |
+| Static IR drop at full load (3% at 1.25 times) | 2.4% per rail | 1.79% VDD, 1.83% VSS (2.24% and 2.29% at 1.25 times) | `record-10`, f5451a8 and `make ir-map` |
+| Die area | at most 45,900 um2 | 45,891 um2 (181.008 by 253.53 um, frozen) | `record-10`, f5451a8 |
+| Cells | about 50,000 | **70,850 synthesized, 79,145 routed, open** | `record-10`, f5451a8, `make cell-account` |
+| Hold cells, all / port / SRAM / scan / register (release 1.3 bars) | 974 / 674 / 100 / 50 / 150 | 955 / **697** / **144** / 6 / 108, none that reaches no end | `make hold-cells`, `record-10`, f5451a8 |
+| Lockup latches, core chain lengths | listed, at most 200; within a few flops | 117, listed in `signoff/dru.toml`; 1,455 to 1,456 | `make check-chains`, `record-10`, f5451a8 |
+| SLVT share of cells | at most 32% | 5.6% routed | `make check-vt`, `record-10`, f5451a8 |
+| Flip-flops behind clock gates | at least 90% | 99.8% of 21,944 | `make check-gating`, `record-10`, f5451a8 |
+| Utilization at floorplan | 50% (the check allows 2% either way) | 51.6% | `make check-floorplan` on the placement of fe19d29 |
+| Cycles per 4 KB page at full load | at most 66 | 66 | bench `+test=full_load`, `record-10`, f5451a8 |
+| Cycles per 4 KB page, unchained misaligned pages | at most 66.0 | 65.09 at 16 streams, 65.09 at 32; 65.53 / 65.55 with source and destination 1 to 63 bytes apart | `make bench-repairs` (`+test=full_load_misaligned`, `+test=full_load_near`), fe19d29 |
+| Priority line wait for the write port | at most 33 cycles | at most 17 later full lines written ahead of a partial line, against the bound of 17 that the 33 cycles give in that run | `make bench-repairs` (`+test=prio_wait`), fe19d29 |
+| ABORT against a last chunk, ABORT with a waiting error request | passes | passes on the RTL at 16 and 32 streams and on the synthesized and routed netlists | `make bench-repairs`, `make bench-repairs-netlist`, `record-10`, f5451a8 |
+| Fault response to page request | 5 cycles | 4 | bench `+test=faults`, `record-10`, f5451a8 |
+| Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `record-10`, f5451a8 |
+| Least-latency run, RTL and netlists | passes | passes on all three (full load) | `make bench-latency`, `record-10`, f5451a8 |
+| Line and branch coverage | 90% | passes (`coverage`, 3 of 3 items); the percentages come with the run's report, not read at landing | `record-10`, f5451a8 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19 (`mutants`, 2 of 2) | `record-10`, f5451a8 |
+| Macro enables in idle | none | 0 on all eleven macros | bench `+test=idle`, `record-10`, f5451a8 |
+| Full-load power | none | the `power` check passed (4 of 4 items); its figure comes with the run's report, not read at landing; `make power`: 38.03 mW standard cells and about 16.4 mW SRAM by enabled share (estimate) | `record-10`, f5451a8 |
+| Idle standard-cell power | at most 15% of full load | 2.3% (0.89 of 38.03 mW) | `make power`, `record-10`, f5451a8 |
+| Quarter-load standard-cell power | at most 40% of full load | 35.1% (13.34 of 38.03 mW) | `make power`, `record-10`, f5451a8 |
+| No control output unknown after reset | none | none | `make check-reset-x`, `record-10`, f5451a8 |
+| Scan shift through all 16 chains, latches included | all | all | `make check-scan`, `record-10`, f5451a8 |
+| Timing models against the flat block | 2 ps | within 0.58 ps at every arc and corner | `make handoff`, `record-10`, f5451a8 |
 
 The workload power is measured at TT on the final netlist with extracted parasitics and the clock tree (doc/power.rst).
 Sign-off's power and IR drop add each macro's locked figure (4 mW single-port, 5 mW two-port) to its Liberty view's own power, so they count about 87 mW of SRAM against the 48 mW of the figures alone; that is left as it is, and every SRAM-based figure is an estimate, since the macros have typical-only views.
 The block is flat, so flat timing across a hierarchy does not apply.
 RTL freeze was declared at commit 2bce457, and each later RTL change is listed with its reason in `runs/rtl-freeze.rst`.
+
+## Release 1.5
+
+Release 1.5 mends full load of unchained misaligned 4 KB pages, which release 1.4 left at 66.32 cycles a page against 66 (issue 24, section 2), and restores the 33-cycle wait of a priority line for the write port, which release 1.4 had eased to 95 cycles (issue 29), in one RTL change and one new layout.
+The function and interface are those of release 1.4 but for these, and the outline, macros, grid, clocks, constraints and every limit of the requirements are unchanged; the pin placer moves the pins within their edges and regions for the new netlist.
+
+What changed:
+- Following chunks (`runs/follow-15.rst`): the splitter forms a stream's next chunk at once after a chunk that ends at a page end of one side inside a line of the other, read issue does not read the shared source line again, and the aligner joins the shared destination line and sends it whole. A misaligned page then needs 65 R beats, not 66. Full load of unchained pages at scattered misaligned offsets takes 65.09 cycles per 4 KB at 16 and 32 streams (`+test=full_load_misaligned`) and 65.53 / 65.55 with source and destination 1 to 63 bytes apart (`+test=full_load_near`), against at most 66.
+- Priority wait (`runs/prio-29.rst`): write issue forces a line that has waited 16 cycles at the head of the priority queue ahead of the candidate queue whatever that queue holds, so a priority line waits at most 33 cycles for the write port, and the candidate queue has five lines, almost full at four, so that those takes do not stop the aligner at full load. `+test=prio_wait` reads at most 17 later full lines written ahead of a partial line, against its bound of 17 (47 on release 1.4). The candidate slots are read through a multiplexer whose pointer values past the last slot read zero, which equivalence needs.
+- The ordering run repeats its held half-line rounds once more, so that every held-line entry holds a half line while another entry writes the other half (`runs/mutants.rst`, section Release 1.5).
+- The testbench's page request sink matches a fault request with the oldest unmatched fault of its page after the last match, since a fault beyond a stream's stop byte raises no request; the follow runs (`follow_faults`, `follow_errors`, `follow_abort`, `follow_disable`, `follow_near`) put the following chunks against faults, read errors, ABORT and DISABLE. All 19 runs of `make bench-repairs` pass on the RTL, and `make bench-repairs-case` shows each repair's run fail with the repair taken out.
+- The ECO stage gives far loads that `make far-loads` finds within 20 ps of the slew limit, with extracted wire resistance, a buffer at their centre (`flow/far_loads.txt`, `runs/far-load-15.rst`); on this layout one macro input read 324.0 ps, and after its buffer the worst input reads 261.8 ps against 320.
+- Six candidate slots were laid out first, and the floorplan check read 52.2% utilization against 50% +- 2%, so the queue has five (`runs/prio-29.rst`).
+
+| Figure | Release 1.4 (516329d, record run 8) | Release 1.5 (f5451a8, record run 10 at landing) |
+|---|---|---|
+| worst setup, `func` SS, sign-off | +62.0 ps | +69.5 ps |
+| worst hold, `func` SS / FF, sign-off | +7.6 / +2.1 ps | +5.8 / +2.7 ps |
+| worst hold, `shift` SS / FF, sign-off | +10.6 / +2.1 ps | +6.9 / +2.7 ps |
+| cells, synthesized / routed | 69,569 / 78,248 | 70,850 / 79,145 |
+| synthesized area, utilization at the floorplan | 22,544 um2, 50.9% | 22,869 um2, 51.6% |
+| flip-flops | 21,219 | 21,944 |
+| hold cells: port, SRAM, scan, register | 673, 474, 4, 423 | 697, 144, 6, 108 |
+| hold cells in all | 1,574 | 955 |
+| lockup latches | 122 | 117 |
+| mean core flip-flop arrival, late SS / early FF | 349.9 / 176.1 ps | 393.6 / 197.3 ps |
+| SLVT share | 5.7% | 5.6% |
+| full-load standard-cell power | 39.02 mW | 38.03 mW |
+| quarter load | 13.08 mW (33.5%) | 13.34 mW (35.1%) |
+| idle | 0.92 mW (2.4%) | 0.89 mW (2.3%) |
+| static IR drop, sign-off | 1.80% VDD, 1.84% VSS | 1.79% VDD, 1.83% VSS |
+| full load, chained 4 KB pages (`full_load`) | 66 (65.99) | 66 (65.00) |
+| full load, unchained misaligned 4 KB pages, 16 / 32 streams | 66.32 / 66.28 | 65.09 / 65.09 |
+| later full lines written ahead of a priority line (`prio_wait`) | 47 | 17 (bound 17) |
+
+The tree stage builds a new tree for the new netlist. Its mean arrival rose by 44 ps at SS and 21 ps at FF over release 1.4's, 18 and 8 ps above release 1.2's, which the design review's row DR25 held within 3 ps (open as `clock-reference`; the integration notes and the timing models give the new arrivals).
+The hold cells at SRAM inputs and on register paths fell from 474 and 423 to 144 and 108, and the port cells rose from 673 to 697, so release 1.3's bars on all cells, scan and register cells are met and those on port and SRAM cells are not (`tree-balance`).
+No tree attempt was made for release 1.5, whose one layout run is the released one.
+The views, the hand-off manifest (`doc/handoff.rst`), the IR map, the pictures and the integration notes are at release 1.5's layout; `doc/power.rst` and `doc/ir.rst` still give release 1.3's tables, and release 1.5's power and IR figures are those above and in `runs/record-10.rst`.
+
+The record run (`runs/record-10.rst`) is `make signoff SIGNOFF_FLAGS=--record` on the layout of commit f5451a8 (the flow of fe19d29); when this was landed it had passed every check but the timing audit of `func` at SS, which was still running, so release 1.5 is not signed off and `release-15-signoff` in `signoff/pending` keeps it open together with the release run.
+The far-load list of release 1.5's first layout stays as `runs/far-load-15-loads.txt`, which the ECO stage read as `flow/far_loads.txt` at commit 07aca90; the final layout buffers one macro input of its own instead.
 
 ## Release 1.4
 
@@ -96,7 +131,7 @@ What changed:
 The tree stage builds a new tree for the new netlist, and its outcome differs from release 1.3's: the mean arrival fell by 26 ps at SS and 14 ps at FF, which the design review's row DR25 held within 3 ps of release 1.2's (open as `clock-reference`; the integration notes and the timing models give the new arrivals), and the hold cells at SRAM inputs and on register paths rose from 140 and 116 to 474 and 423, above release 1.3's own bars of 100 and 150 (`tree-balance`).
 On this tree the clock pins of the three checkpoint macros arrive 13 to 21 ps after their earliest driving flip-flops at FF and that of the first staging macro 19 ps after (release 1.3: 2 to 6 ps before, and 8 ps after; the tree reports of the final layouts), so their inputs take the added SRAM hold cells; the rise on register paths was not traced to its gate trees.
 No tree attempt was made for release 1.4, whose one layout run is the released one.
-The views, the hand-off manifest (`doc/handoff.rst`), the IR map, the pictures and the integration notes are at release 1.4's layout; `doc/power.rst` and `doc/ir.rst` still give release 1.3's tables, and release 1.4's power and IR figures are those above and in `runs/record-8.rst`.
+Release 1.4's power and IR figures are those above and in `runs/record-8.rst`.
 
 The record run (`runs/record-8.rst`) is `make signoff SIGNOFF_FLAGS=--record` on the layout of commit 2cd8a91; it ended SIGNOFF PASS and its figures are the record of the release commit 516329d.
 The release run, `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of 516329d with an empty build folder, was not made: the record run and the release run together take longer than the time that was left, and `release-1.4-runs` in `signoff/pending` keeps it open.
