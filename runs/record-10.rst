@@ -35,7 +35,7 @@ Global routing ended with 7 tracks of overflow on 7 gcell edges, which detailed 
 
 ``make signoff SIGNOFF_FLAGS=--record`` (``-j 8``, patience 12) started at 20:30 UTC on commit f5451a8, first building the hand-off files that ``make views`` had left (the GDS copy and each mode's constraints), and its sign-off command started at about 20:44.
 Commits made while it ran changed only documents, run records and rows of ``signoff/pending`` on another branch.
-At landing, after about 2 hours 45 minutes, these were its lines; the timing audit of ``func`` at SS, which had started at 21:18 and holds ``constrained``, ``exceptions``, ``clocks`` and ``sdc``, was still running, so the run has no verdict here and wrote no figures::
+At landing, at 23:48 UTC, these were its lines; the timing audit of ``func`` at SS, which had started at 21:18 and holds ``constrained``, ``exceptions``, ``clocks`` and ``sdc``, was still running, so the run has no verdict here and wrote no figures::
 
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s

@@ -13,7 +13,7 @@ The picture is the final layout of release 1.5, on which record run 10 was runni
 ## Status
 
 Release 1.5 mends full load of unchained misaligned 4 KB pages and restores the 33-cycle wait of a priority line for the write port (section Release 1.5) in a new layout, which is **not yet signed off**.
-Its whole `--record` run, `make signoff SIGNOFF_FLAGS=--record` (record run 10, `runs/record-10.rst`) on the layout of commit f5451a8, had passed 24 checks with 2 not applicable when this was landed: every check but the timing audit of `func` at SS, whose checks `constrained`, `exceptions`, `clocks` and `sdc` were still running after about 2 hours 10 minutes of the 240 that `patience = 12` gives them (`release-15-signoff` in `signoff/pending`). No verdict and no figures of it are recorded, so the table's entries marked `record-10` name the checks of that run that had passed, and the record of release 1.4 (runs/signoff.csv) stands.
+Its whole `--record` run, `make signoff SIGNOFF_FLAGS=--record` (record run 10, `runs/record-10.rst`) on the layout of commit f5451a8, had passed 24 checks with 2 not applicable when this was landed: every check but the timing audit of `func` at SS, whose checks `constrained`, `exceptions`, `clocks` and `sdc` were still running after about 2 hours 30 minutes of the 240 that `patience = 12` gives them (`release-15-signoff` in `signoff/pending`). No verdict and no figures of it are recorded, so the table's entries marked `record-10` name the checks of that run that had passed, and the record of release 1.4 (runs/signoff.csv) stands.
 The release runs of releases 1.4 and 1.5 were not made; release 1.3 (258841d) is the last release with one (`runs/release-4.rst`).
 The commits that `runs/follow-15.rst`, `runs/record-9.rst` and `runs/far-load-15.rst` name were on a branch that is not in this repository; their work came here as commit 07aca90.
 Open in `signoff/pending`: the sign-off of release 1.5's layout (`release-15-signoff`); the release run of release 1.4; the mean clock arrival 18.3 ps above release 1.2's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's port and SRAM hold cell bars and its tree bars (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's +2.7 ps hold margin at FF against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; four surviving mutants (`mutant-survivors`); and the end of the mixed test at other seeds (`mixed-held-end`).
