@@ -35,7 +35,7 @@ Global routing ended with 7 tracks of overflow on 7 gcell edges, which detailed 
 
 ``make signoff SIGNOFF_FLAGS=--record`` (``-j 8``, patience 12) started at 20:30 UTC on commit f5451a8, first building the hand-off files that ``make views`` had left (the GDS copy and each mode's constraints), and its sign-off command started at about 20:44.
 Commits made while it ran changed only documents, run records and rows of ``signoff/pending`` on another branch.
-At landing, at 23:48 UTC, these were its lines; the timing audit of ``func`` at SS, which had started at 21:18 and holds ``constrained``, ``exceptions``, ``clocks`` and ``sdc``, was still running, so the run has no verdict here and wrote no figures::
+The sign-off command ended at 11,120 s (3 hours 5 minutes) with SIGNOFF PASS; its timing audit of ``func`` at SS ran from 21:18 to about 23:50 UTC. It wrote its 20 figures to ``runs/signoff.csv``, the record of release 1.5's release commit::
 
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
@@ -63,6 +63,18 @@ At landing, at 23:48 UTC, these were its lines; the timing audit of ``func`` at 
    PASS  drc          3 of 3 items passed, 6141 s
    PASS  ir           2 of 2 items passed, 6345 s
    PASS  mutants      2 of 2 items passed, 6414 s
+   PASS  constrained  19 of 19 items passed, 11118 s
+   PASS  exceptions   3 of 3 items passed, 11118 s
+   PASS  clocks       16 of 16 items passed, 11118 s
+   PASS  sdc          21 of 21 items passed, 11120 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   figures: bench_full_load_start_ns=860 bench_full_load_end_ns=5568 bench_page_cycles=66 bench_quarter_load_start_ns=1266 bench_quarter_load_end_ns=9112 bench_idle_start_ns=135 bench_idle_end_ns=6159 synth_cells=70839 die_area_um2=45891 core_area_um2=44957 cell_area_um2=14407 wire_length_um=9.4497e+05 power_mw=112.07 period_ns=0.943 setup_slack_ns=0.069478 hold_slack_ns=0.002713 timed_endpoints=1.0008e+05 exceptions=22 excepted_endpoints=4960 max_delays_ns=12.943
+   SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The own checks that ``make signoff`` runs after the verdict were stopped, since they had been run on the same build beside it (below).
 
 The worst path of each mode, corner and check, from the run's timing reports of its ``slack`` check (ps)::
 

@@ -440,7 +440,7 @@ Each run has a record of the same name beside this table.
      - 26,179 (cells)
    * - ``record-10``, ``make signoff SIGNOFF_FLAGS=--record`` (``-j 8``), patience 12
      - f5451a8 (flow of fe19d29)
-     - release 1.5's final layout: routed, ECO, GDS, views; 24 checks passed and the timing audit of ``func`` at SS still running at landing, no verdict
+     - release 1.5's final layout: routed, ECO, GDS, views; SIGNOFF PASS, 29 checks; its figures are the record of release 1.5's release commit
      - +69.5
      - 0
      - +2.7 (FF)

@@ -7,49 +7,48 @@ The block is flat, in ASAP7, with a 1.06 GHz core clock and a 500 MHz AHB-Lite c
 
 <img src="doc/layout_routed.png" width="360" alt="routed layout: M1 of the cells in grey, the eleven macros black, the 2 um M9 supply straps drawn hollow over them">
 
-The picture is the final layout of release 1.5, on which record run 10 was running at landing, drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
+The picture is the final layout of release 1.5, the one that record run 10 signed off, drawn from its GDS (`make picture-routed`): the cells' M1 in grey, the macros (which have no layout in the kit) in black, and the M9 supply straps as hollow green bands.
 `doc/ir_map.png` is the IR map at 1.25 times full load and `doc/congestion.png` the global route congestion of the placement.
 
 ## Status
 
-Release 1.5 mends full load of unchained misaligned 4 KB pages and restores the 33-cycle wait of a priority line for the write port (section Release 1.5) in a new layout, which is **not yet signed off**.
-Its whole `--record` run, `make signoff SIGNOFF_FLAGS=--record` (record run 10, `runs/record-10.rst`) on the layout of commit f5451a8, had passed 24 checks with 2 not applicable when this was landed: every check but the timing audit of `func` at SS, whose checks `constrained`, `exceptions`, `clocks` and `sdc` were still running after about 2 hours 30 minutes of the 240 that `patience = 12` gives them (`release-15-signoff` in `signoff/pending`). No verdict and no figures of it are recorded, so the table's entries marked `record-10` name the checks of that run that had passed, and the record of release 1.4 (runs/signoff.csv) stands.
+Release 1.5 (release commit e5ae076) mends full load of unchained misaligned 4 KB pages and restores the 33-cycle wait of a priority line for the write port (section Release 1.5) in a new layout, whose whole `--record` run of the sign-off command, `make signoff SIGNOFF_FLAGS=--record` (record run 10, `runs/record-10.rst`) on the layout of commit f5451a8, ended **SIGNOFF PASS** with 29 checks passed; its figures are the record of the release commit, and the table below is release 1.5's.
 The release runs of releases 1.4 and 1.5 were not made; release 1.3 (258841d) is the last release with one (`runs/release-4.rst`).
 The commits that `runs/follow-15.rst`, `runs/record-9.rst` and `runs/far-load-15.rst` name were on a branch that is not in this repository; their work came here as commit 07aca90.
-Open in `signoff/pending`: the sign-off of release 1.5's layout (`release-15-signoff`); the release run of release 1.4; the mean clock arrival 18.3 ps above release 1.2's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's port and SRAM hold cell bars and its tree bars (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's +2.7 ps hold margin at FF against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; four surviving mutants (`mutant-survivors`); and the end of the mixed test at other seeds (`mixed-held-end`).
+Open in `signoff/pending`, none judged by the sign-off command: the release runs of releases 1.4 and 1.5; the mean clock arrival 18.3 ps above release 1.2's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's port and SRAM hold cell bars and its tree bars (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's +2.7 ps hold margin at FF against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; four surviving mutants (`mutant-survivors`); and the end of the mixed test at other seeds (`mixed-held-end`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func, SS, routed and extracted | WNS >= 0 | +69.5 ps | `record-10`, f5451a8 |
-| Hold, func, SS and FF | >= 0 | +5.8 ps at SS, +2.7 ps at FF | `record-10`, f5451a8 |
-| Setup / hold, shift, SS / FF | >= 0 | +487 / +2.7 ps | `record-10`, f5451a8 |
-| Clock skew, port skew, clock-pin slew | port skew 47 ps, slew 60 ps | not yet judged: the clocks check is part of the timing audit, which had not ended at landing; the flow's ECO report reads 59.9 ps worst slew at a register clock pin | `record-10`, f5451a8 |
+| Setup, func, SS, routed and extracted | WNS >= 0 | +69.5 ps | `record-10`, e5ae076 |
+| Hold, func, SS and FF | >= 0 | +5.8 ps at SS, +2.7 ps at FF | `record-10`, e5ae076 |
+| Setup / hold, shift, SS / FF | >= 0 | +487 / +2.7 ps | `record-10`, e5ae076 |
+| Clock skew, port skew, clock-pin slew | port skew 47 ps, slew 60 ps | passes (`clocks`, 16 of 16); the flow's ECO report reads 59.9 ps worst slew at a register clock pin | `record-10`, e5ae076 |
 | Gate enables, setup at SS | >= 0 | +317.8 ps at least, 15 root and stage gates | `make gate-enables` on the build of `record-10` |
-| Router violations, DRC, LVS | 0 | 0, pass, pass | `record-10`, f5451a8 |
-| Static IR drop at full load (3% at 1.25 times) | 2.4% per rail | 1.79% VDD, 1.83% VSS (2.24% and 2.29% at 1.25 times) | `record-10`, f5451a8 and `make ir-map` |
-| Die area | at most 45,900 um2 | 45,891 um2 (181.008 by 253.53 um, frozen) | `record-10`, f5451a8 |
-| Cells | about 50,000 | **70,850 synthesized, 79,145 routed, open** | `record-10`, f5451a8, `make cell-account` |
-| Hold cells, all / port / SRAM / scan / register (release 1.3 bars) | 974 / 674 / 100 / 50 / 150 | 955 / **697** / **144** / 6 / 108, none that reaches no end | `make hold-cells`, `record-10`, f5451a8 |
-| Lockup latches, core chain lengths | listed, at most 200; within a few flops | 117, listed in `signoff/dru.toml`; 1,455 to 1,456 | `make check-chains`, `record-10`, f5451a8 |
-| SLVT share of cells | at most 32% | 5.6% routed | `make check-vt`, `record-10`, f5451a8 |
-| Flip-flops behind clock gates | at least 90% | 99.8% of 21,944 | `make check-gating`, `record-10`, f5451a8 |
+| Router violations, DRC, LVS | 0 | 0, pass, pass | `record-10`, e5ae076 |
+| Static IR drop at full load (3% at 1.25 times) | 2.4% per rail | 1.79% VDD, 1.83% VSS (2.24% and 2.29% at 1.25 times) | `record-10`, e5ae076 and `make ir-map` |
+| Die area | at most 45,900 um2 | 45,891 um2 (181.008 by 253.53 um, frozen) | `record-10`, e5ae076 |
+| Cells | about 50,000 | **70,850 synthesized, 79,145 routed, open** | `record-10`, e5ae076, `make cell-account` |
+| Hold cells, all / port / SRAM / scan / register (release 1.3 bars) | 974 / 674 / 100 / 50 / 150 | 955 / **697** / **144** / 6 / 108, none that reaches no end | `make hold-cells`, `record-10`, e5ae076 |
+| Lockup latches, core chain lengths | listed, at most 200; within a few flops | 117, listed in `signoff/dru.toml`; 1,455 to 1,456 | `make check-chains`, `record-10`, e5ae076 |
+| SLVT share of cells | at most 32% | 5.6% routed | `make check-vt`, `record-10`, e5ae076 |
+| Flip-flops behind clock gates | at least 90% | 99.8% of 21,944 | `make check-gating`, `record-10`, e5ae076 |
 | Utilization at floorplan | 50% (the check allows 2% either way) | 51.6% | `make check-floorplan` on the placement of fe19d29 |
-| Cycles per 4 KB page at full load | at most 66 | 66 | bench `+test=full_load`, `record-10`, f5451a8 |
+| Cycles per 4 KB page at full load | at most 66 | 66 | bench `+test=full_load`, `record-10`, e5ae076 |
 | Cycles per 4 KB page, unchained misaligned pages | at most 66.0 | 65.09 at 16 streams, 65.09 at 32; 65.53 / 65.55 with source and destination 1 to 63 bytes apart | `make bench-repairs` (`+test=full_load_misaligned`, `+test=full_load_near`), fe19d29 |
 | Priority line wait for the write port | at most 33 cycles | at most 17 later full lines written ahead of a partial line, against the bound of 17 that the 33 cycles give in that run | `make bench-repairs` (`+test=prio_wait`), fe19d29 |
-| ABORT against a last chunk, ABORT with a waiting error request | passes | passes on the RTL at 16 and 32 streams and on the synthesized and routed netlists | `make bench-repairs`, `make bench-repairs-netlist`, `record-10`, f5451a8 |
-| Fault response to page request | 5 cycles | 4 | bench `+test=faults`, `record-10`, f5451a8 |
-| Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `record-10`, f5451a8 |
-| Least-latency run, RTL and netlists | passes | passes on all three (full load) | `make bench-latency`, `record-10`, f5451a8 |
-| Line and branch coverage | 90% | passes (`coverage`, 3 of 3 items); the percentages come with the run's report, not read at landing | `record-10`, f5451a8 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19 (`mutants`, 2 of 2) | `record-10`, f5451a8 |
-| Macro enables in idle | none | 0 on all eleven macros | bench `+test=idle`, `record-10`, f5451a8 |
-| Full-load power | none | the `power` check passed (4 of 4 items); its figure comes with the run's report, not read at landing; `make power`: 38.03 mW standard cells and about 16.4 mW SRAM by enabled share (estimate) | `record-10`, f5451a8 |
-| Idle standard-cell power | at most 15% of full load | 2.3% (0.89 of 38.03 mW) | `make power`, `record-10`, f5451a8 |
-| Quarter-load standard-cell power | at most 40% of full load | 35.1% (13.34 of 38.03 mW) | `make power`, `record-10`, f5451a8 |
-| No control output unknown after reset | none | none | `make check-reset-x`, `record-10`, f5451a8 |
-| Scan shift through all 16 chains, latches included | all | all | `make check-scan`, `record-10`, f5451a8 |
-| Timing models against the flat block | 2 ps | within 0.58 ps at every arc and corner | `make handoff`, `record-10`, f5451a8 |
+| ABORT against a last chunk, ABORT with a waiting error request | passes | passes on the RTL at 16 and 32 streams and on the synthesized and routed netlists | `make bench-repairs`, `make bench-repairs-netlist`, `record-10`, e5ae076 |
+| Fault response to page request | 5 cycles | 4 | bench `+test=faults`, `record-10`, e5ae076 |
+| Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `record-10`, e5ae076 |
+| Least-latency run, RTL and netlists | passes | passes on all three (full load) | `make bench-latency`, `record-10`, e5ae076 |
+| Line and branch coverage | 90% | passes (`coverage`, 3 of 3 items) | `record-10`, e5ae076 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19 (`mutants`, 2 of 2) | `record-10`, e5ae076 |
+| Macro enables in idle | none | 0 on all eleven macros | bench `+test=idle`, `record-10`, e5ae076 |
+| Full-load power | none | 112.07 mW (estimate: sign-off adds each macro's locked figure); `make power`: 38.03 mW standard cells and about 16.4 mW SRAM by enabled share (estimate) | `record-10`, e5ae076 |
+| Idle standard-cell power | at most 15% of full load | 2.3% (0.89 of 38.03 mW) | `make power`, `record-10`, e5ae076 |
+| Quarter-load standard-cell power | at most 40% of full load | 35.1% (13.34 of 38.03 mW) | `make power`, `record-10`, e5ae076 |
+| No control output unknown after reset | none | none | `make check-reset-x`, `record-10`, e5ae076 |
+| Scan shift through all 16 chains, latches included | all | all | `make check-scan`, `record-10`, e5ae076 |
+| Timing models against the flat block | 2 ps | within 0.58 ps at every arc and corner | `make handoff`, `record-10`, e5ae076 |
 
 The workload power is measured at TT on the final netlist with extracted parasitics and the clock tree (doc/power.rst).
 Sign-off's power and IR drop add each macro's locked figure (4 mW single-port, 5 mW two-port) to its Liberty view's own power, so they count about 87 mW of SRAM against the 48 mW of the figures alone; that is left as it is, and every SRAM-based figure is an estimate, since the macros have typical-only views.
@@ -69,7 +68,7 @@ What changed:
 - The ECO stage gives far loads that `make far-loads` finds within 20 ps of the slew limit, with extracted wire resistance, a buffer at their centre (`flow/far_loads.txt`, `runs/far-load-15.rst`); on this layout one macro input read 324.0 ps, and after its buffer the worst input reads 261.8 ps against 320.
 - Six candidate slots were laid out first, and the floorplan check read 52.2% utilization against 50% +- 2%, so the queue has five (`runs/prio-29.rst`).
 
-| Figure | Release 1.4 (516329d, record run 8) | Release 1.5 (f5451a8, record run 10 at landing) |
+| Figure | Release 1.4 (516329d, record run 8) | Release 1.5 (e5ae076, record run 10) |
 |---|---|---|
 | worst setup, `func` SS, sign-off | +62.0 ps | +69.5 ps |
 | worst hold, `func` SS / FF, sign-off | +7.6 / +2.1 ps | +5.8 / +2.7 ps |
@@ -95,7 +94,8 @@ The hold cells at SRAM inputs and on register paths fell from 474 and 423 to 144
 No tree attempt was made for release 1.5, whose one layout run is the released one.
 The views, the hand-off manifest (`doc/handoff.rst`), the IR map, the pictures and the integration notes are at release 1.5's layout; `doc/power.rst` and `doc/ir.rst` still give release 1.3's tables, and release 1.5's power and IR figures are those above and in `runs/record-10.rst`.
 
-The record run (`runs/record-10.rst`) is `make signoff SIGNOFF_FLAGS=--record` on the layout of commit f5451a8 (the flow of fe19d29); when this was landed it had passed every check but the timing audit of `func` at SS, which was still running, so release 1.5 is not signed off and `release-15-signoff` in `signoff/pending` keeps it open together with the release run.
+The record run (`runs/record-10.rst`) is `make signoff SIGNOFF_FLAGS=--record` on the layout of commit f5451a8 (the flow of fe19d29); it ended SIGNOFF PASS and its figures are the record of the release commit e5ae076.
+The release run on a clean checkout of e5ae076 with an empty build folder was not made, and `release-1.5-runs` in `signoff/pending` keeps it open.
 The far-load list of release 1.5's first layout stays as `runs/far-load-15-loads.txt`, which the ECO stage read as `flow/far_loads.txt` at commit 07aca90; the final layout buffers one macro input of its own instead.
 
 ## Release 1.4
