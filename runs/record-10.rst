@@ -76,6 +76,38 @@ The sign-off command ended at 11,120 s (3 hours 5 minutes) with SIGNOFF PASS; it
 
 The own checks that ``make signoff`` runs after the verdict were stopped, since they had been run on the same build beside it (below).
 
+The run's notes on the checks whose scope they qualify (an excerpt of its log; the mutants notes go on with survivors 14 and 90, as in ``runs/mutants.rst``)::
+
+   PASS  electrical   13 of 13 items passed, 2032 s
+   note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 2039 s
+   PASS  slack        36 of 36 items passed, 2046 s
+   note: paths that touch fakeram7_64x256, fakeram_256x128, fakeregfile_32x46 and 1 more are estimates: the timing views are typical only
+   PASS  lvs          7 of 7 items passed, 2109 s
+   note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x128, fakeregfile_32x46, fakeregfile_64x64
+   note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  coverage     3 of 3 items passed, 3144 s
+   PASS  bench        16 of 16 items passed, 3353 s
+   PASS  power        4 of 4 items passed, 5756 s
+   note: activity comes from a run without cell delays, so glitch power is left out
+   note: the power of fakeregfile_32x46, fakeram_256x128, fakeram7_64x256, fakeregfile_64x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  macros       19 of 19 items passed, 5916 s
+   PASS  routing      6 of 6 items passed, 6038 s
+   PASS  drc          3 of 3 items passed, 6141 s
+   note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x128, fakeregfile_32x46, fakeregfile_64x64
+   note: the deck ran on 99 of the die's 494 windows; --seed draws others
+   note: 78896 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  ir           2 of 2 items passed, 6345 s
+   note: static, with ideal supplies: VDD at the 232 points of power.sources; VSS at the 215 points of power.sources
+   PASS  mutants      2 of 2 items passed, 6414 s
+   note: all: set aside by rule, without proof, and redrawn: 16. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   note: survivor 4 (all): rtl/dru_rd_issue.sv:111: bit 0 of a constant inverted in '13'(chunk.dst_pa[5:0]) + chunk.len - 13'd1', in the logic of u_rd_issue.chunk_dst_last_line
+   note: survivor 9 (all): rtl/dru_xlat.sv:272: the value after 'fault_counts[i] <= 1'b0;' stuck at 1, in the logic of u_xlat.fault_counts
+   note: survivor 12 (all): rtl/dru_sched.sv:39: u_sched.pick_valid stuck at 0 in 'pick_valid & (pick_stream == i[STREAM_BITS-1:0])', in the logic of u_sched.candidate
+   PASS  clocks       16 of 16 items passed, 11118 s
+   PASS  sdc          21 of 21 items passed, 11120 s
+   PASS  goals        2 of 2 items passed, 0 s
+
 The worst path of each mode, corner and check, from the run's timing reports of its ``slack`` check (ps)::
 
    func   SS  setup    69.5  u_wr_issue.run_tail[0]$_DFFE_PP_ -> u_wr_issue.run_count[214]$_DFFE_PP_

@@ -15,7 +15,7 @@ The picture is the final layout of release 1.5, the one that record run 10 signe
 Release 1.5 (release commit e5ae076) mends full load of unchained misaligned 4 KB pages and restores the 33-cycle wait of a priority line for the write port (section Release 1.5) in a new layout, whose whole `--record` run of the sign-off command, `make signoff SIGNOFF_FLAGS=--record` (record run 10, `runs/record-10.rst`) on the layout of commit f5451a8, ended **SIGNOFF PASS** with 29 checks passed; its figures are the record of the release commit, and the table below is release 1.5's.
 The release runs of releases 1.4 and 1.5 were not made; release 1.3 (258841d) is the last release with one (`runs/release-4.rst`).
 The commits that `runs/follow-15.rst`, `runs/record-9.rst` and `runs/far-load-15.rst` name were on a branch that is not in this repository; their work came here as commit 07aca90.
-Open in `signoff/pending`, none judged by the sign-off command: the release runs of releases 1.4 and 1.5; the mean clock arrival 18.3 ps above release 1.2's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's port and SRAM hold cell bars and its tree bars (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's +2.7 ps hold margin at FF against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; four surviving mutants (`mutant-survivors`); and the end of the mixed test at other seeds (`mixed-held-end`).
+Open in `signoff/pending`, none judged by the sign-off command: the release runs of releases 1.4 and 1.5; the mean clock arrival 18.3 ps above release 1.2's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's port and SRAM hold cell bars and its tree bars (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's +2.7 ps hold margin at FF against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; four surviving mutants (`mutant-survivors`); the end of the mixed test at other seeds (`mixed-held-end`); and the power and IR documents, which still give release 1.3's tables (`power-ir-docs`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
