@@ -118,7 +118,7 @@ It holds for a read latency (AR handshake to first R beat) of up to 96 core cycl
 A 4 KB page then takes at most 66 core cycles, the specification's limit.
 A page spans at most 65 source lines and 65 destination lines, and a line that a chunk shares with its following chunk is normally read once and passes the aligner once, so an unchained misaligned page takes at most 65 R beats and 65 aligner cycles.
 This holds for a following chunk that lies in the shared line alone too, as on a page whose source and destination offsets lie within 64 bytes of each other.
-Where a chunk is not followed at once, or its following chunk is not yet known to the aligner when the chunk ends, the shared source line is read twice or the shared destination line passes the aligner in two parts, and so does a shared destination line that is the last line of its descriptor.
+A shared source line is read again only where read issue takes another chunk between the two chunks. A shared destination line passes the aligner in two parts where the following chunk is not next in the aligner's chunk queue when the chunk's last source line is taken, where the chunk's bytes in that line do not start at its first byte, and where it is the last line of its descriptor.
 
 Within one stream, each destination byte is written with the data of its source byte.
 A line that is only partly covered by a chunk (its first or last line) is written with strobes, or completed with the bytes of the next chunk of the same stream first, by a join in the aligner or by a held line and a merge.

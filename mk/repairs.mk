@@ -52,9 +52,9 @@ bench-repairs-netlist: $(SYNTH_DIR)/dru.v $(LAYOUT_NETLIST)
 	exit $$failed
 
 # Each repair taken out must fail its run: a late pop that advances an aborted queue (abort_last_chunk), a second
-# flush that its own flush arms (abort_reflush), and a splitter that never forms the next chunk at once, so that a
-# source line is read twice and a destination line leaves the aligner in two parts (full_load_misaligned, by its
-# page figure). Full lines written with an empty strobe must fail full_load_misaligned too. The follow runs must fail
+# flush that its own flush arms (abort_reflush), and a splitter that never forms the next chunk at once, so that
+# under full load other streams' chunks come between the two chunks at a page cut, their shared source line is read
+# twice and their shared destination line leaves the aligner in two parts (full_load_misaligned, by its page figure). Full lines written with an empty strobe must fail full_load_misaligned too. The follow runs must fail
 # with an aligner that does not start a continuing chunk at the carried line, or that joins a destination line when
 # the following chunk was dropped by its fault, and with a following chunk formed after DISABLE. The near follow run
 # must fail with an aligner that waits for a source line of its own for a chunk inside the carried line, and with a

@@ -11,7 +11,7 @@ The two chunks at a cut only need to reach the aligner one after the other, beca
 The splitter now forms a stream's next chunk at once after a chunk that ends at a page end of one side inside a line of the other side, also as the stream's third chunk in the chunk table, so the two leave the table next to each other.
 Read issue does not read the shared source line again for such a chunk (nothing at all when the chunk lies in that line alone), and the aligner starts the chunk at its second source line.
 At a source page end the aligner holds back the partial last line when the next chunk's description is already queued, joins it with that chunk's first source line and sends the line whole, and that line also ends the chunk before (both chunks, with ``done_two``, when it is the next chunk's only line).
-Where the following chunk is not formed at once or not queued in time, the line is read again or sent in two parts as before.
+Where read issue takes another chunk between the two, the shared source line is read again, and where the following chunk is not yet queued when the chunk's last source line is taken, the shared destination line is sent in two parts as before.
 
 Commits: 9a91131 (following chunk, shared source line, joined destination line), 1f62360 (chunks that lie in one line, the second done).
 Tests: ``+test=full_load_near`` (offsets 1 to 63 bytes apart, so that the middle chunk is under a line) and the follow runs (``follow_faults``, ``follow_errors``, ``follow_abort``, ``follow_disable``, ``follow_near``), all in ``make bench-repairs``; their cases in ``make bench-repairs-case`` take out the following chunk, the carried start, the queued check of a join, a chunk inside the carried line and the second done, and each makes its run fail.
