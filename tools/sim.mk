@@ -13,3 +13,6 @@ sim_streams = +define+DRU_NUM_STREAMS=$(1)
 
 # the testbench's repair runs, which the sign-off bench leaves out of its build
 sim_repair_runs = +define+DRU_REPAIR_RUNS
+
+# hierarchical names of a flat netlist, for monitors that look inside the design under test
+sim_flat_netlist = +define+DRU_FLAT_NETLIST
