@@ -20,11 +20,11 @@ MACRO_MODELS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeregfile_32x4
 .PHONY: checks check-cases check-gating check-gating-case check-vt check-vt-case \
   check-reset-x check-reset-x-case check-scan check-scan-case sram-enable-case
 
-checks: check-gating check-vt check-reset-x check-scan bench-latency bench-repairs-netlist hold-cells \
+checks: check-gating check-vt check-reset-x check-scan bench-latency bench-idle-gates bench-repairs-netlist hold-cells \
   $(if $(TREE_LAYOUT),check-chains check-scan-latch-case)
 
 check-cases: check-gating-case check-vt-case check-reset-x-case check-scan-case sram-enable-case bench-latency-case \
-  bench-latency-gate-case hold-cells-case hold-cells-port-case scan-stitch-case cell-account-case
+  bench-latency-gate-case bench-idle-gates-case hold-cells-case hold-cells-port-case scan-stitch-case cell-account-case
 
 # clock gating coverage of the flip-flops
 
@@ -274,6 +274,57 @@ bench-latency-gate-case:
 	  echo "FAIL: the least-latency run passed with the B capture gate opening one edge late"; exit 1; fi
 	@grep -m1 -E 'full load end: stream [0-9]+ status .* busy 1' $(LATENCY_DIR)/gate_case/least.log
 	@echo "PASS bench latency gate case: the run fails with the B capture gate opening one edge late"
+
+# Root clock gates at idle, on RTL, the synthesized netlist and the layout's netlist. A monitor bound into the
+# testbench counts the edges that each root gate passes in the idle run after reset, and the status reads and
+# commands at the control port. The read and write roots must stay shut, and the control root may open only for
+# the register accesses. The sign-off bench may not look inside the block, so this check stands on its own.
+
+IDLE_GATES_DIR = $(CHECKS_DIR)/idle_gates
+IDLE_GATES_MONITOR := tests/idle_gates.sv
+
+.PHONY: bench-idle-gates bench-idle-gates-case
+
+# log, name
+define idle_gates_verdict
+	@grep -E '^BENCH|idle gates' $(1); \
+	  if ! grep -q '^BENCH PASS' $(1) || ! grep -q '^PASS idle gates' $(1); then echo "FAIL bench idle gates: $(2), see $(1)"; exit 1; fi
+endef
+
+bench-idle-gates: $(SYNTH_DIR)/dru.v $(LAYOUT_NETLIST)
+	@mkdir -p $(IDLE_GATES_DIR)
+	@{ cat tb/files.f; echo $(IDLE_GATES_MONITOR); } > $(IDLE_GATES_DIR)/rtl.f
+	@$(call sim_rtl,$(IDLE_GATES_DIR)/rtl.f,dru_tb,1,+test=idle) > $(IDLE_GATES_DIR)/rtl.log 2>&1; true
+	$(call idle_gates_verdict,$(IDLE_GATES_DIR)/rtl.log,RTL)
+	$(call latency_files,$(SYNTH_DIR)/dru.v,$(IDLE_GATES_DIR)/synth.f)
+	@echo $(IDLE_GATES_MONITOR) >> $(IDLE_GATES_DIR)/synth.f
+	@$(call sim_netlist,$(IDLE_GATES_DIR)/synth.f,dru_tb,1,+test=idle $(sim_flat_netlist)) > $(IDLE_GATES_DIR)/synth.log 2>&1; true
+	$(call idle_gates_verdict,$(IDLE_GATES_DIR)/synth.log,synthesized netlist)
+	$(call latency_files,$(LAYOUT_NETLIST),$(IDLE_GATES_DIR)/layout.f)
+	@echo $(IDLE_GATES_MONITOR) >> $(IDLE_GATES_DIR)/layout.f
+	@$(call sim_netlist,$(IDLE_GATES_DIR)/layout.f,dru_tb,1,+test=idle $(sim_flat_netlist)) > $(IDLE_GATES_DIR)/layout.log 2>&1; true
+	$(call idle_gates_verdict,$(IDLE_GATES_DIR)/layout.log,$(LAYOUT_STAGE) netlist)
+	@echo "PASS bench idle gates: RTL, synthesized and $(LAYOUT_STAGE) netlists"
+
+# Two mutants that the sign-off bench leaves alive, since no port shows them: a scheduler that always holds a
+# choice of stream 9, and a checkpoint unit whose busy flag is inverted. Each keeps the control root open at idle,
+# and the check must fail on its bound.
+IDLE_GATES_CASES := sched_candidate_stuck:dru_sched ckpt_busy_inverted:dru_ckpt
+
+bench-idle-gates-case:
+	@for entry in $(IDLE_GATES_CASES); do \
+	  case=$${entry%%:*}; unit=$${entry#*:}; dir=$(IDLE_GATES_DIR)/case/$$case; mkdir -p $$dir; \
+	  sed -f tests/cases/$$case.sed rtl/$$unit.sv > $$dir/$$unit.sv; \
+	  if cmp -s rtl/$$unit.sv $$dir/$$unit.sv; then \
+	    echo "FAIL: tests/cases/$$case.sed no longer changes rtl/$$unit.sv"; exit 1; fi; \
+	  { grep '^+incdir' tb/files.f; sed "s#^rtl/$$unit.sv\$$#$$dir/$$unit.sv#" rtl/files.f; \
+	    grep -v -e '^+incdir' -e '^-f' tb/files.f; echo $(IDLE_GATES_MONITOR); } > $$dir/files.f; \
+	  $(call sim_rtl,$$dir/files.f,dru_tb,1,+test=idle) > $$dir/run.log 2>&1; \
+	  if grep -q '^PASS idle gates' $$dir/run.log; then \
+	    grep 'idle gates' $$dir/run.log; echo "FAIL: the idle gate check passed with tests/cases/$$case.sed"; exit 1; fi; \
+	  grep -E '^FAIL idle gates \(control root over its bound\):' $$dir/run.log || { tail -5 $$dir/run.log; exit 1; }; \
+	  echo "PASS bench idle gates case: the control root is held open at idle with tests/cases/$$case.sed on rtl/$$unit.sv"; \
+	done
 
 # Setup slack into the enable of every root and stage gate, listed for the record of each layout.
 gate-enables: $(LAYOUT_DB)

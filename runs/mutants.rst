@@ -263,3 +263,62 @@ Control survivor 90 (``u_sched.candidate[9]`` stuck at 1) was not looked into.
 
 The candidate queue then went to six and five slots, read through a multiplexer (commits eb91e1b and fe19d29).
 ``signoff run signoff/dru.toml --only mutants -j 4`` on the RTL of fe19d29 passed in 1,877 s with the same draw outcome, 26 of 30 and 19 of 20, and the same survivors 4, 9, 12, 14 and 90; record run 10 gives the figures of the release (``runs/record-10.rst``).
+
+Survivors 90 and 14 change no port behaviour.
+With 90, stream 9 is a candidate in every cycle, so the scheduler always holds a choice and its busy flag keeps the control root clock gate enabled.
+With 14, the checkpoint unit reads busy while none of its three access terms is set, with the same effect.
+Neither does more than hold the control root open at idle, which the sign-off bench cannot see, because it may not look inside the block.
+The project's own check ``make bench-idle-gates`` runs ``+test=idle`` on the RTL, the synthesized netlist and the layout's netlist with a monitor bound into the testbench.
+The monitor counts the edges that each root gate passes from eight core cycles after ``core_rst_n`` rises to the end of the run, and the status reads and commands at the control port.
+The check fails when the read or write root passes an edge, or when the control root passes more than six edges per core register access; a status read keeps it open for four.
+``make bench-idle-gates-case`` applies each mutant to the RTL by a sed of its line (``tests/cases/sched_candidate_stuck.sed``, ``tests/cases/ckpt_busy_inverted.sed``) and passes only when the check fails on the control root's bound.
+The idle run makes 152 status reads (its 150 polls of STREAM_STATUS and two reads of CORE_STATUS) and no command, so the bound is 912 enabled cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Core cycles
+     - Read root
+     - Write root
+     - Control root
+     - Bound
+     - Check
+   * - RTL
+     - 6,422
+     - 0
+     - 0
+     - 608
+     - 912
+     - pass
+   * - synthesized netlist
+     - 6,422
+     - 0
+     - 0
+     - 608
+     - 912
+     - pass
+   * - final layout's netlist (``12_eco``)
+     - 6,422
+     - 0
+     - 0
+     - 608
+     - 912
+     - pass
+   * - RTL with mutant 90
+     - 6,422
+     - 0
+     - 0
+     - 6,422
+     - 912
+     - fail
+   * - RTL with mutant 14
+     - 6,422
+     - 0
+     - 0
+     - 6,422
+     - 912
+     - fail
+
+The sign-off bench still passes ``+test=idle`` with either mutant.
+The sign-off mutants check runs only the sign-off bench, so it still counts both as survivors; it was not run again.
