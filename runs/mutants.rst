@@ -272,7 +272,9 @@ The project's own check ``make bench-idle-gates`` runs ``+test=idle`` on the RTL
 The monitor counts the edges that each root gate passes from eight core cycles after ``core_rst_n`` rises to the end of the run, and the status reads and commands at the control port.
 The check fails when the read or write root passes an edge, or when the control root passes more than six edges per core register access; a status read keeps it open for four.
 ``make bench-idle-gates-case`` applies each mutant to the RTL by a sed of its line (``tests/cases/sched_candidate_stuck.sed``, ``tests/cases/ckpt_busy_inverted.sed``) and passes only when the check fails on the control root's bound.
-The idle run makes 152 status reads (its 150 polls of STREAM_STATUS and two reads of CORE_STATUS) and no command, so the bound is 912 enabled cycles:
+The idle run makes 152 status reads (its 150 polls of STREAM_STATUS and two reads of CORE_STATUS) and no command, so the bound is 912 enabled cycles.
+The figures are from ``make bench-idle-gates LAYOUT_STAGE=12_eco`` and ``make bench-idle-gates-case`` on commit ab3b464, whose RTL and layout are those of release 1.5.
+The sign-off command's mutant check runs only the sign-off bench, so it still counts 90 and 14 as survivors.
 
 .. list-table::
    :header-rows: 1
