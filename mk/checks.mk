@@ -211,12 +211,13 @@ sram-enable-case:
 	    echo "FAIL: the idle run passed with u_stage_0 enabled in every cycle"; exit 1; fi
 	@grep -E 'idle: [^ ]*u_stage_0[^ ]* enabled [1-9][0-9]* times after core_rst_n rose' $(SRAM_ENABLE_DIR)/run.log
 
-# The testbench at the least peer latencies that its models take, on RTL, the synthesized netlist and the layout's
-# netlist. A response then comes one cycle after its request, which the capture registers' gates must allow for.
-# The sign-off bench takes twelve runs at most, so this run stands on its own.
+# The testbench's full-load and quarter-load runs at the least peer latencies that its models take, on RTL, the
+# synthesized netlist and the layout's netlist. A response then comes one cycle after its request, which the capture
+# registers' gates must allow for. The sign-off bench takes twelve runs at most, so these runs stand on their own.
 
 LATENCY_DIR = $(CHECKS_DIR)/latency
 LATENCY_ARGS := +test=full_load +rd_latency=0 +wr_latency=0 +xlat_latency=0
+LATENCY_QUARTER_ARGS := +test=quarter_load +rd_latency=0 +wr_latency=0 +xlat_latency=0
 LATENCY_CASE := tests/cases/write_strobe_empty.sed
 LATENCY_GATE_CASE := tests/cases/response_gate_late.sed
 
@@ -238,13 +239,19 @@ bench-latency: $(SYNTH_DIR)/dru.v $(LAYOUT_NETLIST)
 	@mkdir -p $(LATENCY_DIR)
 	@$(call sim_rtl,tb/files.f,dru_tb,1,$(LATENCY_ARGS)) > $(LATENCY_DIR)/rtl.log 2>&1; true
 	$(call latency_verdict,$(LATENCY_DIR)/rtl.log,RTL)
+	@$(call sim_rtl,tb/files.f,dru_tb,1,$(LATENCY_QUARTER_ARGS)) > $(LATENCY_DIR)/rtl_quarter.log 2>&1; true
+	$(call latency_verdict,$(LATENCY_DIR)/rtl_quarter.log,RTL at quarter load)
 	$(call latency_files,$(SYNTH_DIR)/dru.v,$(LATENCY_DIR)/synth.f)
 	@$(call sim_netlist,$(LATENCY_DIR)/synth.f,dru_tb,1,$(LATENCY_ARGS)) > $(LATENCY_DIR)/synth.log 2>&1; true
 	$(call latency_verdict,$(LATENCY_DIR)/synth.log,synthesized netlist)
+	@$(call sim_netlist,$(LATENCY_DIR)/synth.f,dru_tb,1,$(LATENCY_QUARTER_ARGS)) > $(LATENCY_DIR)/synth_quarter.log 2>&1; true
+	$(call latency_verdict,$(LATENCY_DIR)/synth_quarter.log,synthesized netlist at quarter load)
 	$(call latency_files,$(LAYOUT_NETLIST),$(LATENCY_DIR)/layout.f)
 	@$(call sim_netlist,$(LATENCY_DIR)/layout.f,dru_tb,1,$(LATENCY_ARGS)) > $(LATENCY_DIR)/layout.log 2>&1; true
 	$(call latency_verdict,$(LATENCY_DIR)/layout.log,$(LAYOUT_STAGE) netlist)
-	@echo "PASS bench latency: RTL, synthesized and $(LAYOUT_STAGE) netlists"
+	@$(call sim_netlist,$(LATENCY_DIR)/layout.f,dru_tb,1,$(LATENCY_QUARTER_ARGS)) > $(LATENCY_DIR)/layout_quarter.log 2>&1; true
+	$(call latency_verdict,$(LATENCY_DIR)/layout_quarter.log,$(LAYOUT_STAGE) netlist at quarter load)
+	@echo "PASS bench latency: full and quarter load on RTL, synthesized and $(LAYOUT_STAGE) netlists"
 
 # Full lines written with an empty strobe must fail the run.
 bench-latency-case:

@@ -65,6 +65,9 @@
     rd_latency = 96;
     wr_latency = 100;
     xlat_latency = 8;
+    void'($value$plusargs("rd_latency=%d", rd_latency));
+    void'($value$plusargs("wr_latency=%d", wr_latency));
+    void'($value$plusargs("xlat_latency=%d", xlat_latency));
     r_gap = 4;
     total = longint'(count) * PAGE;
     window_lo = total / 10;
