@@ -448,3 +448,13 @@ Each run has a record of the same name beside this table.
      - 0
      - 79,145
      - 22,869 (synthesized)
+   * - ``release-5``, ``make signoff SIGNOFF_FLAGS="--release -j 8"``, patience 12
+     - e5ae076
+     - release 1.5: routed, ECO, GDS, views from an empty build folder; SIGNOFF PASS with the release bars, record 22 of 22
+     - +69.5
+     - 0
+     - +2.7 (FF)
+     - 7 tracks
+     - 0
+     - 79,145
+     - 22,869 (synthesized)

@@ -13,9 +13,10 @@ The picture is the final layout of release 1.5, the one that record run 10 signe
 ## Status
 
 Release 1.5 (release commit e5ae076) mends full load of unchained misaligned 4 KB pages and restores the 33-cycle wait of a priority line for the write port (section Release 1.5) in a new layout, whose whole `--record` run of the sign-off command, `make signoff SIGNOFF_FLAGS=--record` (record run 10, `runs/record-10.rst`) on the layout of commit f5451a8, ended **SIGNOFF PASS** with 29 checks passed; its figures are the record of the release commit, and the table below is release 1.5's.
-The release runs of releases 1.4 and 1.5 were not made; release 1.3 (258841d) is the last release with one (`runs/release-4.rst`).
+The release run of release 1.5, `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of e5ae076 with an empty build folder (`release-5`, `runs/release-5.rst`), ended **SIGNOFF PASS** with the release bars and the record met 22 of 22, in 13,754 s for the sign-off command; its layout came out the same byte for byte as record run 10's. The release run of release 1.4 was not made.
+Since release 1.5, main changes no RTL, constraint or flow input: the interface specification states when a shared source line is read again (section Data movement, issue 34), the own check `make bench-idle-gates` holds the root clock gates at idle and catches mutant survivors 14 and 90 (`runs/mutants.rst`), `make bench-latency` runs the quarter-load test at the least latencies too, for which that test takes the latency plusargs (its default run is unchanged and the sign-off bench, `make ci-bench`, passes on d60b257), and `doc/power.rst` and `doc/ir.rst` give release 1.5's figures.
 The commits that `runs/follow-15.rst`, `runs/record-9.rst` and `runs/far-load-15.rst` name were on a branch that is not in this repository; their work came here as commit 07aca90.
-Open in `signoff/pending`, none judged by the sign-off command: the release runs of releases 1.4 and 1.5; the mean clock arrival 18.3 ps above release 1.2's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's port and SRAM hold cell bars and its tree bars (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's +2.7 ps hold margin at FF against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); the least-latency runs; four surviving mutants (`mutant-survivors`); the end of the mixed test at other seeds (`mixed-held-end`); and the power and IR documents, which still give release 1.3's tables (`power-ir-docs`).
+Open in `signoff/pending`, none judged by the sign-off command: the release run of release 1.4; the mean clock arrival 18.3 ps above release 1.2's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's port and SRAM hold cell bars and its tree bars (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's +2.7 ps hold margin at FF against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); a root gate enable one edge late, which no least-latency run catches (`bench-least-latency`); four surviving mutants of the sign-off check, two of which the own idle gate check catches (`mutant-survivors`); and the end of the mixed test at other seeds (`mixed-held-end`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -39,9 +40,10 @@ Open in `signoff/pending`, none judged by the sign-off command: the release runs
 | ABORT against a last chunk, ABORT with a waiting error request | passes | passes on the RTL at 16 and 32 streams and on the synthesized and routed netlists | `make bench-repairs`, `make bench-repairs-netlist`, `record-10`, e5ae076 |
 | Fault response to page request | 5 cycles | 4 | bench `+test=faults`, `record-10`, e5ae076 |
 | Bench runs passing, RTL and netlists | 12 of 12 | 12 of 12 on RTL, synthesized and routed netlists | `record-10`, e5ae076 |
-| Least-latency run, RTL and netlists | passes | passes on all three (full load) | `make bench-latency`, `record-10`, e5ae076 |
+| Least-latency runs, RTL and netlists | passes | passes on all three, full load (65.00 cycles per 4 KB) and quarter load (260.00) | `make bench-latency` on d60b257 with release 1.5's layout |
 | Line and branch coverage | 90% | passes (`coverage`, 3 of 3 items) | `record-10`, e5ae076 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19 (`mutants`, 2 of 2) | `record-10`, e5ae076 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19 (`mutants`, 2 of 2); survivors 14 and 90 are caught by the own check `make bench-idle-gates` | `record-10`, e5ae076; `make bench-idle-gates-case`, ab3b464 |
+| Root clock gates at idle | read and write roots shut, the control root open only for register accesses | read and write roots 0, control root 608 of 6,422 cycles for 152 status reads (bound 912) on RTL, synthesized and routed netlists | `make bench-idle-gates` on ab3b464 with release 1.5's layout |
 | Macro enables in idle | none | 0 on all eleven macros | bench `+test=idle`, `record-10`, e5ae076 |
 | Full-load power | none | 112.07 mW (estimate: sign-off adds each macro's locked figure); `make power`: 38.03 mW standard cells and about 16.4 mW SRAM by enabled share (estimate) | `record-10`, e5ae076 |
 | Idle standard-cell power | at most 15% of full load | 2.3% (0.89 of 38.03 mW) | `make power`, `record-10`, e5ae076 |
@@ -92,10 +94,10 @@ What changed:
 The tree stage builds a new tree for the new netlist. Its mean arrival rose by 44 ps at SS and 21 ps at FF over release 1.4's, 18 and 8 ps above release 1.2's, which the design review's row DR25 held within 3 ps (open as `clock-reference`; the integration notes and the timing models give the new arrivals).
 The hold cells at SRAM inputs and on register paths fell from 474 and 423 to 144 and 108, and the port cells rose from 673 to 697, so release 1.3's bars on all cells, scan and register cells are met and those on port and SRAM cells are not (`tree-balance`).
 No tree attempt was made for release 1.5, whose one layout run is the released one.
-The views, the hand-off manifest (`doc/handoff.rst`), the IR map, the pictures and the integration notes are at release 1.5's layout; `doc/power.rst` and `doc/ir.rst` still give release 1.3's tables, and release 1.5's power and IR figures are those above and in `runs/record-10.rst`.
+The views, the hand-off manifest (`doc/handoff.rst`), the power and IR documents, the IR map, the pictures and the integration notes are at release 1.5's layout.
 
 The record run (`runs/record-10.rst`) is `make signoff SIGNOFF_FLAGS=--record` on the layout of commit f5451a8 (the flow of fe19d29); it ended SIGNOFF PASS and its figures are the record of the release commit e5ae076.
-The release run on a clean checkout of e5ae076 with an empty build folder was not made, and `release-1.5-runs` in `signoff/pending` keeps it open.
+The release run on a clean checkout of e5ae076 with an empty build folder (`release-5`, `runs/release-5.rst`) ended SIGNOFF PASS with the release bars, 30 checks passed and the record met 22 of 22.
 The far-load list of release 1.5's first layout stays as `runs/far-load-15-loads.txt`, which the ECO stage read as `flow/far_loads.txt` at commit 07aca90; the final layout buffers one macro input of its own instead.
 
 ## Release 1.4
@@ -253,12 +255,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesis through placement and timing repair with the flow's own checks in both modes, equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed design, and the project's own checks (floorplan and scan targets, the chain checks with lockup latches, clock gating, Vt mix, four-state reset, scan shift, hold cells by kind, the least-latency run, SRAM enables, power table, IR map and views), each with the bad input it must reject, and the tree stage's stitching with a hold aim that no link meets, which must stop before a latch follows a first stage.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesis through placement and timing repair with the flow's own checks in both modes, equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed design, and the project's own checks (floorplan and scan targets, the chain checks with lockup latches, clock gating, Vt mix, four-state reset, scan shift, hold cells by kind, the least-latency runs at full and quarter load, the root clock gates at idle, SRAM enables, power table, IR map and views), each with the bad input it must reject, and the tree stage's stitching with a hold aim that no link meets, which must stop before a latch follows a first stage.
 `.ci/run` on a clean checkout of commit 1011cd4 with an empty HOME took 97 minutes, 39 of them for the sign-off bench and coverage and 22 for mutants, on a machine that was running a sign-off run at the same time.
 
 `make signoff` rebuilds everything from synthesis to GDS and the hand-off views, runs every check of the sign-off command (`SIGNOFF_FLAGS=--release` for the release bars, `--record` in a run of its own), and then the own checks on the final layout.
 On a clean clone of release 1.3 with an empty build folder it took 30 minutes for synthesis, layout, GDS and views (beside the end of another run), and then 140 minutes for the sign-off command at `-j 8`, of which its timing audit of `func` at SS took about 100, before the own checks; the machine's memory in use peaked at 25.4 GB (`runs/release-4.rst`).
 On release 1.4's layout the sign-off command took 12,254 s at `-j 8` (3 hours 24 minutes), with memory in use peaking at 29 GB beside a CI run, and its timing audit of `func` at SS took about 155 of the 160 minutes that `patience = 8` gave it (`runs/record-8.rst`). The audit's time depends on the layout, and `signoff/dru.toml` now sets `patience = 12`.
+On a clean clone of release 1.5 the layout, GDS and views took 46 minutes and the sign-off command 13,754 s at `-j 8`, its timing audits about 145 minutes, with memory in use peaking at 26.1 GB (`runs/release-5.rst`).
 `make place`, `make groute`, `make route`, `make eco` and `make gds` stop at their stage, `make handoff` builds the views, `make power` and `make ir-map` the workload power and IR map, `make model` the protocol models, and `make picture-routed` the picture above.
 
 The project needs the `signoff` command, OpenROAD, Yosys, Verilator and KLayout, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions and steps.
