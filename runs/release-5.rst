@@ -8,7 +8,7 @@ Synthesis, the layout, the GDS and the views took 46 minutes, and the sign-off c
 Its timing audits of ``func`` and ``shift`` at SS started about 85 minutes into the run and took about 145 minutes.
 The machine's memory in use peaked at 26.1 GB (sampled every 30 s).
 
-The run ends SIGNOFF PASS with the release bars, and the record is met 22 of 22 items.
+The run ends SIGNOFF PASS with the release bars, the record is met 22 of 22 items, and every own check after it passes.
 
 The verdict is SIGNOFF PASS dru::
 
@@ -72,3 +72,76 @@ The worst path of each mode, corner and check, from the run's timing reports of 
    shift  FF  hold      2.7  u_fault.dptr_write_data[2]$_DFFE_PP_ -> u_ckpt.u_ckpt_dptr.g_32x46.u_macro
 
 The IR drop of the run is 1.79% on VDD and 1.83% on VSS at full load (``make ir-map`` on its drop files, ``doc/ir.rst``).
+
+The own checks that ``make signoff`` runs after the sign-off command (``make -k handoff checks hold-cells-tree cell-account power ir-map check-views LAYOUT_STAGE=12_eco``, the checks of e5ae076, so without ``make bench-idle-gates`` and the quarter-load least-latency runs, which came later) took 30 minutes and every one passed; ``make signoff`` exited 0::
+
+   PASS model against flat at SS: 0 faults, tolerance 2.0 ps
+   PASS model against flat at TT: 0 faults, tolerance 2.0 ps
+   PASS model against flat at FF: 0 faults, tolerance 2.0 ps
+   PASS lef macro
+   PASS lef outline
+   PASS lef pins
+   PASS lef bus widths
+   PASS lef directions
+   PASS lef layers
+   PASS lef sides
+   PASS lef supply pins
+   PASS lef blockages
+   PASS dru_ss.lib pins
+   PASS dru_ss.lib bus widths
+   PASS dru_ss.lib directions
+   PASS dru_ss.lib clocks
+   PASS dru_tt.lib pins
+   PASS dru_tt.lib bus widths
+   PASS dru_tt.lib directions
+   PASS dru_tt.lib clocks
+   PASS dru_ff.lib pins
+   PASS dru_ff.lib bus widths
+   PASS dru_ff.lib directions
+   PASS dru_ff.lib clocks
+   PASS views: 0 of the checks failed
+   PASS clock gating: 99.8% of 21944 flip-flops gated, limit 90%
+   PASS vt mix: SLVT 5.6% of 79145 cells, limit 32%
+   PASS reset x: every control output low in reset and known for 64 fabric cycles after it
+   PASS scan shift: 16 chains shift 64-bit patterns end to end
+   PASS bench latency: RTL, synthesized and 12_eco netlists
+   PASS bench repairs: abort_last_chunk, synth netlist, 37 s, build/checks/repairs/abort_last_chunk-synth.log
+   PASS bench repairs: full_load_misaligned, synth netlist, 16 s, build/checks/repairs/full_load_misaligned-synth.log
+   PASS bench repairs: abort_reflush, synth netlist, 4 s, build/checks/repairs/abort_reflush-synth.log
+   PASS bench repairs: abort_last_chunk, layout netlist, 11 s, build/checks/repairs/abort_last_chunk-layout.log
+   PASS bench repairs: full_load_misaligned, layout netlist, 10 s, build/checks/repairs/full_load_misaligned-layout.log
+   PASS bench repairs: abort_reflush, layout netlist, 2 s, build/checks/repairs/abort_reflush-layout.log
+   PASS hold cells: 955 hold cells, none without an end
+   PASS scan chains: lengths 1456 1456 1455 1456 1456 1456 1456 1455 1456 1456 1456 1455 1456 1456 1456 107, latches 5 11 12 14 5 3 8 5 5 8 7 6 11 11 6 0, one clock each
+   PASS chain balance: core chains of 1455 to 1456 flops, 1 apart, at most 4 allowed
+   PASS first stages: 53 first stages, 19 found in the layout and 53 listed, 6 of synchronizers, 6 with a second stage, synchronizers followed on their clock net by their second stage, no latch after a first stage and no chain ending on one
+   PASS check-scan-latch-case: the shift fails on chain 0 only, as expected (1 of 16 chains broken)
+   PASS hold cells: 591 hold cells, none without an end
+   PASS cell account: 79145 cells, 580693 taps and fillers apart
+   PASS power idle/full_load standard cells: 2.3% (at most 15%)
+   PASS power quarter_load/full_load standard cells: 35.1% (at most 40%)
+   PASS power: every workload measured on the layout's netlist
+   PASS ir VDD: 2.24% at 1.25 times full load (at most 3.00%, 2.4% at full load)
+   PASS ir VSS: 2.29% at 1.25 times full load (at most 3.00%, 2.4% at full load)
+   PASS lef macro
+   PASS lef outline
+   PASS lef pins
+   PASS lef bus widths
+   PASS lef directions
+   PASS lef layers
+   PASS lef sides
+   PASS lef supply pins
+   PASS lef blockages
+   PASS dru_ss.lib pins
+   PASS dru_ss.lib bus widths
+   PASS dru_ss.lib directions
+   PASS dru_ss.lib clocks
+   PASS dru_tt.lib pins
+   PASS dru_tt.lib bus widths
+   PASS dru_tt.lib directions
+   PASS dru_tt.lib clocks
+   PASS dru_ff.lib pins
+   PASS dru_ff.lib bus widths
+   PASS dru_ff.lib directions
+   PASS dru_ff.lib clocks
+   PASS views: 0 of the checks failed
