@@ -2,7 +2,7 @@ Record run 6: release 1.3's layout with patience 8, stopped before its timing au
 =========================================================================================
 
 The record run was made again in the release clone of record run 5, moved to 3d3bf32 (``patience = 8`` in ``signoff/dru.toml``, and the tree stage without two procedures that it did not call, which reran the stages from the tree stage; the final netlist is the same byte for byte as attempt 6's and record run 5's).
-``signoff run signoff/dru.toml -j 8 --record`` started at 00:42 UTC and was stopped at 02:20 UTC, before the end of the session, with 25 checks passed and none failed.
+``signoff run signoff/dru.toml -j 8 --record`` started at 00:42 UTC and was stopped at 02:20 UTC with 25 checks passed and none failed.
 The timing audit of ``func`` at SS, which the four checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` read, did not start until 01:28, when a job slot came free, and after 52 minutes it had written 49,800 rows and was still in its first census of the ports (1,341 of 1,734 ports); on release 1.2's layout the whole audit took 57 and 58 minutes.
 The audit's second census times each bit of a port group alone where the group's paths change after the exceptions are applied, and release 1.2's audit shows such changes, so its time depends on the layout; at the rate of record runs 5 and 6 the audit of release 1.3's layout needs well over an hour, and how much of the 160 minutes that patience 8 gives it takes is not known.
 No record was written, ``runs/signoff.csv`` keeps release 1.2's, and release 1.3 is not signed off.

@@ -330,7 +330,7 @@ Each run has a record of the same name beside this table.
      - 13,674 (cells)
    * - ``record-6``, ``signoff run --record -j 8``, patience 8
      - 3d3bf32
-     - release 1.3's layout: stopped at the end of the session with 25 checks passed, the timing audit unfinished
+     - release 1.3's layout: stopped with 25 checks passed, the timing audit unfinished
      - +74.3 (flow and run 5)
      - 0
      - +2.1 (FF)

@@ -14,7 +14,7 @@ The picture is the final layout of release 1.5, the one that record run 10 signe
 
 Release 1.5 (release commit e5ae076) mends full load of unchained misaligned 4 KB pages and restores the 33-cycle wait of a priority line for the write port (section Release 1.5) in a new layout, whose whole `--record` run of the sign-off command, `make signoff SIGNOFF_FLAGS=--record` (record run 10, `runs/record-10.rst`) on the layout of commit f5451a8, ended **SIGNOFF PASS** with 29 checks passed; its figures are the record of the release commit, and the table below is release 1.5's.
 The release run of release 1.5, `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of e5ae076 with an empty build folder (`release-5`, `runs/release-5.rst`), ended **SIGNOFF PASS** with the release bars and the record met 22 of 22, in 13,754 s for the sign-off command; its layout came out the same byte for byte as record run 10's. The release run of release 1.4 was not made.
-Since release 1.5, main changes no RTL, constraint or flow input: the interface specification states when a shared source line is read again (section Data movement, issue 34), the own check `make bench-idle-gates` holds the root clock gates at idle and catches mutant survivors 14 and 90 (`runs/mutants.rst`), `make bench-latency` runs the quarter-load test at the least latencies too, for which that test takes the latency plusargs (its default run is unchanged and the sign-off bench, `make ci-bench`, passes on d60b257), and `doc/power.rst` and `doc/ir.rst` give release 1.5's figures.
+The commits after release 1.5 change no RTL, constraint or flow input. The interface specification states when a shared source line is read again (section Data movement). The own check `make bench-idle-gates` holds the root clock gates at idle and catches mutant survivors 14 and 90 (`runs/mutants.rst`). `make bench-latency` runs the quarter-load test at the least latencies too, for which that test takes the latency plusargs; its default run is unchanged, and the sign-off bench (`make ci-bench`) passes on d60b257. `doc/power.rst` and `doc/ir.rst` give release 1.5's figures.
 The commits that `runs/follow-15.rst`, `runs/record-9.rst` and `runs/far-load-15.rst` name were on a branch that is not in this repository; their work came here as commit 07aca90.
 Open in `signoff/pending`, none judged by the sign-off command: the release run of release 1.4; the mean clock arrival 18.3 ps above release 1.2's against the design review's 3 ps (`clock-reference`); the cell count; release 1.3's port and SRAM hold cell bars and its tree bars (`tree-balance`); the register crossings that keep their hold cells (`routed-crossings`); TT timing not run for tree attempts 2 to 5 (`attempt-tt`); the block's +2.7 ps hold margin at FF against the 4 to 6 ps that flat timing at a top has taken (`flat-top-hold`); a root gate enable one edge late, which no least-latency run catches (`bench-least-latency`); four surviving mutants of the sign-off check, two of which the own idle gate check catches (`mutant-survivors`); and the end of the mixed test at other seeds (`mixed-held-end`).
 
@@ -59,7 +59,7 @@ RTL freeze was declared at commit 2bce457, and each later RTL change is listed w
 
 ## Release 1.5
 
-Release 1.5 mends full load of unchained misaligned 4 KB pages, which release 1.4 left at 66.32 cycles a page against 66 (issue 24, section 2), and restores the 33-cycle wait of a priority line for the write port, which release 1.4 had eased to 95 cycles (issue 29), in one RTL change and one new layout.
+Release 1.5 mends full load of unchained misaligned 4 KB pages, which release 1.4 left at 66.32 cycles a page against 66, and restores the 33-cycle wait of a priority line for the write port, which release 1.4 had eased to 95 cycles, in one RTL change and one new layout.
 The function and interface are those of release 1.4 but for these, and the outline, macros, grid, clocks, constraints and every limit of the requirements are unchanged; the pin placer moves the pins within their edges and regions for the new netlist.
 
 What changed:
@@ -136,7 +136,7 @@ No tree attempt was made for release 1.4, whose one layout run is the released o
 Release 1.4's power and IR figures are those above and in `runs/record-8.rst`.
 
 The record run (`runs/record-8.rst`) is `make signoff SIGNOFF_FLAGS=--record` on the layout of commit 2cd8a91; it ended SIGNOFF PASS and its figures are the record of the release commit 516329d.
-The release run, `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of 516329d with an empty build folder, was not made: the record run and the release run together take longer than the time that was left, and `release-1.4-runs` in `signoff/pending` keeps it open.
+The release run, `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of 516329d with an empty build folder, was not made, and `release-1.4-runs` in `signoff/pending` keeps it open.
 
 Attempt and trial patches stay in `runs/` outside the build and CI, each applied at the commit that `runs/runs.rst` names beside it: the scan attempt `runs/scan-12-3-tree.diff` at 7aeb6a5, the tree attempts `runs/tree-13-1-cts.diff` to `runs/tree-13-5-cts.diff` at 2407c86, 2cdf35f and be4e062, and the aligner trial `runs/align-14-1-queue.diff` at 34df74f. Release 1.4's layout needs none of them, and no ECO script or metal change of an earlier layout stands outside the flow.
 
